@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# Runs every landing check, four groups side by side, and prints one line per check.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+OUT=build/ci
+rm -rf "$OUT"
+mkdir -p "$OUT"
+
+# One check: name, then the command. Its log goes to OUT/NAME.log and its verdict to OUT/NAME.result.
+check() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$OUT/$name.log" 2>&1; then
+    echo "PASS $name $((SECONDS - start)) s" > "$OUT/$name.result"
+  else
+    echo "FAIL $name $((SECONDS - start)) s" > "$OUT/$name.result"
+  fi
+  cat "$OUT/$name.result"
+}
+
+
+# MODEL AND GENERATED FILES
+model_group() {
+  check neighbor_table python3 scripts/gen_neighbor_table.py --check rtl/trg_neighbor_pkg.sv
+  check cases python3 scripts/gen_cases.py --check
+  check model_tests python3 -m pytest -q tests/test_model.py
+}
+
+# FUNCTION AT BOTH LEVELS
+function_group() {
+  check top_function signoff run signoff/trg_top.toml -j 6 --only lock,design,bench,mutants --out "$OUT/signoff_top"
+  check sector_function signoff run signoff/trg_sector.toml -j 6 --only lock,design --out "$OUT/signoff_sector"
+}
+
+# PARTITION THROUGH GLOBAL PLACEMENT
+sector_group() {
+  check sector_place make ci-place NUM_CORES=4
+  check sector_floorplan make check-floorplan-sector
+  check sector_early signoff run signoff/trg_sector.toml -j 2 --early build/trg_sector/results/3_3_place_gp.odb \
+    --out "$OUT/signoff_sector_early"
+}
+
+# TOP SYNTHESIS AND FLOORPLAN
+top_group() {
+  check top_synth make top-synth TOP_CORES=3
+  check top_early signoff run signoff/trg_top.toml -j 2 --early build/trg_top/results/1_synth.v \
+    --out "$OUT/signoff_top_early"
+}
+
+model_group &
+function_group &
+sector_group &
+top_group &
+wait
+
+passed=$(cat "$OUT"/*.result | grep -c '^PASS')
+failed=$(cat "$OUT"/*.result | grep -c '^FAIL')
+for result in "$OUT"/*.result; do
+  if grep -q '^FAIL' "$result"; then
+    name=$(basename "$result" .result)
+    echo "---- $name (last lines)"
+    tail -30 "$OUT/$name.log"
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
