@@ -2,7 +2,7 @@
 package trg_pkg;
 
   // WINDOW
-  localparam int WINDOW_DEPTH = 8;   // clocks in the sliding window, 6 to 10
+  localparam int WINDOW_DEPTH = 6;   // clocks in the sliding window, 6 to 10
   localparam int COUNT_W = 4;        // hits of one patch in one clock, at most 8
   localparam int WINDOW_W = 7;       // any sum of window counts, at most 80
 
