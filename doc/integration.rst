@@ -56,6 +56,12 @@ Clocks and resets
 * ``trig_rst_n`` must last at least 32 ``trig_clk`` cycles and ``fab_rst_n``
   at least 8 ``fab_clk`` cycles, with both clocks running. The interface
   description derives both.
+* The AHB manager must stay idle for the first three ``fab_clk`` edges after
+  ``fab_rst_n`` rises. The block's own reset synchronizer still holds its AHB
+  logic then, and a transfer taken there is ignored with OKAY, because a
+  subordinate must answer IDLE with a zero-wait OKAY and cannot stall it. A
+  manager released by the same reset through a synchronizer of three flops
+  meets this.
 * Port budgets count from the mean clock arrival at the port registers. Inputs
   assume a ``sky130_fd_sc_hd__buf_4`` driver and outputs a 10 fF load.
 

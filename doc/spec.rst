@@ -514,7 +514,11 @@ fabric reads through port 1.
 * Write. At each ``trig_clk`` edge while the history is not frozen, the word
   that goes to ``trig_word`` is written at the write pointer W, and W advances
   by one, modulo 1,024. This runs whether RUN is 1 or 0, and a stopped core
-  fills the history with idle words.
+  fills the history with idle words. Writing starts one edge after the
+  trigger domain leaves reset, so the first word after a reset (an idle word)
+  is not written. The SRAM must see no write while the domain is in reset, so
+  the write enable waits for a register that is set at the first edge out of
+  reset.
 * Fill. A fill count holds the number of words written since the last re-arm
   or reset, and stops at 1,024.
 * Freeze. The edge that writes a word with accept = 1 also freezes the history.
@@ -873,53 +877,52 @@ interface description gives the current values.
 Window depth
 ============
 
-The window depth moves the size of the partition more than anything else. Each
-partition keeps a count history for 78 windows (48 own and 30 mirror), 4 bits
-per clock of depth, plus two clocks more for the own windows to align at E7.
+The window depth sets how many clocks of hits each partition keeps. The own
+windows take their entering and leaving hits from a history of the kept lanes
+(8 lanes of a valid bit and a 6-bit local code a clock), and the mirror windows
+keep the received per-clock counts, so each clock of depth costs 176 flops in a
+partition and nothing else.
+
+We counted the partition's cells at every depth with the flow's own synthesis
+(run ``depth-sweep`` of the runs table, commit 7b032cf). The cells grow by
+exactly the 176 flops a step:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
 
    * - ``WINDOW_DEPTH``
-     - history flops per partition
-     - change against 8
-     - estimated cell area, change after scan
+     - partition cells
+     - flops
+     - cell area (um2, before scan)
    * - 6
-     - 2,256
-     - -624
-     - -16,400 um2
+     - 35,176
+     - 2,332
+     - 202,752
+   * - 7
+     - 35,352
+     - 2,508
+     - 206,275
    * - 8
-     - 2,880
-     - 0
-     - 0
+     - 35,528
+     - 2,684
+     - 209,799
+   * - 9
+     - 35,704
+     - 2,860
+     - 213,322
    * - 10
-     - 3,504
-     - +624
-     - +16,400 um2
+     - 35,880
+     - 3,036
+     - 216,845
 
-The area change counts a scan flop without reset at 26.3 um2. We start at
-depth 8, the planned value in the middle of the acceptable range. The widths
-already hold depth 10, and the depth can move after the first synthesis without
-any other change. The cell counts of the
-first synthesis at depth 8 are recorded below once it has run.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - figure at depth 8
-     - first estimate
-     - first synthesis
-   * - partition cells
-     - 17,000
-     - pending
-   * - partition flops
-     - 4,400
-     - pending
-   * - top cells
-     - 14,000
-     - pending
+The partition's estimate is 17,000 cells (34,000 as the sign-off's planned
+size), and depth 6 comes nearest to it, so ``WINDOW_DEPTH`` is 6 (75 ns). The
+flow maps for delay and counts about 1.8 cells for each cell of an area
+mapping (19,439 cells at depth 8 with an area mapping), which is why the count
+lies above the estimate at every depth. The top holds 9,192 cells with the
+partitions and SRAMs as black boxes, so the whole design has about 150,000
+cells against the estimate of 82,000. We neither pad nor cut the design to
+reach the estimate.
 
 
 Late change

@@ -167,6 +167,17 @@ module trg_ahb (
     end
   end
 
+  // BRIDGE READ DATA
+  // The trigger-domain response is copied into a fabric register before it
+  // drives HRDATA, so the crossing ends at a register and not at the port.
+  logic [10:0] bridge_read_data;
+
+  always_ff @(posedge fab_clk) begin
+    if (state_next == BRIDGE_DONE) begin
+      bridge_read_data <= response_data;
+    end
+  end
+
   // RESPONSE
   assign ahb_hreadyout = ready;
   assign ahb_hresp = (state == ERROR_FIRST) || (state == ERROR_LAST);
@@ -175,7 +186,7 @@ module trg_ahb (
     case (state)
       STATUS:       ahb_hrdata = {30'd0, trig_down, frozen_view};
       HISTORY_DONE: ahb_hrdata = history_data;
-      BRIDGE_DONE:  ahb_hrdata = held_write ? '0 : 32'(response_data);
+      BRIDGE_DONE:  ahb_hrdata = held_write ? '0 : 32'(bridge_read_data);
       default:      ahb_hrdata = '0;
     endcase
   end
