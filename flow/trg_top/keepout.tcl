@@ -1,0 +1,43 @@
+source $::env(TOP_FLOW_DIR)/geometry.tcl
+
+proc to_dbu {box} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [lmap value $box {expr {round($value * $dbu)}}]
+}
+
+# KEEP-OUT
+# Placement and met1 to met4 are barred, met5 straps may cross.
+set tech [[ord::get_db] getTech]
+odb::dbBlockage_create $block {*}[to_dbu $::fp(keepout)]
+foreach layer {met1 met2 met3 met4} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] {*}[to_dbu $::fp(keepout)]
+}
+
+# PARTITION CHANNELS
+# No top cell stands between two partitions, so every ring and polar net is a plain wire.
+foreach box $::fp(channels) {
+  odb::dbBlockage_create $block {*}[to_dbu $box]
+}
+
+# MAP SRAM GAPS
+# The placer would fill the gaps with logic and crowd the SRAM side pins, so only buffers go there.
+foreach box $::fp(map_gaps) {
+  set blockage [odb::dbBlockage_create $block {*}[to_dbu $box]]
+  $blockage setSoft
+}
+
+# TRIGGER WORD REGISTERS
+# The output registers stay in the north strip next to their pins, and the word crosses the die
+# ahead of them.
+set region [odb::dbRegion_create $block trig_word_registers]
+odb::dbBox_create $region {*}[to_dbu $::fp(north_strip)]
+set registers 0
+foreach inst [$block getInsts] {
+  if {[string match u_decide.trig_word* [$inst getName]] && [string match *__*df* [[$inst getMaster] getName]]} {
+    $region addInst $inst
+    incr registers
+  }
+}
+if {$registers != 32} {
+  error "found $registers trig_word registers"
+}

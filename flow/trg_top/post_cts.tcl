@@ -1,0 +1,20 @@
+# PORT BUDGETS ON THE BUILT TREE
+# Port delays count from the mean clock arrival, which exists only once the tree is built, so the
+# constraints are read again before timing repair.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# CLOCK NET RULES
+# Repair after global routing stopped with a heap underflow on trig_clk (GRT-0183) while the tree's
+# nets kept their non-default rule, so the rule is taken off here.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
