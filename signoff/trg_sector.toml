@@ -28,3 +28,121 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by the flow after synthesis"
+
+[[timing.port]]
+name = "patch_*"
+modes = ["func"]
+input_ns = [0.0, 7.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "hot_threshold*"
+modes = ["func"]
+input_ns = [0.0, 7.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "sector_id*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "trig_rst_n"
+modes = ["func"]
+input_ns = [0.0, 7.5]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 7.5]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 7.5]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [-0.1, 7.5]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "ring*_in*"
+modes = ["func"]
+input_ns = [-0.1, 7.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "polar_in*"
+modes = ["func"]
+input_ns = [-0.1, 7.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "report_*"
+modes = ["func"]
+output_ns = [0.0, 7.5]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [-0.2, 7.5]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "ring*_out*"
+modes = ["func"]
+output_ns = [-0.2, 7.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "polar_out*"
+modes = ["func"]
+output_ns = [-0.2, 7.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [-0.1, 20.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [-0.2, 20.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "trig_clk"
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_4"
