@@ -2,6 +2,9 @@ include = "signoff/trg_top.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+sector_views = "build/trg_sector/abstract"
+
 [files]
 synth = "build/trg_top/results/1_synth.v"
 odb = "build/trg_top/results/6_final.odb"
@@ -27,9 +30,9 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "trg_sector"
-lef = "build/trg_sector/views/trg_sector.lef"
+lef = "$sector_views/trg_sector.lef"
 gds = "build/trg_sector/results/6_final.gds"
-lib = { slow = "build/trg_sector/views/trg_sector_ss.lib", typical = "build/trg_sector/views/trg_sector_tt.lib", fast = "build/trg_sector/views/trg_sector_ff.lib" }
+lib = { slow = "$sector_views/trg_sector_slow.lib", fast = "$sector_views/trg_sector_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
