@@ -44,7 +44,7 @@ sector_group() {
 
 # TOP SYNTHESIS AND FLOORPLAN
 top_group() {
-  check top_synth make top-synth TOP_CORES=3
+  check top_synth make top-netlist TOP_CORES=3
   check top_early signoff run signoff/trg_top.toml -j 2 --early build/trg_top/results/1_synth.v \
     --out "$OUT/signoff_top_early"
 }

@@ -71,6 +71,12 @@ $(TOP_STAMPS)/cts-$(TOP_CTS_HASH): | $(TOP_STAMPS)/place-$(TOP_PLACE_HASH)
 	touch $@
 
 top-synth: $(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH)
+
+# The netlist alone, for the landing checks: the partition's views are not needed before the floorplan.
+.PHONY: top-netlist
+top-netlist: $(TOP_SRAM_VIEWS)
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+	cp -p $(TOP_WORK)/results/1_2_yosys.v $(TOP_WORK)/results/1_synth.v
 top-floorplan: $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_HASH)
 top-place: $(TOP_STAMPS)/place-$(TOP_PLACE_HASH)
 top-cts: $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
