@@ -514,11 +514,9 @@ fabric reads through port 1.
 * Write. At each ``trig_clk`` edge while the history is not frozen, the word
   that goes to ``trig_word`` is written at the write pointer W, and W advances
   by one, modulo 1,024. This runs whether RUN is 1 or 0, and a stopped core
-  fills the history with idle words. Writing starts one edge after the
-  trigger domain leaves reset, so the first word after a reset (an idle word)
-  is not written. The SRAM must see no write while the domain is in reset, so
-  the write enable waits for a register that is set at the first edge out of
-  reset.
+  fills the history with idle words. The synchronized reset itself gates the
+  write, so the SRAM sees no write while the trigger domain is in reset and
+  takes the word of the first edge after it.
 * Fill. A fill count holds the number of words written since the last re-arm
   or reset, and stops at 1,024.
 * Freeze. The edge that writes a word with accept = 1 also freezes the history.

@@ -19,26 +19,24 @@ module trg_history (
   localparam logic [10:0] FILL_FULL = 11'd1024;
 
   // WRITE POINTER AND FILL
-  logic        started;
   logic        write_enable;
   logic        freeze;
   logic [9:0]  write_pointer;
   logic [10:0] fill;
   logic [10:0] fill_next;
 
-  // Nothing is written while the trigger domain is in reset, so the SRAM keeps its words.
-  assign write_enable = started && !frozen;
+  // The released reset enables the write, so the SRAM keeps its words while the
+  // domain is in reset and takes the word of the first edge after it.
+  assign write_enable = trig_rst_n && !frozen;
   assign freeze = write_enable && word[31] && !rearm;
   assign fill_next = (fill == FILL_FULL) ? FILL_FULL : fill + 11'd1;
 
   always_ff @(posedge trig_clk or negedge trig_rst_n) begin
     if (!trig_rst_n) begin
-      started <= 1'b0;
       frozen <= 1'b0;
       write_pointer <= '0;
       fill <= '0;
     end else begin
-      started <= 1'b1;
       if (rearm) begin
         frozen <= 1'b0;
       end else if (freeze) begin

@@ -1,0 +1,89 @@
+====
+Runs
+====
+
+One row a run that reached a stage. Timing is at ss (1.60 V, 100 C) with 5%
+derates and 0.35 ns setup uncertainty, hold at ff (1.95 V, -40 C). The
+partition's figures rest on standard cells only. The top's figures rest on the
+SRAMs' typical view with a 10% derate, so they are estimates. Utilization counts
+cells, taps, tree and repair over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - ``depth-sweep``
+     - 7b032cf
+     - trg_sector
+     - synthesis, depths 6 to 10
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 35,176 to 35,880 cells
+   * - ``sector-place-1``
+     - 9ea6d5d
+     - trg_sector
+     - detailed placement
+     - +0.64
+     - 0
+     - -0.22 (ideal clock)
+     - n/a
+     - n/a
+     - 36,363 cells, 55.9%
+   * - ``sector-cts-1``
+     - 9ea6d5d
+     - trg_sector
+     - clock tree and repair
+     - +0.36
+     - 0
+     - +0.05
+     - n/a
+     - n/a
+     - 37,105 cells, 58.7%
+   * - ``sector-route-1``
+     - 9ea6d5d
+     - trg_sector
+     - detailed routing, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 31,800 after two passes
+     - 37,105 cells
+   * - ``top-grt-1``
+     - 9ea6d5d
+     - trg_top
+     - global routing, band B channels 50 um
+     - n/a
+     - n/a
+     - n/a
+     - 2,030
+     - n/a
+     - 13,470 cells
+   * - ``top-grt-2``
+     - 9ea6d5d
+     - trg_top
+     - global routing, band B channels 80 um
+     - +0.80
+     - 0
+     - -0.22
+     - 0
+     - n/a
+     - 13,131 cells
+
+Records:
+
+* ``depth-sweep``: window_depth.rst
+* ``sector-place-1``, ``sector-cts-1``, ``sector-route-1``: sector_first_layout.rst
+* ``top-grt-1``, ``top-grt-2``: top_first_layout.rst
