@@ -51,6 +51,8 @@
   "bench": {
     "top": "trg_tb",
     "files": [
+      "tb/trg_tb_pkg.sv",
+      "tb/trg_ahb_manager.sv",
       "tb/trg_tb.sv"
     ],
     "inc": [],
@@ -65,9 +67,12 @@
       "+test=faces",
       "+test=thresholds",
       "+test=review",
+      "+test=patches",
       "+test=ahb",
       "+test=history",
-      "+test=resets"
+      "+test=rearm",
+      "+test=resets",
+      "+test=crossings"
     ],
     "timescale": "1ns/1ps"
   },

@@ -40,6 +40,8 @@
       "rtl/trg_cfg_bridge.sv",
       "rtl/trg_cfg.sv",
       "rtl/trg_top.sv",
+      "tb/trg_tb_pkg.sv",
+      "tb/trg_ahb_manager.sv",
       "tb/trg_tb.sv"
     ],
     "inc": [],
@@ -54,9 +56,12 @@
       "+test=faces",
       "+test=thresholds",
       "+test=review",
+      "+test=patches",
       "+test=ahb",
       "+test=history",
-      "+test=resets"
+      "+test=rearm",
+      "+test=resets",
+      "+test=crossings"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_sector0"

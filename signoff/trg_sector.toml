@@ -7,6 +7,11 @@ synth = "build/trg_sector/results/1_synth.v"
 odb = "build/trg_sector/results/6_final.odb"
 gds = "build/trg_sector/results/6_final.gds"
 
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/trg_sector_func.sdc"]

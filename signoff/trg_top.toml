@@ -10,6 +10,11 @@ synth = "build/trg_top/results/1_synth.v"
 odb = "build/trg_top/results/6_final.odb"
 gds = "build/trg_top/results/6_final.gds"
 
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/trg_top_func.sdc"]
@@ -68,5 +73,5 @@ from = ["u_history.*"]
 reason = "the frozen level crosses to fab_clk through a two-flop synchronizer"
 
 [[timing.macro_pin]]
-name = ["u_map*/u_ram/u_sram/addr*", "u_map*/u_ram/u_sram/wmask*", "u_history/u_ram*/u_sram/addr*", "u_history/u_ram*/u_sram/wmask*"]
+name = ["u_map*.u_ram.u_sram*addr*", "u_map*.u_ram.u_sram*wmask*", "u_history.u_ram*.u_sram*addr*", "u_history.u_ram*.u_sram*wmask*"]
 reason = "the SRAM views limit slew on address and mask pins to 0.04 ns, which no cell of the kit meets"

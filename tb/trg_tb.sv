@@ -46,9 +46,11 @@ module trg_tb;
   // Probe patch: sector 1, equatorial face 5, pixel 3, whose eight neighbors lie in its own face
   localparam bit [7:0] PROBE_CODE = 8'h53;
   localparam bit [9:0] PROBE_CHANNEL = 10'd1000;
+
+  // Patch sweep
   localparam int SWEEP_CHANNEL = 16;               // channel of patch p is SWEEP_CHANNEL + p on every link
-  localparam int PAIR_FIRST [16] = '{1, 2, 1, 2, 3, 1, 3, 2, 4, 3, 2, 6, 4, 5, 1, 3};
-  localparam int PAIR_SECOND [16] = '{2, 1, 1, 2, 1, 3, 2, 3, 3, 4, 6, 2, 4, 1, 5, 3};
+  localparam int PAIR_FIRST [16] = '{1, 2, 1, 2, 3, 1, 3, 2, 4, 3, 2, 6, 4, 5, 1, 3};     // hits on the inner patch
+  localparam int PAIR_SECOND [16] = '{2, 1, 1, 2, 1, 3, 2, 3, 3, 4, 6, 2, 4, 1, 5, 3};    // hits on its neighbor
 
   // Traffic modes of the background driver
   localparam int TRAFFIC_IDLE = 0;
@@ -1572,7 +1574,9 @@ module trg_tb;
       read_history(wrap(pointer - index), OKAY, 1'b1, word_log[(freeze_cycle - index) % LOG_SIZE], response, data);
     end
 
-    // A frozen history opens no other address
+    // A frozen history opens no other address, and no write
+    expect_error(HISTORY_BASE | 16'(pointer << 2), 1'b1, WORD);
+    expect_error(HISTORY_BASE | 16'(wrap(pointer - 1) << 2), 1'b1, WORD);
     expect_error(16'h9000, 1'b0, WORD);
     expect_error(16'hFFFC, 1'b0, WORD);
     expect_error(16'h0024, 1'b0, WORD);
@@ -1826,8 +1830,8 @@ module trg_tb;
     new_value = old_value ^ 8'hFF;
     @(posedge fab_clk);
     #3;
-    queue_access(SPH_RATIO, write, {24'($urandom), new_value}, WORD, EITHER, !write, {24'b0, old_value}, {24'b0, old_value},
-                 id);
+    queue_access(SPH_RATIO, write, {24'($urandom), new_value}, WORD, EITHER, !write, {24'b0, old_value},
+                 {24'b0, old_value}, id);
     @(posedge fab_clk);
     repeat (cycle) @(posedge fab_clk);
     #(fraction * FAB_PERIOD);
