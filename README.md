@@ -47,7 +47,7 @@ partition does not yet route clean, and no full `signoff` run has been made.
 ## Use
 
 The landing checks are `make ci` (called by `.ci/run`): generated files against their generators, the
-model tests, `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design` at the partition,
+model tests, `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,bench` at the partition,
 the partition through global placement with its floorplan and scan check and `signoff run --early`, and the
 top's netlist with `signoff run --early`. The flow runs by stage: `make sector-synth` to `make sector-final`,
 `make sector-abstract`, then `make top-synth` to `make top-final`. `make xcheck` runs the four-state check.
