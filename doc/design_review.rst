@@ -33,8 +33,8 @@ by their plusarg.
        there is no tie-break, and this case gives four seeds, one in each
        sector.
      - ``+test=ties`` against the model: four-pole ties at both poles, and
-       ties across every ring and polar boundary
-     - pending
+       ties across every ring and polar boundary; model tests (four-pole tie)
+     - passes (bench at 967bbed)
    * - DR-02
      - Polar face vectors written as (135 cos, 135 sin, 171) are 218 long
        instead of 256. Forty hits in face 0 at R = 230 are called spherical,
@@ -46,7 +46,7 @@ by their plusarg.
        the face centers and checks the table to within 1.
      - model tests (face vectors), ``+test=faces`` (one single-face event per
        face at R = 230 and 240)
-     - pending
+     - passes (model tests, bench at 967bbed)
    * - DR-03
      - After a re-arm, an accept k clocks later (k < 1,024) freezes k new words
        and 1,024 - k older ones, from before the last freeze or never written,
@@ -56,8 +56,9 @@ by their plusarg.
      - The freeze loads HIST_PTR and HIST_FILL (held at 1,024). Words beyond
        the fill count are stale.
      - ``+test=history``: freeze, read, re-arm, accepts 10 and 100 clocks
-       later and 20 clocks after reset. Pointer, fill, and no unknown read.
-     - pending
+       later and the earliest accept after reset (about 42 clocks, since RUN
+       resets to 0). Pointer, fill, and no unknown read.
+     - passes (bench at 967bbed)
    * - DR-04
      - Re-arm at trigger edge r and a new accept at r + 1. The frozen flag is
        low for 12.5 ns, which no ``fab_clk`` edge sees in 37.5% of phase
@@ -65,9 +66,10 @@ by their plusarg.
      - high
      - The fabric clears its view of the flag when it issues the re-arm and
        sets it only on a new freeze. The crossing itself changed with R2-2.
-     - ``+test=history``: re-arm at eight ``trig_clk`` to ``fab_clk`` phase
-       offsets, hot_threshold 0, newest word against the model
-     - pending
+     - ``+test=rearm``: re-arm at eight ``trig_clk`` to ``fab_clk`` phase
+       offsets, hot_threshold 0, newest word against the words seen on
+       ``trig_word``
+     - passes (bench at 967bbed)
    * - DR-05
      - ``fab_rst_n`` during a bridge write clears the held address and data,
        and the trigger side writes 0 to address 0, which can drop RUN.
@@ -77,10 +79,10 @@ by their plusarg.
      - Held address, write data and response carry no reset. Only request,
        acknowledge and synchronizers are reset, so a transfer caught by either
        reset lands whole or not at all.
-     - ``+test=resets``: each reset at every edge of one bridge write and one
-       bridge read. No other register changes, a read returns the true value
-       or ERROR.
-     - pending
+     - ``+test=crossings`` and ``+test=resets``: each reset at every edge of
+       one bridge write and one bridge read. No other register changes, a
+       read returns the true value or ERROR.
+     - passes (bench at 967bbed)
    * - DR-06
      - The fabric cannot see ``trig_rst_n``. A history read taken 5 ns after
        it asserts ends OKAY with the logic behind it in reset, and a bridge
@@ -89,10 +91,10 @@ by their plusarg.
      - ``trig_rst_n`` is brought into the fabric domain, asserting at once.
        While it is seen low, all trigger-domain accesses end with ERROR, a
        waiting one too. R2-3 added the second synchronizer.
-     - ``+test=resets``: ``trig_rst_n`` in each ``fab_clk`` cycle of a history
-       read and of a bridge transfer, then an access in the first cycle after
-       release
-     - pending
+     - ``+test=crossings``: ``trig_rst_n`` in each ``fab_clk`` cycle of a
+       history read and of a bridge transfer, then an access in the first
+       cycle after release
+     - passes (bench at 967bbed)
    * - DR-07
      - The partition was sized from the area before scan. Scan replacement of
        4,430 flops adds 27,700 um2, so placement starts at 58.8%, and taps,
@@ -103,7 +105,7 @@ by their plusarg.
        estimate 756 x 605 um.
      - CI floorplan check (utilization), ``utilisation_pct`` of the early
        sign-off run of the partition
-     - pending
+     - passes: 52.09% after scan (run ``sector-place-1``, CI floorplan check)
    * - DR-08
      - Trial synthesis at ss: a signed 16-bit square ends 0.58 to 1.25 ns late
        in one 12.5 ns stage, and no stage holds (R x T)^2 (slack -1.5 to
@@ -114,7 +116,7 @@ by their plusarg.
        or one carry-propagate add, and R x T has a stage of its own.
      - placed-timing runs of the top at ss, ``bench_latency_clocks`` of
        ``+test=workload``
-     - pending
+     - passes at placement: top WNS +1.06 ns placed, +0.80 ns at global route (run ``top-grt-2``); latency 17
    * - DR-09
      - Band B was sized only to clear the keep-out (190 um) but must hold the
        416.54 um history SRAMs. The strip left above them is 19 um short for
@@ -126,7 +128,7 @@ by their plusarg.
        position recomputed from the die.
      - CI floorplan check (band B height, keep-out against the die),
        global-route overflow of the top
-     - pending
+     - passes: band B 577.66 um, keep-out inside it, 0 overflow (run ``top-grt-2``, CI floorplan check)
    * - R2-1
      - Window counts 4, 4 and 3 on pixels 0, 1 and 4 of one face, where pixel 1
        touches the other two, hot_threshold 10. Pixel 1 (sum 11) is hot and
@@ -139,7 +141,7 @@ by their plusarg.
        window count, and a flat-topped cluster may count twice.
      - ``+test=review`` (4, 4, 3 and 6, 6, 1 on every face), ``+test=ties``,
        model
-     - pending
+     - passes (``+test=review``, ``+test=ties``, model tests at 967bbed)
    * - R2-2
      - Freeze, re-arm, then ``fab_rst_n``. The freeze toggle is still 1, the
        fabric's copy restarts at 0, and the fabric takes the difference for a
@@ -150,8 +152,10 @@ by their plusarg.
      - The frozen flag crosses as a level. The fabric masks its view from the
        issue of a re-arm until that handshake is idle. A re-arm that meets a
        freeze restarts the history.
-     - ``+test=history`` (re-arm at eight phase offsets), ``+test=resets``
-     - pending
+     - ``+test=rearm`` (re-arm at eight phase offsets, re-arm meeting a
+       freeze, ``fab_rst_n`` after a freeze and after a re-arm),
+       ``+test=resets``
+     - passes (bench at 967bbed)
    * - R2-3
      - The fabric's reset synchronizer output asserts at any time against
        ``fab_clk``. Read directly by the AHB logic, it can change just before
@@ -161,9 +165,10 @@ by their plusarg.
      - The synchronizer output passes a two-flop ``trg_sync`` on ``fab_clk``
        as ``trig_down``, and only ``trig_down`` is read by AHB and bridge
        logic.
-     - ``+test=resets`` (``trig_rst_n`` in each ``fab_clk`` cycle of a
-       transfer), the crossing check of sign-off
-     - pending
+     - ``+test=crossings`` (``trig_rst_n`` just before a ``fab_clk`` edge
+       while a read waits on the bridge, and in each ``fab_clk`` cycle of a
+       transfer); the crossing check of sign-off has not run yet
+     - passes in the bench (967bbed); crossing check not run
 
 The reviewers also worked through and found sound: the HEALPix table (168 and
 24 neighbors, symmetric, rotation invariant, 15/15/2 boundary sets), the ring
