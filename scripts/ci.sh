@@ -34,24 +34,44 @@ function_group() {
   check sector_function signoff run signoff/trg_sector.toml -j 6 --only lock,design,bench --out "$OUT/signoff_sector"
 }
 
-# PARTITION THROUGH GLOBAL PLACEMENT
-sector_group() {
-  check sector_place make ci-place NUM_CORES=4
-  check sector_floorplan make check-floorplan-sector
-  check sector_early signoff run signoff/trg_sector.toml -j 2 --early build/trg_sector/results/3_3_place_gp.odb \
-    --out "$OUT/signoff_sector_early"
+# A check that must fail: name, then the command, which passes here only when it exits non-zero.
+check_fails() {
+  local name=$1
+  shift
+  check "$name" bash -c '! "$@"' _ "$@"
 }
 
-# TOP SYNTHESIS AND FLOORPLAN
+# OWN CHECKS
+own_group() {
+  check xcheck bash scripts/xcheck.sh
+  check_fails xcheck_without_reset bash scripts/xcheck.sh +skip_trig_reset
+}
+
+# PARTITION THROUGH GLOBAL PLACEMENT, THEN THE TOP PLACED ON ITS OUTLINE
+placement_group() {
+  check sector_place make ci-place NUM_CORES=4
+  check sector_floorplan make check-floorplan-sector
+  check sector_outline make sector-outline NUM_CORES=2
+  check sector_early signoff run signoff/trg_sector.toml -j 2 --early build/trg_sector/results/3_3_place_gp.odb \
+    --out "$OUT/signoff_sector_early" &
+  check top_place make top-place TOP_CORES=4
+  check top_floorplan make check-floorplan-top
+  check_fails top_floorplan_bad_layers openroad -python -no_splash -exit scripts/check_floorplan.py --level top \
+    --config tests/cases/floorplan_top_met4.mk --odb build/trg_top/results/3_place.odb --rtl rtl
+  wait
+}
+
+# TOP NETLIST
 top_group() {
-  check top_synth make top-netlist TOP_CORES=3
-  check top_early signoff run signoff/trg_top.toml -j 2 --early build/trg_top/results/1_synth.v \
+  check top_netlist make top-netlist TOP_CORES=2 TOP_WORK=$PWD/build/trg_top_netlist
+  check top_early signoff run signoff/trg_top.toml -j 2 --early build/trg_top_netlist/results/1_synth.v \
     --out "$OUT/signoff_top_early"
 }
 
 model_group &
+own_group &
 function_group &
-sector_group &
+placement_group &
 top_group &
 wait
 
