@@ -19,8 +19,9 @@ partition does not yet route clean, and no full `signoff` run has been made.
 | trigger clock | 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.35 ns | partition WNS +0.36 ns after the tree; top +0.80 ns at global route | `sector-cts-1`, `top-grt-2`, 9ea6d5d |
 | hold | at ff, 0.05 ns | partition +0.05 ns; top -0.22 ns (into `u_sector0/scan_in[0]`) | same |
 | fabric clock | 50 MHz, asynchronous | top WNS +2.99 ns, crossing bounds +4.27 ns | `top-grt-2`, 9ea6d5d |
-| throughput | 8 hits and 1 word a clock | 8 hits, 1 word a clock (bench) | bench `test=workload`, see below |
-| latency | at most 18 clocks | 17 clocks (bench) | bench `test=workload` |
+| throughput | 8 hits and 1 word a clock | 8 hits, 1 word a clock | bench `test=workload`, 967bbed |
+| latency | at most 18 clocks | 17 clocks | bench `test=workload`, 967bbed |
+| testbench | all runs pass, coverage 90%, mutants 85% and 70% | 12 of 12 runs, 100% of lines and 99.2% of branches, 29 of 30 and 19 of 20 mutants | `signoff --only bench,coverage,mutants`, 967bbed |
 | partition outline | 1.25:1, 52% starting utilization | 1.2504:1, 52.09% (734.62 x 587.52 um) | `sector-place-1`, 9ea6d5d |
 | partition routing | met1 to met4, clean | not routed: 31,800 violations after two passes | `sector-route-1` |
 | top routing | met1 to met5, power on met4 and met5 | global route, 0 overflow | `top-grt-2` |
