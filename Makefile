@@ -35,7 +35,8 @@ SECTOR_FLOORPLAN_HASH := $(call stage_hash,$(SECTOR_SYNTH_HASH),FLOORPLAN,$(addp
 SECTOR_PLACE_HASH := $(call stage_hash,$(SECTOR_FLOORPLAN_HASH),PLACEMENT,$(addprefix $(SECTOR_FLOW)/, \
   place.tcl padding.tcl))
 SECTOR_CTS_HASH := $(call stage_hash,$(SECTOR_PLACE_HASH),CLOCK TREE,$(SECTOR_FLOW)/cts.tcl)
-SECTOR_ROUTE_HASH := $(call stage_hash,$(SECTOR_CTS_HASH),ROUTING,$(SECTOR_FLOW)/global_route.tcl)
+SECTOR_ROUTE_HASH := $(call stage_hash,$(SECTOR_CTS_HASH),ROUTING,$(addprefix $(SECTOR_FLOW)/, \
+  global_route.tcl antenna.tcl))
 SECTOR_FINAL_HASH := $(call stage_hash,$(SECTOR_ROUTE_HASH),FINISH,)
 
 SECTOR_STAGES := synth floorplan place cts route final
@@ -85,26 +86,36 @@ $(SECTOR_STAMPS)/final-%: | $(SECTOR_STAMPS)/route-$(SECTOR_ROUTE_HASH)
 	$(SECTOR_ORFS) do-finish do-gds
 	touch $@
 
-# Views for the top from a built stage (4_cts lets the top start before routing).
+# Views for the top from a built stage (4_cts lets the top start before routing). They are
+# written aside and replace the old set at once, because the top reads them.
 SECTOR_ABSTRACT_SOURCE ?= 6_final
 
 .PHONY: sector-abstract
 sector-abstract: export SECTOR_ABSTRACT_SOURCE := $(SECTOR_ABSTRACT_SOURCE)
 sector-abstract: export FLOW_HOME := $(FLOW_HOME)
 sector-abstract:
-	mkdir -p $(SECTOR_WORK)/abstract
+	rm -rf $(SECTOR_WORK)/abstract.new
+	mkdir -p $(SECTOR_WORK)/abstract.new
 	cd $(SECTOR_WORK) && for corner in slow fast; do \
-	  SECTOR_CORNER=$$corner $(SECTOR_OPENROAD) $(CURDIR)/$(SECTOR_FLOW)/abstract.tcl || exit 1; \
+	  SECTOR_CORNER=$$corner SECTOR_ABSTRACT=abstract.new $(SECTOR_OPENROAD) $(CURDIR)/$(SECTOR_FLOW)/abstract.tcl \
+	    || exit 1; \
 	done
+	rm -rf $(SECTOR_WORK)/abstract
+	mv $(SECTOR_WORK)/abstract.new $(SECTOR_WORK)/abstract
 
 .PHONY: sector-outline
 sector-outline: sector-floorplan
 	mkdir -p $(SECTOR_WORK)/abstract
 	cd $(SECTOR_WORK) && $(SECTOR_OPENROAD) $(CURDIR)/$(SECTOR_FLOW)/outline.tcl
 
-.PHONY: sector-image
+.PHONY: sector-image sector-routed-image
 sector-image: sector-place
-	cd $(SECTOR_WORK) && QT_QPA_PLATFORM=offscreen $(SECTOR_OPENROAD) $(CURDIR)/$(SECTOR_FLOW)/image.tcl
+	cd $(SECTOR_WORK) && SECTOR_IMAGE_SOURCE=3_place SECTOR_IMAGE=placed.png QT_QPA_PLATFORM=offscreen \
+	  $(SECTOR_OPENROAD) $(CURDIR)/$(SECTOR_FLOW)/image.tcl
+
+sector-routed-image: sector-final
+	cd $(SECTOR_WORK) && SECTOR_IMAGE_SOURCE=6_final SECTOR_IMAGE=routed.png QT_QPA_PLATFORM=offscreen \
+	  $(SECTOR_OPENROAD) $(CURDIR)/$(SECTOR_FLOW)/image.tcl
 
 # CI
 # The partition through global placement, then its grid, and its constraints in both modes. Any
@@ -135,3 +146,5 @@ ci:
 
 xcheck:
 	bash scripts/xcheck.sh
+
+include flow/scan.mk

@@ -29,20 +29,23 @@ module trg_window
     return total;
   endfunction
 
-  // HIT HISTORY
-  // Hits are kept per lane rather than as 48 per-clock counts (56 bits a clock against
-  // 192), and each window decodes the clock that enters and the clock that leaves. Entry
-  // j holds the hits of j + 1 clocks ago. The two extra entries delay the own windows to
-  // E7, where the mirror windows arrive.
+  // PER-CLOCK COUNTS
+  // The lanes are decoded once, into the count of each patch, and every patch keeps the
+  // history of its own counts. Window logic then needs no wire from the other patches.
+  // Entry j holds the count of j + 1 clocks ago. The two extra entries delay the own
+  // windows to E7, where the mirror windows arrive.
   localparam int HISTORY = WINDOW_DEPTH + 2;
   localparam int FACES = 3;
 
-  logic [HISTORY-1:0][LANES-1:0]      kept_history;
-  logic [HISTORY-1:0][LANES-1:0][5:0] patch_history;
+  logic [PATCHES-1:0][COUNT_W-1:0]              count;
+  logic [HISTORY-1:0][PATCHES-1:0][COUNT_W-1:0] count_history;
+
+  for (genvar patch = 0; patch < PATCHES; patch++) begin : g_count
+    assign count[patch] = tally(hit_kept, hit_patch, patch);
+  end
 
   always_ff @(posedge trig_clk) begin
-    kept_history <= {kept_history[HISTORY-2:0], hit_kept};
-    patch_history <= {patch_history[HISTORY-2:0], hit_patch};
+    count_history <= {count_history[HISTORY-2:0], count};
   end
 
   // OWN WINDOWS
@@ -52,8 +55,8 @@ module trg_window
     end else begin
       for (int patch = 0; patch < PATCHES; patch++) begin
         window[patch] <= window[patch]
-                         + WINDOW_W'(tally(kept_history[1], patch_history[1], patch))
-                         - WINDOW_W'(tally(kept_history[HISTORY-1], patch_history[HISTORY-1], patch));
+                         + WINDOW_W'(count_history[1][patch])
+                         - WINDOW_W'(count_history[HISTORY-1][patch]);
       end
     end
   end
@@ -74,14 +77,25 @@ module trg_window
     return total;
   endfunction
 
+  logic [FACES-1:0][COUNT_W-1:0]              face_count;
+  logic [HISTORY-1:0][FACES-1:0][COUNT_W-1:0] face_history;
+
+  for (genvar face = 0; face < FACES; face++) begin : g_face_count
+    assign face_count[face] = face_tally(hit_kept, hit_patch, face);
+  end
+
+  always_ff @(posedge trig_clk) begin
+    face_history <= {face_history[HISTORY-2:0], face_count};
+  end
+
   always_ff @(posedge trig_clk or negedge trig_rst_n) begin
     if (!trig_rst_n) begin
       face_window <= '0;
     end else begin
       for (int face = 0; face < FACES; face++) begin
         face_window[face] <= face_window[face]
-                             + WINDOW_W'(face_tally(kept_history[1], patch_history[1], face))
-                             - WINDOW_W'(face_tally(kept_history[HISTORY-1], patch_history[HISTORY-1], face));
+                             + WINDOW_W'(face_history[1][face])
+                             - WINDOW_W'(face_history[HISTORY-1][face]);
       end
     end
   end
@@ -98,11 +112,11 @@ module trg_window
       south_window <= '0;
     end else begin
       north_window <= north_window
-                      + WINDOW_W'(tally(kept_history[0], patch_history[0], NORTH_POLE))
-                      - WINDOW_W'(tally(kept_history[WINDOW_DEPTH], patch_history[WINDOW_DEPTH], NORTH_POLE));
+                      + WINDOW_W'(count_history[0][NORTH_POLE])
+                      - WINDOW_W'(count_history[WINDOW_DEPTH][NORTH_POLE]);
       south_window <= south_window
-                      + WINDOW_W'(tally(kept_history[0], patch_history[0], SOUTH_POLE))
-                      - WINDOW_W'(tally(kept_history[WINDOW_DEPTH], patch_history[WINDOW_DEPTH], SOUTH_POLE));
+                      + WINDOW_W'(count_history[0][SOUTH_POLE])
+                      - WINDOW_W'(count_history[WINDOW_DEPTH][SOUTH_POLE]);
     end
   end
 
@@ -113,8 +127,8 @@ module trg_window
   logic [RING_W-1:0] to_previous;
 
   for (genvar index = 0; index < RING_PATCHES; index++) begin : g_ring
-    assign to_next[index*COUNT_W +: COUNT_W] = tally(hit_kept, hit_patch, next_patch(index));
-    assign to_previous[index*COUNT_W +: COUNT_W] = tally(hit_kept, hit_patch, previous_patch(index));
+    assign to_next[index*COUNT_W +: COUNT_W] = count[next_patch(index)];
+    assign to_previous[index*COUNT_W +: COUNT_W] = count[previous_patch(index)];
   end
 
   always_ff @(posedge trig_clk) begin

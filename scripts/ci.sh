@@ -58,6 +58,9 @@ placement_group() {
   check top_floorplan make check-floorplan-top
   check_fails top_floorplan_bad_layers openroad -python -no_splash -exit scripts/check_floorplan.py --level top \
     --config tests/cases/floorplan_top_met4.mk --odb build/trg_top/results/3_place.odb --rtl rtl
+  check scan_shift_sector make scan-shift-sector SCAN_SECTOR_ODB=$PWD/build/trg_sector/results/3_3_place_gp.odb
+  check scan_shift_top make scan-shift-top SCAN_SECTOR_ODB=$PWD/build/trg_sector/results/3_3_place_gp.odb
+  check scan_shift_swap make scan-shift-swap SCAN_SECTOR_ODB=$PWD/build/trg_sector/results/3_3_place_gp.odb
   wait
 }
 

@@ -34,5 +34,5 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
-write_timing_model -library_name trg_sector_$corner abstract/trg_sector_$corner.lib
-write_abstract_lef -bloat_occupied_layers abstract/trg_sector.lef
+write_timing_model -library_name trg_sector_$corner $::env(SECTOR_ABSTRACT)/trg_sector_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(SECTOR_ABSTRACT)/trg_sector.lef

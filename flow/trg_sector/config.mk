@@ -48,6 +48,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export POST_GLOBAL_PLACE_TCL = $(SECTOR_FLOW)/place.tcl
 export PRE_DETAIL_PLACE_TCL = $(SECTOR_FLOW)/padding.tcl
+# Repairs keep 30% of the slew and capacitance limits free. Antenna diodes and the detailed
+# router's detours load the nets after the last repair, and took a few up to 23% over the limit.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
 
 # CLOCK TREE
 # Timing is repaired in the hook, after the constraints are read again against the built tree.
@@ -58,4 +62,7 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
 # ROUTING
+# Antennas are repaired once in the hook with a margin, in place of the flow's own pass.
 export PRE_GLOBAL_ROUTE_TCL = $(SECTOR_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SECTOR_FLOW)/antenna.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =

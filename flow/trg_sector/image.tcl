@@ -1,6 +1,6 @@
-read_db results/3_place.odb
+read_db results/$::env(SECTOR_IMAGE_SOURCE).odb
 save_image -resolution 1.0 \
     -display_option {{Nets/Power} false} \
     -display_option {{Nets/Ground} false} \
     -display_option {{Instances/Physical/*} false} \
-    placed.png
+    $::env(SECTOR_IMAGE)

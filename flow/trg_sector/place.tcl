@@ -49,8 +49,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set source_net [[$inst findITerm Q] getNet]
     }
 
-    # The output was tied low in the netlist. The chain now drives it, through the port buffer
-    # where there is one.
+    # The output was tied low in the netlist. The chain now drives it through the port buffer,
+    # which the placer leaves out on a tied port, so one is added there. Without it the last
+    # flop's own loads would share the port's net.
     set output [$block findBTerm "scan_out\[$chain\]"]
     set driver [[$output getNet] getFirstOutput]
     if {$driver ne "NULL" && [::is_buffer $driver]} {
@@ -58,8 +59,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         $input disconnect
         $input connect $source_net
     } else {
+        set port_net [odb::dbNet_create $block "scan_out_port$chain"]
         $output disconnect
-        $output connect $source_net
+        $output connect $port_net
+        set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_4] "scan_out_buffer$chain"]
+        [$buffer findITerm A] connect $source_net
+        [$buffer findITerm X] connect $port_net
+        set pin [$output getBBox]
+        $buffer setLocation [$pin xMin] [[$block getCoreArea] yMin]
+        $buffer setPlacementStatus PLACED
     }
     utl::info FLW 903 "Scan chain $chain: [expr {$last - $first + 1}] flops."
 }
