@@ -875,11 +875,17 @@ interface description gives the current values.
 Window depth
 ============
 
-The window depth sets how many clocks of hits each partition keeps. The own
-windows take their entering and leaving hits from a history of the kept lanes
-(8 lanes of a valid bit and a 6-bit local code a clock), and the mirror windows
-keep the received per-clock counts, so each clock of depth costs 176 flops in a
-partition and nothing else.
+The window depth sets how many clocks of hits each partition keeps. Each own
+patch keeps the history of its own per-clock counts (4 bits a clock, two
+entries more than the depth so that the own windows reach E7), and the mirror
+windows keep the received per-clock counts, so each clock of depth costs 312
+flops in a partition.
+
+The first version of the window unit kept the kept lanes instead (8 lanes of a
+valid bit and a 6-bit local code, 176 flops a clock) and decoded them at every
+window. That version did not route on met1 to met4 (run ``sector-route-1``), so
+the unit now decodes the lanes once (run ``sector-route-2``, 29,219 cells at
+depth 6). The sweep below was made on the first version.
 
 We counted the partition's cells at every depth with the flow's own synthesis
 (run ``depth-sweep`` of the runs table, commit 7b032cf). The cells grow by
@@ -914,11 +920,11 @@ exactly the 176 flops a step:
      - 216,845
 
 The partition's estimate is 17,000 cells (34,000 as the sign-off's planned
-size), and depth 6 comes nearest to it, so ``WINDOW_DEPTH`` is 6 (75 ns). The
-flow maps for delay and counts about 1.8 cells for each cell of an area
+size), and depth 6 comes nearest to it, so ``WINDOW_DEPTH`` is 6 (75 ns). With the present window unit the step is
+312 flops and depth 6 is still the nearest. The flow maps for delay and counts about 1.8 cells for each cell of an area
 mapping (19,439 cells at depth 8 with an area mapping), which is why the count
 lies above the estimate at every depth. The top holds 9,192 cells with the
-partitions and SRAMs as black boxes, so the whole design has about 150,000
+partitions and SRAMs as black boxes, so the whole design has about 126,000 (with the present window unit)
 cells against the estimate of 82,000. We neither pad nor cut the design to
 reach the estimate.
 

@@ -81,9 +81,31 @@ cells, taps, tree and repair over the core.
      - 0
      - n/a
      - 13,131 cells
+   * - ``sector-route-2``
+     - 00d3703
+     - trg_sector
+     - detailed routing, antennas, fill, GDS
+     - +0.09 (after repair, global-route parasitics)
+     - 0
+     - > 0
+     - 0
+     - 0 after 12 passes
+     - 29,219 cells after synthesis, 59.4% before diodes
+   * - ``signoff-sector-1``
+     - 00d3703
+     - trg_sector
+     - full sign-off run
+     - +0.31
+     - 0
+     - +0.037
+     - n/a
+     - 0 (KLayout deck), LVS clean
+     - 248,070 um2 of cells, 60.6%
 
 Records:
 
 * ``depth-sweep``: window_depth.rst
 * ``sector-place-1``, ``sector-cts-1``, ``sector-route-1``: sector_first_layout.rst
 * ``top-grt-1``, ``top-grt-2``: top_first_layout.rst
+* ``sector-route-2``: sector_routing.rst
+* ``signoff-sector-1``: sector_signoff.rst

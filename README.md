@@ -9,27 +9,31 @@ hits. Two SRAMs keep the last 1,024 trigger words, frozen on an accepted word an
 
 ![trg_top after placement](runs/trg_top_placed.png)
 
-The design is **not signed off**. Both levels are placed on their floorplans with timing met at ss; the
-partition does not yet route clean, and no full `signoff` run has been made.
+The routed partition is in `runs/trg_sector_routed.png`.
+
+The design is **not signed off**. The partition is routed clean and its first full `signoff` run passed
+26 checks and failed on slew, capacitance and scan-output buffers (run `signoff-sector-1`). The top is
+placed on its floorplan with timing met at ss, and is not routed yet.
 
 ## Targets and results
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| trigger clock | 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.35 ns | partition WNS +0.36 ns after the tree; top +0.80 ns at global route | `sector-cts-1`, `top-grt-2`, 9ea6d5d |
-| hold | at ff, 0.05 ns | partition +0.05 ns; top -0.22 ns (into `u_sector0/scan_in[0]`) | same |
+| trigger clock | 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.35 ns | partition +0.31 ns routed and extracted; top +0.80 ns at global route | `signoff-sector-1`, 00d3703; `top-grt-2`, 9ea6d5d |
+| hold | at ff, 0.05 ns | partition +0.037 ns routed; top -0.22 ns (into `u_sector0/scan_in[0]`) | same |
 | fabric clock | 50 MHz, asynchronous | top WNS +2.99 ns, crossing bounds +4.27 ns | `top-grt-2`, 9ea6d5d |
 | throughput | 8 hits and 1 word a clock | 8 hits, 1 word a clock | bench `test=workload`, 967bbed |
 | latency | at most 18 clocks | 17 clocks | bench `test=workload`, 967bbed |
 | testbench | all runs pass, coverage 90%, mutants 85% and 70% | 12 of 12 runs, 100% of lines and 99.2% of branches, 29 of 30 and 19 of 20 mutants | `signoff --only bench,coverage,mutants`, 967bbed |
-| partition outline | 1.25:1, 52% starting utilization | 1.2504:1, 52.09% (734.62 x 587.52 um) | `sector-place-1`, 9ea6d5d |
-| partition routing | met1 to met4, clean | not routed: 31,800 violations after two passes | `sector-route-1` |
+| partition outline | 1.25:1, 52% starting utilization | 1.2501:1, 52.00% (737.84 x 590.24 um), 60.6% routed | `sector-route-2`, 00d3703 |
+| partition routing | met1 to met4, clean | 0 violations, DRC and LVS clean, antennas clean | `signoff-sector-1`, 00d3703 |
+| partition sign-off | SIGNOFF PASS | FAIL: electrical (76 slew, 8 capacitance pins, 3 scan outputs unbuffered) | `signoff-sector-1`, 00d3703 |
 | top routing | met1 to met5, power on met4 and met5 | global route, 0 overflow | `top-grt-2` |
 | channels | at most 40 um | 39.56 um and 38.08 um | `top-grt-2` |
 | keep-out | 150 x 150 um at 40% from east, 35% from south | x 1197.91 to 1347.91, y 757.05 to 907.05 on a 2121.52 x 2377.28 um die, no cell, no met1 to met4 | `top-grt-2` |
-| static IR drop | 3% per rail (1.5% top, 1.5% partition) | not measured yet | |
+| static IR drop | 3% per rail (1.5% top, 1.5% partition) | partition 0.04% with ideal supplies at its pins; top not measured | `signoff-sector-1` |
 | flat timing | both levels with extracted parasitics | not run yet | |
-| cells | 82,000 estimated | 4 x 35,176 + 9,162 = 149,866 after synthesis, window depth 6 | `depth-sweep`, 7b032cf |
+| cells | 82,000 estimated | 4 x 29,219 + 9,162 = 126,038 after synthesis, window depth 6 | `sector-route-2`, 00d3703 |
 
 ## Layout of the repository
 
