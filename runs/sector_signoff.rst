@@ -43,5 +43,7 @@ Open after this run:
 * Three scan outputs are driven straight from the chains' last flops. The
   flow's port buffering runs before the chains are stitched, so the stitching
   must end each chain on a buffer.
+* A second run with ``--record`` gave the same verdict and figures and wrote
+  ``runs/signoff.csv``, so the record check can compare from now on.
 * The static drop is computed with the supplies ideal at the partition's met4
   pins. The top's own share is measured at the top.
