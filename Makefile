@@ -36,7 +36,7 @@ SECTOR_PLACE_HASH := $(call stage_hash,$(SECTOR_FLOORPLAN_HASH),PLACEMENT,$(addp
   place.tcl padding.tcl))
 SECTOR_CTS_HASH := $(call stage_hash,$(SECTOR_PLACE_HASH),CLOCK TREE,$(SECTOR_FLOW)/cts.tcl)
 SECTOR_ROUTE_HASH := $(call stage_hash,$(SECTOR_CTS_HASH),ROUTING,$(addprefix $(SECTOR_FLOW)/, \
-  global_route.tcl antenna.tcl))
+  global_route.tcl antenna.tcl detail_route.tcl))
 SECTOR_FINAL_HASH := $(call stage_hash,$(SECTOR_ROUTE_HASH),FINISH,)
 
 SECTOR_STAGES := synth floorplan place cts route final

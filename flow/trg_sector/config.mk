@@ -62,7 +62,9 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
 # ROUTING
-# Antennas are repaired once in the hook with a margin, in place of the flow's own pass.
+# Antennas are repaired once after global routing, with a margin, in place of the flow's own
+# pass. Slew and capacitance are repaired again before detailed routing, with the diodes in place.
 export PRE_GLOBAL_ROUTE_TCL = $(SECTOR_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SECTOR_FLOW)/antenna.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export PRE_DETAIL_ROUTE_TCL = $(SECTOR_FLOW)/detail_route.tcl
