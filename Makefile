@@ -96,7 +96,7 @@ sector-abstract: export FLOW_HOME := $(FLOW_HOME)
 sector-abstract:
 	rm -rf $(SECTOR_WORK)/abstract.new
 	mkdir -p $(SECTOR_WORK)/abstract.new
-	cd $(SECTOR_WORK) && for corner in slow fast; do \
+	cd $(SECTOR_WORK) && for corner in slow typical fast; do \
 	  SECTOR_CORNER=$$corner SECTOR_ABSTRACT=abstract.new $(SECTOR_OPENROAD) $(CURDIR)/$(SECTOR_FLOW)/abstract.tcl \
 	    || exit 1; \
 	done

@@ -2,6 +2,7 @@ set corner $::env(SECTOR_CORNER)
 set stage $::env(SECTOR_ABSTRACT_SOURCE)
 set libraries [dict create \
     slow sky130_fd_sc_hd__ss_100C_1v60.lib \
+    typical sky130_fd_sc_hd__tt_025C_1v80.lib \
     fast sky130_fd_sc_hd__ff_n40C_1v95.lib]
 
 # One corner a session, because a view written with several corners loaded takes the slow

@@ -7,19 +7,29 @@ export DESIGN_NICKNAME = trg_top
 export PLATFORM = sky130hd
 
 # VIEWS
-# The SRAM views are run-time copies with antenna areas and without the 0.04 ns slew limit.
+# The SRAM views are run-time copies with antenna areas and without the 0.04 ns slew limit. The
+# partition's LEF is a run-time copy with antenna areas on its inputs.
 KIT_VIEWS ?= $(BUILD_DIR)/kit
 SECTOR_VIEWS ?= $(BUILD_DIR)/trg_sector/abstract
-SECTOR_LEF ?= $(SECTOR_VIEWS)/trg_sector.lef
+SECTOR_LEF ?= $(KIT_VIEWS)/trg_sector.lef
+SECTOR_GDS ?= $(BUILD_DIR)/trg_sector/results/6_final.gds
 SRAMS = sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIBS = $(foreach sram,$(SRAMS),$(KIT_VIEWS)/$(sram)_TT_1p8V_25C.lib)
 STDCELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(KIT_VIEWS)/$(sram).lef) $(SECTOR_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
 export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+
+# Until the partition is routed, its GDS is missing and its cell stays empty in the top's GDS.
+ifneq ($(wildcard $(SECTOR_GDS)),)
+  export ADDITIONAL_GDS += $(SECTOR_GDS)
+else
+  export GDS_ALLOW_EMPTY = trg_sector
+endif
 
 # Until the partition has timing views it is a black box with the outline LEF alone.
 ifeq ($(words $(wildcard $(SECTOR_VIEWS)/trg_sector_slow.lib $(SECTOR_VIEWS)/trg_sector_fast.lib)),2)
@@ -65,6 +75,7 @@ export TOP_MACRO_HALO = 5
 export TOP_KEEPOUT_SIZE = 150
 export TOP_KEEPOUT_FROM_EAST = 0.40
 export TOP_KEEPOUT_FROM_SOUTH = 0.35
+export TOP_KEEPOUT_GAP = 2
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/keepout.tcl
@@ -77,7 +88,27 @@ export PLACE_DENSITY = 0.55
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 
+# Repair keeps half the slew limit in hand, since the diodes that antenna repair adds later load
+# the nets they protect.
+export SLEW_MARGIN = 50
+
 # CLOCK TREE AND TIMING REPAIR
-export HOLD_SLACK_MARGIN = 0.05
-export SKIP_CTS_REPAIR_TIMING = 1
+# The partition trunk and the north strip root are placed before the tree is built, and joined to
+# it and balanced afterwards.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export TOP_TRUNK_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export TOP_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_8
+export TOP_CLOCK_GROUP = 100
+export TOP_CLOCK_SLEW = 0.15
+export TOP_GATE_LATE = 0.25
+export TOP_LEAF_EARLY = 0.2
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 0.2
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+# The flow's own antenna repair after global routing is replaced by one with a ratio margin.
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_grt.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

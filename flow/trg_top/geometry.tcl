@@ -141,6 +141,9 @@ set ::fp(keepout) [list \
   [expr {$keepout_x - $keepout_size / 2}] [expr {$keepout_y - $keepout_size / 2}] \
   [expr {$keepout_x + $keepout_size / 2}] [expr {$keepout_y + $keepout_size / 2}]]
 lassign $::fp(keepout) keepout_x0 keepout_y0 keepout_x1 keepout_y1
+set keepout_gap $::env(TOP_KEEPOUT_GAP)
+set ::fp(keepout_cells) [list [expr {$keepout_x0 - $keepout_gap}] [expr {$keepout_y0 - $keepout_gap}] \
+  [expr {$keepout_x1 + $keepout_gap}] [expr {$keepout_y1 + $keepout_gap}]]
 
 # HISTORY SRAMS
 # The west SRAM lines up with the inner edge of the west side strip, so that the strip runs on down

@@ -13,6 +13,10 @@ foreach layer {met1 met2 met3 met4} {
   odb::dbObstruction_create $block [$tech findLayer $layer] {*}[to_dbu $::fp(keepout)]
 }
 
+# A cell flush with the keep-out would have its met1 pins closer to the obstruction than the
+# spacing rule allows, so cells stay a small gap away.
+odb::dbBlockage_create $block {*}[to_dbu $::fp(keepout_cells)]
+
 # PARTITION CHANNELS
 # No top cell stands between two partitions, so every ring and polar net is a plain wire.
 foreach box $::fp(channels) {

@@ -1,6 +1,10 @@
-# PORT BUDGETS ON THE BUILT TREE
-# Port delays count from the mean clock arrival, which exists only once the tree is built, so the
-# constraints are read again before timing repair.
+# BALANCE
+source $::env(TOP_FLOW_DIR)/clock_balance.tcl
+detailed_placement
+
+# PORT BUDGETS ON THE BALANCED TREE
+# Port delays count from the mean clock arrival, which exists only once the tree is built and
+# balanced, so the constraints are read again before timing repair.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement

@@ -33,8 +33,9 @@ proc cut_rows_at {box} {
 }
 
 # ROWS
-# Neither the keep-out nor a channel between partitions may hold a cell, tap cells included.
-cut_rows_at $::fp(keepout)
+# Neither the keep-out with its gap nor a channel between partitions may hold a cell, tap cells
+# included.
+cut_rows_at $::fp(keepout_cells)
 foreach box $::fp(channels) {
   cut_rows_at $box
 }

@@ -5,6 +5,7 @@ TOP_KIT ?= $(TOP_PROJECT)/build/kit
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_CORES ?= 4
 TOP_SECTOR_LEF ?= $(TOP_PROJECT)/build/trg_sector/abstract/trg_sector.lef
+TOP_SECTOR_DB ?= $(firstword $(wildcard $(addprefix $(TOP_PROJECT)/build/trg_sector/results/,6_final.odb 4_cts.odb)))
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
@@ -20,26 +21,38 @@ TOP_SRAMS = sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8
 TOP_SRAM_VIEWS = $(foreach sram,$(TOP_SRAMS),$(TOP_KIT)/$(sram).lef $(TOP_KIT)/$(sram)_TT_1p8V_25C.lib)
 
 .PHONY: top-views top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route \
-  top-final top-placed-image top-clean check-floorplan check-floorplan-top check-floorplan-sector
+  top-final top-placed-image top-routed-image top-clock-check top-clean check-floorplan check-floorplan-top \
+  check-floorplan-sector
 
-# RUN-TIME SRAM VIEWS
+# RUN-TIME VIEWS
 $(TOP_SRAM_VIEWS) &: $(TOP_FLOW)/sram_views.tcl
 	tclsh $< $(TOP_KIT)
 
-top-views: $(TOP_SRAM_VIEWS)
+# The partition's LEF takes the antenna areas of the cells at its pins from the partition's database.
+$(TOP_KIT)/trg_sector.lef: $(TOP_SECTOR_LEF) $(TOP_SECTOR_DB) $(TOP_FLOW)/sector_lef.tcl
+	CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef SECTOR_DB=$(TOP_SECTOR_DB) \
+	  SECTOR_LEF=$(TOP_SECTOR_LEF) OUTPUT_LEF=$@ openroad -no_splash -exit $(TOP_FLOW)/sector_lef.tcl
+
+top-views: $(TOP_SRAM_VIEWS) $(TOP_KIT)/trg_sector.lef
 
 # STAGE STAMPS
-# ORFS follows its own inputs only, so each stamp is named after a hash of the scripts, settings and
-# views that its stage reads, and of the stamp before it. A new hash clears that stage and the later ones.
-top_hash = $(shell (echo $(1); cat $(2) /dev/null 2>/dev/null) | sha256sum | cut -c1-16)
+# ORFS follows its own inputs only, so each stamp is named after a hash of the stamp before it, the
+# stage's sections of the settings, and the scripts and views that the stage reads. A new hash
+# clears that stage and the later ones.
+top_hash = $(shell (echo $(1); sed -n '/^\# \($(2)\)$$/,/^\# [A-Z][A-Z ]*$$/p' $(TOP_FLOW)/config.mk; \
+  cat $(3) /dev/null 2>/dev/null) | sha256sum | cut -c1-16)
 
-TOP_SYNTH_HASH := $(call top_hash,synth,$(wildcard $(TOP_PROJECT)/rtl/*.sv) $(TOP_FLOW)/config.mk \
-  $(TOP_PROJECT)/constraints/trg_top_func.sdc $(TOP_FLOW)/scan_replace.tcl $(TOP_FLOW)/sram_views.tcl \
-  $(wildcard $(dir $(TOP_SECTOR_LEF))trg_sector_*.lib))
-TOP_FLOORPLAN_HASH := $(call top_hash,$(TOP_SYNTH_HASH),$(TOP_SECTOR_LEF) $(addprefix $(TOP_FLOW)/, \
+TOP_SYNTH_HASH := $(call top_hash,synth $(notdir $(TOP_SECTOR_DB)),VIEWS\|SYNTHESIS\|SCAN, \
+  $(wildcard $(TOP_PROJECT)/rtl/*.sv) $(TOP_PROJECT)/constraints/trg_top_func.sdc \
+  $(addprefix $(TOP_FLOW)/,scan_replace.tcl sram_views.tcl sector_lef.tcl) \
+  $(TOP_SECTOR_LEF) $(wildcard $(addprefix $(dir $(TOP_SECTOR_LEF))trg_sector_,fast.lib slow.lib)))
+TOP_FLOORPLAN_HASH := $(call top_hash,$(TOP_SYNTH_HASH),FLOORPLAN,$(addprefix $(TOP_FLOW)/, \
   die.tcl geometry.tcl macros.tcl keepout.tcl tapcell.tcl pdn.tcl))
-TOP_PLACE_HASH := $(call top_hash,$(TOP_FLOORPLAN_HASH),$(addprefix $(TOP_FLOW)/,pins.tcl scan_stitch.tcl))
-TOP_CTS_HASH := $(call top_hash,$(TOP_PLACE_HASH),$(TOP_FLOW)/post_cts.tcl)
+TOP_PLACE_HASH := $(call top_hash,$(TOP_FLOORPLAN_HASH),PLACEMENT,$(addprefix $(TOP_FLOW)/,pins.tcl scan_stitch.tcl))
+TOP_CTS_HASH := $(call top_hash,$(TOP_PLACE_HASH),CLOCK TREE AND TIMING REPAIR,$(addprefix $(TOP_FLOW)/, \
+  clock_trunk.tcl clock_procs.tcl clock_balance.tcl post_cts.tcl))
+TOP_ROUTE_HASH := $(call top_hash,$(TOP_CTS_HASH),ROUTING,$(TOP_FLOW)/post_grt.tcl)
+TOP_FINAL_HASH := $(call top_hash,$(TOP_ROUTE_HASH),FINISH,$(wildcard $(TOP_PROJECT)/build/trg_sector/results/6_final.gds))
 
 define top_restart
 	mkdir -p $(TOP_STAMPS)
@@ -49,25 +62,35 @@ endef
 
 # STAGES
 # Signoff reads the netlist before scan as 1_synth.v.
-$(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH): | $(TOP_SRAM_VIEWS)
-	$(call top_restart,synth floorplan place cts route)
+$(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH): | $(TOP_SRAM_VIEWS) $(TOP_KIT)/trg_sector.lef
+	$(call top_restart,synth floorplan place cts route finish)
 	$(TOP_ORFS) synth
 	cp -p $(TOP_WORK)/results/1_2_yosys.v $(TOP_WORK)/results/1_synth.v
 	touch $@
 
 $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_HASH): | $(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH)
-	$(call top_restart,floorplan place cts route)
+	$(call top_restart,floorplan place cts route finish)
 	$(TOP_ORFS) floorplan
 	touch $@
 
 $(TOP_STAMPS)/place-$(TOP_PLACE_HASH): | $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_HASH)
-	$(call top_restart,place cts route)
+	$(call top_restart,place cts route finish)
 	$(TOP_ORFS) place
 	touch $@
 
 $(TOP_STAMPS)/cts-$(TOP_CTS_HASH): | $(TOP_STAMPS)/place-$(TOP_PLACE_HASH)
-	$(call top_restart,cts route)
+	$(call top_restart,cts route finish)
 	$(TOP_ORFS) cts
+	touch $@
+
+$(TOP_STAMPS)/route-$(TOP_ROUTE_HASH): | $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
+	$(call top_restart,route finish)
+	$(TOP_ORFS) route
+	touch $@
+
+$(TOP_STAMPS)/finish-$(TOP_FINAL_HASH): | $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
+	$(call top_restart,finish)
+	$(TOP_ORFS) finish
 	touch $@
 
 top-synth: $(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH)
@@ -80,6 +103,8 @@ top-netlist: $(TOP_SRAM_VIEWS)
 top-floorplan: $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_HASH)
 top-place: $(TOP_STAMPS)/place-$(TOP_PLACE_HASH)
 top-cts: $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
+top-route: $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
+top-final: $(TOP_STAMPS)/finish-$(TOP_FINAL_HASH)
 
 top-global-place: top-floorplan
 	$(TOP_ORFS) $(TOP_WORK)/results/3_3_place_gp.odb
@@ -87,11 +112,23 @@ top-global-place: top-floorplan
 top-global-route: top-cts
 	$(TOP_ORFS) $(TOP_WORK)/results/5_1_grt.odb
 
-top-route: top-cts
-	$(TOP_ORFS) route
+# CLOCK CHECK
+# The top timed with the partition's views, one corner a session, on the latest database: arrivals,
+# skew between the partitions, port registers and slack by interface.
+TOP_CHECK_ODB ?= $(lastword $(wildcard $(addprefix $(TOP_WORK)/results/,4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb)))
+TOP_CHECK_SPEF ?= $(if $(filter %6_final.odb,$(TOP_CHECK_ODB)),$(wildcard $(TOP_WORK)/results/6_final.spef))
 
-top-final: top-route
-	$(TOP_ORFS) finish
+top-clock-check:
+	mkdir -p $(TOP_WORK)/reports
+	for run in func:slow func:fast func:typical shift:fast; do \
+	  mode=$${run%:*}; corner=$${run#*:}; report=$(TOP_WORK)/reports/clock_check_$${mode}_$$corner.rpt; \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_ODB=$(TOP_CHECK_ODB) CHECK_SPEF=$(TOP_CHECK_SPEF) \
+	  CHECK_SDC=$(TOP_PROJECT)/constraints/trg_top_$$mode.sdc KIT_VIEWS=$(TOP_KIT) \
+	  SECTOR_VIEWS=$(dir $(TOP_SECTOR_LEF)) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_splash -threads $(TOP_CORES) -exit $(TOP_FLOW)/clock_check.tcl > $$report 2>&1 \
+	    || { cat $$report; exit 1; }; \
+	  grep -v '^\[INFO' $$report; \
+	done
 
 top-clean:
 	rm -rf $(TOP_WORK)
@@ -100,13 +137,19 @@ top-clean:
 # KLayout draws it from a DEF of the placed database.
 TOP_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-  $(foreach sram,$(TOP_SRAMS),$(TOP_KIT)/$(sram).lef) $(TOP_SECTOR_LEF)
+  $(foreach sram,$(TOP_SRAMS),$(TOP_KIT)/$(sram).lef) $(TOP_KIT)/trg_sector.lef
 
 top-placed-image: top-place
 	IMAGE_ODB=$(TOP_WORK)/results/3_place.odb IMAGE_DEF=$(TOP_WORK)/objects/placed.def \
 	  openroad -no_splash -exit $(TOP_FLOW)/image.tcl
 	klayout -zz -r $(TOP_FLOW)/image.py -rd layout=$(TOP_WORK)/objects/placed.def \
 	  -rd image=$(TOP_WORK)/placed.png -rd lefs="$(TOP_LEFS)"
+
+top-routed-image: top-final
+	IMAGE_ODB=$(TOP_WORK)/results/6_final.odb IMAGE_DEF=$(TOP_WORK)/objects/routed.def \
+	  openroad -no_splash -exit $(TOP_FLOW)/image.tcl
+	klayout -zz -r $(TOP_FLOW)/image.py -rd layout=$(TOP_WORK)/objects/routed.def \
+	  -rd image=$(TOP_WORK)/routed.png -rd lefs="$(TOP_LEFS)"
 
 # FLOORPLAN AND SCAN CHECKS
 check-floorplan-top:

@@ -1,0 +1,150 @@
+source $::env(TOP_FLOW_DIR)/clock_procs.tcl
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# TRUNK
+# The partition trunk and the north strip root join the clock once the tree is built, so that the
+# tree builder neither sees nor buffers them. The north strip root hangs on the fork at the mouth of
+# the channel.
+set trunk_input [[$block findInst sector_clock_root] findITerm A]
+$trunk_input connect [[$block findBTerm trig_clk] getNet]
+set north_input [[$block findInst north_strip_clock] findITerm A]
+$north_input connect [[[$block findInst sector_clock_fork] findITerm X] getNet]
+update_parasitics
+
+# SLEW AT THE SINKS
+# The tree builder hangs a few far registers straight on upper nets, and some of its leaf nets span
+# the die. The sinks of such a net are grouped by place, and each group gets a leaf buffer of its
+# own at its centre, on the same net, so that every sink of the net keeps the same number of
+# stages.
+set dbu [$block getDbUnitsPerMicron]
+set slow_nets {}
+foreach pin [concat [all_registers -clock_pins] [get_pins -hierarchical */clk*]] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[[$iterm getInst] getMaster] getName] eq "trg_sector"} {
+    continue
+  }
+  if {[get_property $pin slew_max] > $::env(TOP_CLOCK_SLEW)} {
+    dict set slow_nets [[$iterm getNet] getName] 1
+  }
+}
+set leaf_count 0
+foreach net_name [dict keys $slow_nets] {
+  set net [$block findNet $net_name]
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set sinks [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [is_clock_buffer [$iterm getInst]]} {
+      continue
+    }
+    set iterm
+  }]
+  foreach group [split_by_place $sinks $::env(TOP_CLOCK_GROUP)] {
+    lassign [centre $group] x y
+    add_clock_cell leaf $::env(TOP_LEAF_BUFFER) $x $y $net $group
+    incr leaf_count
+  }
+}
+update_parasitics
+puts "clock: $leaf_count leaf buffers on [dict size $slow_nets] nets with slow edges"
+
+# LATE CLOCK GATES
+# The tree builder puts the clock gates on the SRAMs' tree, and a gate's own tree below then makes
+# its registers late, those of the link gate by most of a nanosecond. Such a gate is hung on the
+# trunk's first net, beside the clock pin, and takes delay cells to meet the mean. Partitions and
+# gates are padded again once both are placed, since each moves the mean a little.
+set late_gates {}
+set target [clock_mean trig_clk]
+foreach inst [$block getInsts] {
+  if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {[clock_of [sta_pin $clock_pin]] ne "trig_clk"} {
+    continue
+  }
+  set registers [registers_below [[$inst findITerm GCLK] getNet]]
+  set off [expr {[group_mean $registers] - $target}]
+  if {$off > $::env(TOP_GATE_LATE)} {
+    $clock_pin disconnect
+    $clock_pin connect [[[$block findInst sector_clock_root] findITerm X] getNet]
+    lappend late_gates [list [$inst getName] $clock_pin $registers]
+    puts [format "clock: %s registers %+.3f ns from the mean, hung on the trunk" [$inst getName] $off]
+  }
+}
+update_parasitics
+foreach gate $late_gates {
+  lassign $gate name clock_pin registers
+  pad [list $clock_pin] [clock_mean trig_clk] [list group_mean $registers]
+}
+
+# PARTITIONS
+# The partitions' registers must meet the mean of the top's registers. Whichever side is early gets
+# delay cells at its root: the trunk's first buffer, or the tree builder's two root buffers, one
+# for the registers and one for the SRAMs and gates.
+read_partition_tree
+set tree_inputs {}
+foreach iterm [[[$block findBTerm trig_clk] getNet] getITerms] {
+  if {[$iterm isInputSignal] && $iterm ne $trunk_input} {
+    lappend tree_inputs $iterm
+  }
+}
+if {[llength $tree_inputs] != 2} {
+  error "trig_clk drives [llength $tree_inputs] cells besides the trunk, where the tree builder leaves two roots"
+}
+set top_mean [clock_mean trig_clk]
+set sector_now [sector_mean]
+puts [format "clock: top registers %.3f ns, partition registers %.3f ns" $top_mean $sector_now]
+if {$sector_now < $top_mean} {
+  set off [pad $trunk_input $top_mean sector_mean]
+} else {
+  set off [expr {-[pad $tree_inputs $sector_now {clock_mean trig_clk}]}]
+}
+puts [format "clock: partition registers %+.3f ns from the top's mean" $off]
+
+# FINAL TRIM
+if {$sector_now < $top_mean} {
+  set off [pad $trunk_input [clock_mean trig_clk] sector_mean]
+  puts [format "clock: partition registers %+.3f ns from the mean after the trim" $off]
+}
+foreach gate $late_gates {
+  lassign $gate name clock_pin registers
+  set off [pad [list $clock_pin] [clock_mean trig_clk] [list group_mean $registers]]
+  puts [format "clock: %s registers %+.3f ns from the mean" $name $off]
+}
+
+# NORTH STRIP
+set north_registers [registers_below [[[$block findInst north_strip_clock] findITerm X] getNet]]
+set off [pad $north_input [clock_mean trig_clk] [list group_mean $north_registers]]
+puts [format "clock: north strip registers %+.3f ns from the top's mean" $off]
+
+# EARLY LEAVES
+# The tree builder's leaves spread over half a nanosecond behind a gate whose sinks span the die.
+# Every leaf of trig_clk whose registers run early by more than TOP_LEAF_EARLY takes delay cells
+# ahead of its buffer. Late leaves stay as they are.
+set target [clock_mean trig_clk]
+set leaf_nets {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  dict lappend leaf_nets [[$iterm getNet] getName] $pin
+}
+set padded 0
+dict for {net_name pins} $leaf_nets {
+  set driver [net_driver [$block findNet $net_name]]
+  if {$driver eq "" || ![is_clock_buffer $driver] || [clock_of [lindex $pins 0]] ne "trig_clk"} {
+    continue
+  }
+  if {[group_mean $pins] < $target - $::env(TOP_LEAF_EARLY)} {
+    pad [list [$driver findITerm A]] $target [list group_mean $pins]
+    incr padded
+  }
+}
+puts [format "clock: %d early leaves padded" $padded]
+puts [format "clock: trig_clk registers %.3f ns, partition registers %.3f ns, fab_clk registers %.3f ns" \
+  [clock_mean trig_clk] [sector_mean] [clock_mean fab_clk]]

@@ -1,0 +1,205 @@
+source /opt/signoff/sdc.tcl
+
+# SETTINGS
+# Arrivals are balanced at the slow corner. Each delay cell is listed with its slow-corner delay
+# under a light load. They scale from slow to fast by about 2.4, as the partitions' own trees do,
+# so the balance holds at the fast corner too.
+set ::balance_corner slow
+set ::balance_tolerance 0.08
+set ::parasitics_mode placement
+set ::delay_cells {
+  {0.88 sky130_fd_sc_hd__clkdlybuf4s50_1}
+  {0.55 sky130_fd_sc_hd__clkdlybuf4s25_1}
+  {0.41 sky130_fd_sc_hd__clkdlybuf4s15_1}
+  {0.25 sky130_fd_sc_hd__clkbuf_1}
+}
+set ::added_count 0
+
+# TIMING
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc update_parasitics {} {
+  estimate_parasitics -$::parasitics_mode
+}
+
+# Rising arrival at the balance corner in ns, midway between early and late.
+proc arrival_at {pin} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict size $times]} {
+    error "[get_full_name $pin]: no clock arrives"
+  }
+  set corners [lindex [dict values $times] 0]
+  return [expr {[dict get $corners $::balance_corner] * 1e9}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# The mean over every register that the clock reaches now, as sign-off takes it.
+proc clock_mean {clock} {
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  return [mean [lmap pin [dict keys [dict get $all $clock]] {arrival_at $pin}]]
+}
+
+proc group_mean {pins} {
+  return [mean [lmap pin $pins {arrival_at $pin}]]
+}
+
+proc is_clock_buffer {inst} {
+  return [regexp {__(clk)?(buf|dlybuf4s[0-9]+)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Register clock pins below a net, through the tree's buffers.
+proc registers_below {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_clock_buffer $inst]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found [sta_pin $iterm]
+      }
+    }
+  }
+  return $found
+}
+
+# NEW CELLS
+# Cells are named after their job: delay or leaf.
+proc add_clock_cell {role master x y input output_pins} {
+  set block [ord::get_db_block]
+  set name clock_${role}_[incr ::added_count]
+  while {[$block findInst $name] ne "NULL"} {
+    set name clock_${role}_[incr ::added_count]
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  foreach iterm $output_pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $inst
+}
+
+# Puts delay cells ahead of one or more pins on a net, one at a time, until measure is within the
+# tolerance of the target. No cell may overshoot it by more than the tolerance.
+proc pad {iterms target measure} {
+  set gap [expr {$target - [{*}$measure]}]
+  set cells 0
+  while {$gap > $::balance_tolerance && [incr cells] <= 8} {
+    set cell ""
+    foreach choice $::delay_cells {
+      lassign $choice step name
+      if {$step <= $gap + $::balance_tolerance} {
+        set cell $name
+        break
+      }
+    }
+    if {$cell eq ""} {
+      break
+    }
+    set iterm [lindex $iterms 0]
+    lassign [$iterm getAvgXY] found x y
+    set delay [add_clock_cell delay $cell $x $y [$iterm getNet] $iterms]
+    update_parasitics
+    set last $gap
+    set gap [expr {$target - [{*}$measure]}]
+    if {$last - $gap < 0.02} {
+      error "[$delay getName] in front of [[$iterm getInst] getName] did not move its registers"
+    }
+  }
+  return [expr {-$gap}]
+}
+
+# PARTITIONS
+# A partition's registers see its clock pin plus its own tree, which its slow view gives as the
+# rising clock tree path, early and late.
+proc read_partition_tree {} {
+  set library_path [lsearch -inline $::env(SLOW_LIB_FILES) *trg_sector_slow.lib]
+  set channel [open $library_path r]
+  set library_text [read $channel]
+  close $channel
+  set inside {}
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+    if {![regexp $pattern $library_text -> value]} {
+      error "$library_path: no $kind clock tree path"
+    }
+    lappend inside $value
+  }
+  set ::sector_inside [mean $inside]
+  set ::sector_clock_pins [lmap inst [get_cells -filter "ref_name == trg_sector" *] {get_pins [get_full_name $inst]/trig_clk}]
+}
+
+proc sector_mean {} {
+  return [expr {[mean [lmap pin $::sector_clock_pins {arrival_at $pin}]] + $::sector_inside}]
+}
+
+# SINKS BY PLACE
+# Greedy groups: a pin joins the first group whose first pin lies within the diameter.
+proc split_by_place {iterms diameter} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set groups {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] group_x group_y members
+      if {abs($x - $group_x) + abs($y - $group_y) <= $diameter * $dbu} {
+        lappend members $iterm
+        lset groups $index [list $group_x $group_y $members]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $iterm]]
+    }
+  }
+  return [lmap group $groups {lindex $group 2}]
+}
+
+proc centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# The clock that reaches a pin, or "".
+proc clock_of {pin} {
+  sta::worst_slack_cmd max
+  return [lindex [dict keys [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]] 0]
+}
