@@ -148,3 +148,5 @@ xcheck:
 	bash scripts/xcheck.sh
 
 include flow/scan.mk
+
+include flow/targets.mk flow/release.mk

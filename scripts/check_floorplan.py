@@ -140,6 +140,60 @@ def pin_edge(block, bterm):
     return None, center
 
 
+def layer_height(layer):
+    """Routing level of a metal, or of the metal above a cut."""
+    if layer.getType() == "CUT":
+        return layer.getUpperLayer().getRoutingLevel()
+    return layer.getRoutingLevel()
+
+
+def barred(layer):
+    """A metal of the keep-out's blockage, or a cut that lands on one."""
+    if layer.getType() == "CUT":
+        return layer.getLowerLayer().getName() in BLOCKED_LAYERS or layer.getUpperLayer().getName() in BLOCKED_LAYERS
+    return layer.getName() in BLOCKED_LAYERS
+
+
+def via_boxes(kind, name, via, x, y):
+    for box in via.getBoxes():
+        yield kind, name, box.getTechLayer(), (box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
+
+
+def layout_shapes(block):
+    """Every shape that the block draws outside its cells: kind, owner, layer and box in database units.
+    A via gives one box for each of its layers."""
+    for net in block.getNets():
+        name = net.getName()
+        for swire in net.getSWires():
+            for sbox in swire.getWires():
+                if sbox.isVia():
+                    yield from via_boxes("special via", name, sbox.getTechVia() or sbox.getBlockVia(),
+                                         *sbox.getViaXY())
+                else:
+                    yield "special wire", name, sbox.getTechLayer(), (sbox.xMin(), sbox.yMin(), sbox.xMax(),
+                                                                      sbox.yMax())
+        wire = net.getWire()
+        if wire is None:
+            continue
+        walker = odb.dbWirePathItr()
+        walker.begin(wire)
+        path = odb.dbWirePath()
+        segment = odb.dbWirePathShape()
+        while walker.getNextPath(path):
+            while walker.getNextShape(segment):
+                shape = segment.shape
+                if shape.isVia():
+                    yield from via_boxes("via", name, shape.getTechVia() or shape.getVia(), *shape.getViaXY())
+                else:
+                    yield "wire", name, shape.getTechLayer(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+    for bterm in block.getBTerms():
+        for box in pin_boxes(bterm):
+            yield "pin", bterm.getName(), box.getTechLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    for fill in block.getFills():
+        rect = fill.getRect()
+        yield "metal", "fill", fill.getTechLayer(), (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+
+
 def scan_sinks(net):
     """Scan inputs and ports that the net reaches through buffers: register SCD and partition scan_in pins."""
     sinks = []
@@ -229,9 +283,22 @@ def check_channels(block, settings):
     for first, second, axis in pairs:
         gaps.append(boxes[second][axis] - boxes[first][axis + 2])
     setting = float(settings.get("TOP_CHANNEL") or "nan")
-    passed = all(0 < gap <= MAX_CHANNEL_UM for gap in gaps) and setting <= MAX_CHANNEL_UM
+
+    # Cells in the channels
+    west = max(boxes["u_sector0"][2], boxes["u_sector3"][2])
+    east = min(boxes["u_sector1"][0], boxes["u_sector2"][0])
+    south = max(boxes["u_sector0"][3], boxes["u_sector1"][3])
+    north = min(boxes["u_sector3"][1], boxes["u_sector2"][1])
+    array = [min(box[0] for box in boxes.values()), min(box[1] for box in boxes.values()),
+             max(box[2] for box in boxes.values()), max(box[3] for box in boxes.values())]
+    channels = [(west, array[1], east, array[3]), (array[0], south, array[2], north)]
+    cells = [inst.getName() for inst in block.getInsts() if inst.getName() not in boxes
+             and any(overlaps(box_um(block, inst.getBBox()), channel) for channel in channels)]
+
+    passed = all(0 < gap <= MAX_CHANNEL_UM for gap in gaps) and setting <= MAX_CHANNEL_UM and not cells
     text = ", ".join(f"{gap:.2f}" for gap in gaps)
-    report("channels", passed, f"gaps {text} um, TOP_CHANNEL {setting:g} um (at most {MAX_CHANNEL_UM:g})")
+    held = f"{len(cells)} cells in them ({cells[0]} ...)" if cells else "no cell in them"
+    report("channels", passed, f"gaps {text} um, TOP_CHANNEL {setting:g} um (at most {MAX_CHANNEL_UM:g}), {held}")
 
 
 def check_keepout(block, settings):
@@ -267,34 +334,12 @@ def check_keepout(block, settings):
     if cells:
         problems.append(f"{len(cells)} cells inside ({cells[0]} ...)")
 
-    shapes = 0
-    for net in block.getNets():
-        for swire in net.getSWires():
-            for shape in swire.getWires():
-                layer = shape.getTechLayer()
-                if layer is not None and layer.getName() in BLOCKED_LAYERS and not shape.isVia() \
-                        and overlaps(box_um(block, shape), expected):
-                    shapes += 1
-        wire = net.getWire()
-        if wire is not None:
-            walker = odb.dbWirePathItr()
-            walker.begin(wire)
-            path = odb.dbWirePath()
-            segment = odb.dbWirePathShape()
-            while walker.getNextPath(path):
-                while walker.getNextShape(segment):
-                    shape = segment.shape
-                    layer = shape.getTechLayer()
-                    if not shape.isVia() and layer is not None and layer.getName() in BLOCKED_LAYERS \
-                            and overlaps(box_um(block, shape), expected):
-                        shapes += 1
-    for bterm in block.getBTerms():
-        for bpin in bterm.getBPins():
-            for box in bpin.getBoxes():
-                if box.getTechLayer().getName() in BLOCKED_LAYERS and overlaps(box_um(block, box), expected):
-                    shapes += 1
-    if shapes:
-        problems.append(f"{shapes} met1-met4 shapes inside")
+    dbu = block.getDbUnitsPerMicron()
+    inside = [(kind, name, layer.getName()) for kind, name, layer, box in layout_shapes(block)
+              if barred(layer) and overlaps([value / dbu for value in box], expected)]
+    if inside:
+        kind, name, layer = inside[0]
+        problems.append(f"{len(inside)} met1-met4 shapes inside ({kind} {name} on {layer} ...)")
 
     text = "{:.2f} {:.2f} {:.2f} {:.2f} um".format(*expected)
     report("keepout", not problems, text + ("" if not problems else ": " + "; ".join(problems)))
@@ -371,14 +416,21 @@ def check_orientations(block):
            if not wrong else ", ".join(wrong))
 
 
-def check_layers(block, level, settings):
+def check_layers(block, level, settings, routed):
     wanted = "met4" if level == "sector" else "met5"
     problems = []
     if settings.get("MAX_ROUTING_LAYER") != wanted:
         problems.append(f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')!r}")
     tech = block.getDataBase().getTech()
     limit = tech.findLayer("met4").getRoutingLevel()
-    if level == "sector":
+    if routed:
+        ceiling = tech.findLayer(wanted).getRoutingLevel()
+        above = [(kind, name, layer.getName()) for kind, name, layer, _ in layout_shapes(block)
+                 if layer_height(layer) > ceiling]
+        if above:
+            kind, name, layer = above[0]
+            problems.append(f"{len(above)} shapes above {wanted} ({kind} {name} on {layer} ...)")
+    if level == "sector" and not routed:
         for bterm in block.getBTerms():
             for box in pin_boxes(bterm):
                 if box.getTechLayer().getRoutingLevel() > limit:
@@ -390,7 +442,7 @@ def check_layers(block, level, settings):
                     if layer is not None and layer.getRoutingLevel() > limit:
                         problems.append(f"{net.getName()} strap on {layer.getName()}")
                         break
-    else:
+    elif level == "top":
         masters = {inst.getMaster() for inst in block.getInsts() if inst.getMaster().getName() == "trg_sector"}
         for master in masters:
             shapes = [box for mterm in master.getMTerms() for mpin in mterm.getMPins() for box in mpin.getGeometry()]
@@ -401,6 +453,12 @@ def check_layers(block, level, settings):
                     problems.append(f"trg_sector uses {layer.getName()}")
                     break
     report("layers", not problems, f"{wanted} at most" + ("" if not problems else ": " + "; ".join(problems[:4])))
+
+
+def check_routed(block):
+    signal = [net for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND")]
+    wired = sum(1 for net in signal if net.getWire() is not None)
+    report("routed", wired > 0, f"{wired} of {len(signal)} signal nets carry wires")
 
 
 def check_scan(block, level, synchronizers):
@@ -486,6 +544,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--rtl", required=True)
     parser.add_argument("--util-odb")
+    parser.add_argument("--routed", action="store_true")
     arguments = parser.parse_args()
 
     for path in (arguments.config, arguments.odb, arguments.rtl, arguments.util_odb):
@@ -508,21 +567,25 @@ def main():
         report("inputs", False, str(error))
         sys.exit(1)
 
+    if arguments.routed:
+        check_routed(block)
     check_outline(block, arguments.level)
     if arguments.level == "sector":
-        util_block = block
-        if arguments.util_odb:
-            util_database = odb.dbDatabase.create()
-            odb.read_db(util_database, arguments.util_odb)
-            util_block = util_database.getChip().getBlock()
-        check_utilization(util_block)
+        # Starting utilization is a figure of the placed netlist, so a routed database alone is not judged.
+        if arguments.util_odb or not arguments.routed:
+            util_block = block
+            if arguments.util_odb:
+                util_database = odb.dbDatabase.create()
+                odb.read_db(util_database, arguments.util_odb)
+                util_block = util_database.getChip().getBlock()
+            check_utilization(util_block)
     else:
         check_channels(block, settings)
         check_keepout(block, settings)
         check_band(block)
         check_orientations(block)
     check_pins(block, arguments.level)
-    check_layers(block, arguments.level, settings)
+    check_layers(block, arguments.level, settings, arguments.routed)
     check_scan(block, arguments.level, synchronizers)
 
     sys.exit(0 if all(results) else 1)

@@ -1,0 +1,134 @@
+SIGNOFF_CORES ?= 4
+SIGNOFF_DIR := $(CURDIR)/build/signoff
+SIGNOFF_SUMMARY := $(SIGNOFF_DIR)/summary.txt
+
+# Steps call make through this variable, not by name, so that make -n signoff lists them and
+# runs none.
+SIGNOFF_MAKE = $(MAKE) --no-print-directory NUM_CORES=$(NUM_CORES) TOP_CORES=$(TOP_CORES)
+
+.PHONY: signoff handoff handoff-sector handoff-top
+
+# SIGN-OFF
+# A step: its name, the steps that must have passed before it, and its command. Its output goes
+# to the screen and to its log, and a row to the summary. A step that is not run counts as failed.
+signoff_step = mkdir -p $(SIGNOFF_DIR)/logs; \
+  for need in $(2); do \
+    grep -q "^$$need  *PASS " $(SIGNOFF_SUMMARY) \
+      || { printf '%-20s %-8s %7s\n' $(1) NOT-RUN - >> $(SIGNOFF_SUMMARY); exit 0; }; \
+  done; \
+  echo "== $(1): $(3)"; \
+  start=$$(date +%s); \
+  { $(3); echo $$? > $(SIGNOFF_DIR)/logs/$(1).exit; } 2>&1 | tee $(SIGNOFF_DIR)/logs/$(1).log; \
+  verdict=$$(sed -n 's/^SIGNOFF \([A-Z][A-Z]*\) .*/\1/p' $(SIGNOFF_DIR)/logs/$(1).log | tail -1); \
+  status=FAIL; \
+  [ "$$(cat $(SIGNOFF_DIR)/logs/$(1).exit)" = 0 ] && status=$${verdict:-PASS}; \
+  printf '%-20s %-8s %7d\n' $(1) $$status $$((($$(date +%s) - start) / 60)) >> $(SIGNOFF_SUMMARY)
+
+signoff:
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -rf $(SIGNOFF_DIR)/logs
+	@printf '%-20s %-8s %7s\n' step status minutes > $(SIGNOFF_SUMMARY)
+# PARTITION
+	@$(call signoff_step,sector-synth,,$(SIGNOFF_MAKE) sector-synth)
+	@$(call signoff_step,sector-floorplan,sector-synth,$(SIGNOFF_MAKE) sector-floorplan)
+	@$(call signoff_step,sector-place,sector-floorplan,$(SIGNOFF_MAKE) sector-place)
+	@$(call signoff_step,sector-cts,sector-place,$(SIGNOFF_MAKE) sector-cts)
+	@$(call signoff_step,sector-route,sector-cts,$(SIGNOFF_MAKE) sector-route)
+	@$(call signoff_step,sector-final,sector-route,$(SIGNOFF_MAKE) sector-final)
+	@$(call signoff_step,sector-abstract,sector-final,$(SIGNOFF_MAKE) sector-abstract)
+# TOP
+	@$(call signoff_step,top-synth,sector-abstract,$(SIGNOFF_MAKE) top-synth)
+	@$(call signoff_step,top-floorplan,top-synth,$(SIGNOFF_MAKE) top-floorplan)
+	@$(call signoff_step,top-place,top-floorplan,$(SIGNOFF_MAKE) top-place)
+	@$(call signoff_step,top-cts,top-place,$(SIGNOFF_MAKE) top-cts)
+	@$(call signoff_step,top-route,top-cts,$(SIGNOFF_MAKE) top-route)
+	@$(call signoff_step,top-final,top-route,$(SIGNOFF_MAKE) top-final)
+# SIGN-OFF COMMAND
+# The top's run reads the partition's report, so the partition goes first.
+	@$(call signoff_step,signoff-sector,sector-final,signoff run signoff/trg_sector.toml -j $(SIGNOFF_CORES) --out build/signoff/trg_sector)
+	@$(call signoff_step,signoff-top,top-final,signoff run signoff/trg_top.toml -j $(SIGNOFF_CORES) --out build/signoff/trg_top)
+# OWN CHECKS
+	@$(call signoff_step,scan-shift-sector,sector-final,$(SIGNOFF_MAKE) scan-shift-sector SCAN_SECTOR_ODB=$(SECTOR_RESULTS)/6_final.odb)
+	@$(call signoff_step,scan-shift-top,top-final,$(SIGNOFF_MAKE) scan-shift-top SCAN_SECTOR_ODB=$(SECTOR_RESULTS)/6_final.odb SCAN_TOP_ODB=$(TOP_WORK)/results/6_final.odb)
+	@$(call signoff_step,xcheck,,$(SIGNOFF_MAKE) xcheck)
+	@$(call signoff_step,check-floorplan,top-place,$(SIGNOFF_MAKE) check-floorplan)
+	@$(call signoff_step,flat-timing,top-final,$(SIGNOFF_MAKE) flat-timing)
+	@$(call signoff_step,check-routed,top-final,$(SIGNOFF_MAKE) check-routed)
+	@$(call signoff_step,check-ir-split,top-final,$(SIGNOFF_MAKE) check-ir-split)
+# SUMMARY
+	@failed=$$(awk 'NR > 1 && $$2 != "PASS"' $(SIGNOFF_SUMMARY) | wc -l); \
+	  if [ $$failed -eq 0 ]; then echo "every step passed"; else echo "$$failed steps did not pass"; fi \
+	    >> $(SIGNOFF_SUMMARY); \
+	  cat $(SIGNOFF_SUMMARY); \
+	  [ $$failed -eq 0 ]
+
+# HAND-OFF VIEWS
+# Both levels from their routed databases as they stand. Nothing here starts a flow stage.
+HANDOFF_DIR ?= $(CURDIR)/build/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_SECTOR_SIGNOFF ?= $(SIGNOFF_DIR)/trg_sector
+HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_DIR)/trg_top
+
+# The netlist and the parasitics of each corner come from sign-off's run where it is newer than
+# the routed database, else from the flow. Sign-off's netlist keeps the antenna diodes, which both
+# extractions connect, and the flow's leaves them out. Arguments: design, sign-off's folder,
+# results folder, target folder.
+handoff_extraction = fresh=1; \
+  for file in parasitics/ss_100C_1v60.spef parasitics/tt_025C_1v80.spef parasitics/ff_n40C_1v95.spef layout/final.v; do \
+    [ $(2)/$$file -nt $(3)/6_final.odb ] || fresh=0; \
+  done; \
+  if [ $$fresh -eq 1 ]; then \
+    echo "$(1): netlist and parasitics by corner from $(2)"; \
+    cp $(2)/layout/final.v $(4)/$(1).v || exit 1; \
+    for pair in slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95; do \
+      cp $(2)/parasitics/$${pair\#*:}.spef $(4)/$(1)_$${pair%%:*}.spef || exit 1; \
+    done; \
+  else \
+    echo "$(1): netlist and parasitics from the flow, without the antenna diodes in the netlist"; \
+    cp $(3)/6_final.v $(4)/$(1).v && cp $(3)/6_final.spef $(4)/$(1).spef || exit 1; \
+  fi
+
+handoff: handoff-sector handoff-top
+
+# The sessions run in a work folder of the hand-off, with the partition's results linked in, so
+# that nothing is written into the partition's build while the top's flow reads it.
+HANDOFF_SECTOR = $(HANDOFF_DIR)/trg_sector.new
+HANDOFF_SECTOR_WORK = $(HANDOFF_DIR)/work/trg_sector
+
+handoff-sector: $(addprefix $(SECTOR_RESULTS)/6_final.,odb gds v spef)
+	rm -rf $(HANDOFF_SECTOR) $(HANDOFF_SECTOR_WORK)
+	mkdir -p $(HANDOFF_SECTOR) $(HANDOFF_SECTOR_WORK)/objects
+	ln -s $(SECTOR_RESULTS) $(HANDOFF_SECTOR_WORK)/results
+	cd $(HANDOFF_SECTOR_WORK) && for corner in $(HANDOFF_CORNERS); do \
+	  SECTOR_CORNER=$$corner SECTOR_ABSTRACT=$(HANDOFF_SECTOR) SECTOR_ABSTRACT_SOURCE=6_final FLOW_HOME=$(FLOW_HOME) \
+	    $(SECTOR_OPENROAD) $(CURDIR)/$(SECTOR_FLOW)/abstract.tcl > views_$$corner.log 2>&1 \
+	    || { cat views_$$corner.log; exit 1; }; \
+	done
+	cp $(SECTOR_RESULTS)/6_final.gds $(HANDOFF_SECTOR)/trg_sector.gds
+	$(call handoff_extraction,trg_sector,$(HANDOFF_SECTOR_SIGNOFF),$(SECTOR_RESULTS),$(HANDOFF_SECTOR))
+	cp constraints/trg_sector_func.sdc constraints/trg_sector_shift.sdc $(HANDOFF_SECTOR)
+	rm -rf $(HANDOFF_DIR)/trg_sector
+	mv $(HANDOFF_SECTOR) $(HANDOFF_DIR)/trg_sector
+
+# The top's views take the partition's Liberty of the same corner from its hand-off.
+HANDOFF_TOP = $(HANDOFF_DIR)/trg_top.new
+HANDOFF_TOP_WORK = $(HANDOFF_DIR)/work/trg_top
+
+handoff-top: handoff-sector $(addprefix $(TOP_WORK)/results/6_final.,odb sdc gds v spef)
+	rm -rf $(HANDOFF_TOP) $(HANDOFF_TOP_WORK)
+	mkdir -p $(HANDOFF_TOP) $(HANDOFF_TOP_WORK)
+	cp $(TOP_WORK)/results/6_final.gds $(HANDOFF_TOP)/trg_top.gds
+	$(call handoff_extraction,trg_top,$(HANDOFF_TOP_SIGNOFF),$(TOP_WORK)/results,$(HANDOFF_TOP))
+	for corner in $(HANDOFF_CORNERS); do \
+	  spef=$(HANDOFF_TOP)/trg_top_$$corner.spef; \
+	  [ -f $$spef ] || spef=$(HANDOFF_TOP)/trg_top.spef; \
+	  VIEWS_CORNER=$$corner VIEWS_ODB=$(TOP_WORK)/results/6_final.odb VIEWS_SDC=$(TOP_WORK)/results/6_final.sdc \
+	  VIEWS_SPEF=$$spef KIT_VIEWS=$(TOP_KIT) SECTOR_VIEWS=$(HANDOFF_DIR)/trg_sector VIEWS_WORK=$(HANDOFF_TOP_WORK) \
+	  VIEWS_OUT=$(HANDOFF_TOP) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -no_splash -threads $(TOP_CORES) -exit $(TOP_FLOW)/views.tcl \
+	    > $(HANDOFF_TOP_WORK)/views_$$corner.log 2>&1 \
+	    || { cat $(HANDOFF_TOP_WORK)/views_$$corner.log; exit 1; }; \
+	done
+	cp constraints/trg_top_func.sdc constraints/trg_top_shift.sdc $(HANDOFF_TOP)
+	rm -rf $(HANDOFF_DIR)/trg_top
+	mv $(HANDOFF_TOP) $(HANDOFF_DIR)/trg_top
