@@ -878,8 +878,8 @@ Window depth
 The window depth sets how many clocks of hits each partition keeps. Each own
 patch keeps the history of its own per-clock counts (4 bits a clock, two
 entries more than the depth so that the own windows reach E7), and the mirror
-windows keep the received per-clock counts, so each clock of depth costs 312
-flops in a partition.
+windows keep the received per-clock counts. With the 12 flops of the face
+count history, each clock of depth costs 324 flops in a partition.
 
 The first version of the window unit kept the kept lanes instead (8 lanes of a
 valid bit and a 6-bit local code, 176 flops a clock) and decoded them at every
@@ -921,7 +921,7 @@ exactly the 176 flops a step:
 
 The partition's estimate is 17,000 cells (34,000 as the sign-off's planned
 size), and depth 6 comes nearest to it, so ``WINDOW_DEPTH`` is 6 (75 ns). With the present window unit the step is
-312 flops and depth 6 is still the nearest. The flow maps for delay and counts about 1.8 cells for each cell of an area
+324 flops and depth 6 is still the nearest. The flow maps for delay and counts about 1.8 cells for each cell of an area
 mapping (19,439 cells at depth 8 with an area mapping), which is why the count
 lies above the estimate at every depth. The top holds 9,192 cells with the
 partitions and SRAMs as black boxes, so the whole design has about 126,000 (with the present window unit)

@@ -101,6 +101,36 @@ cells, taps, tree and repair over the core.
      - n/a
      - 0 (KLayout deck), LVS clean
      - 248,070 um2 of cells, 60.6%
+   * - ``sector-route-3``
+     - efab0cf
+     - trg_sector
+     - detailed routing with a repair round after the diodes, GDS
+     - +0.16 (flow's extraction)
+     - 0
+     - +0.04
+     - 0
+     - 0
+     - 33,199 cells placed, 60.7%
+   * - ``signoff-sector-2``
+     - efab0cf
+     - trg_sector
+     - full sign-off run, SIGNOFF PASS
+     - +0.060
+     - 0
+     - +0.037
+     - n/a
+     - 0 (KLayout deck), LVS clean
+     - 248,486 um2 of cells, 60.7%
+   * - ``top-cts-1`` to ``top-cts-5``
+     - 63f223f
+     - trg_top
+     - clock tree and repair (placement parasitics)
+     - +0.60
+     - 0
+     - +0.10
+     - n/a
+     - n/a
+     - 935 trig_clk and 119 fab_clk registers
 
 Records:
 
@@ -108,4 +138,5 @@ Records:
 * ``sector-place-1``, ``sector-cts-1``, ``sector-route-1``: sector_first_layout.rst
 * ``top-grt-1``, ``top-grt-2``: top_first_layout.rst
 * ``sector-route-2``: sector_routing.rst
-* ``signoff-sector-1``: sector_signoff.rst
+* ``signoff-sector-1``, ``sector-route-3``, ``signoff-sector-2``: sector_signoff.rst
+* ``top-cts-1`` to ``top-cts-5``: top_clock_tree.rst

@@ -47,3 +47,55 @@ Open after this run:
   ``runs/signoff.csv``, so the record check can compare from now on.
 * The static drop is computed with the supplies ideal at the partition's met4
   pins. The top's own share is measured at the top.
+
+
+Second sign-off of trg_sector
+=============================
+
+Run ``sector-route-3`` took the partition again from global routing (commit
+efab0cf). After antenna repair, ``flow/trg_sector/detail_route.tcl`` runs one
+more ``repair_design`` with the diodes and the chains in place, and 30%
+margins on slew and capacitance. Detailed routing ended with 0 violations.
+
+Run ``signoff-sector-2``: ``signoff run signoff/trg_sector.toml --record`` on
+that database (commit efab0cf, 4 cores, 11 minutes).
+
+.. code-block:: text
+
+   PASS  electrical   slew/func/ss_100C_1v60: 0 pins over; worst u_neighbor/_21304_/X 1.235 ns (at most 1.486)
+   PASS  electrical   capacitance/func/ss_100C_1v60: 0 pins over; worst u_neighbor/_18796_/Y 14.08 fF (at most 18.32)
+   PASS  electrical   port_buffers: 0 ports meet logic with no buffer or pad between
+   SIGNOFF PASS trg_sector: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff-sector-1``
+     - ``signoff-sector-2``
+   * - slew and capacitance pins over
+     - 76 and 8
+     - 0 and 0
+   * - setup slack at ss
+     - +0.31 ns
+     - +0.060 ns
+   * - hold slack at ff
+     - +0.037 ns
+     - +0.037 ns
+   * - clock latency at ss, skew
+     - 2.41 ns, 0.14 ns
+     - 2.41 ns, 0.21 ns
+   * - power on the workload (typical)
+     - 25.0 mW
+     - 25.2 mW
+   * - static IR drop, worst rail
+     - 0.04%
+     - 0.035% (VSS)
+   * - utilization
+     - 60.6%
+     - 60.7%
+
+The repair cost 0.25 ns of setup. The worst path now runs from
+``hot_threshold[0]`` into ``u_neighbor``, so the input budget of that port is
+the first place to look if the late change needs slack. The signoff/pending row
+of the electrical check was removed.
