@@ -149,4 +149,4 @@ xcheck:
 
 include flow/scan.mk
 
-include flow/targets.mk flow/release.mk
+include flow/flat.mk flow/targets.mk flow/release.mk

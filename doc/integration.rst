@@ -10,9 +10,10 @@ description, and the function and floorplan in the specification.
 Views
 =====
 
-The Makefile builds the views of both levels. The partition views are needed
-with the top, because the top netlist instantiates the partition and flat
-timing reads both levels.
+``make handoff`` collects the views of both levels under ``build/handoff``. The
+partition views are needed with the top, because the top netlist instantiates
+the partition and flat timing reads both levels. Each Liberty view is written in
+a session that loads its corner alone.
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +65,33 @@ Clocks and resets
   meets this.
 * Port budgets count from the mean clock arrival at the port registers. Inputs
   assume a ``sky130_fd_sc_hd__buf_4`` driver and outputs a 10 fF load.
+
+Flat timing
+===========
+
+``make flat-timing`` times both levels together on their sign-off outputs. One
+OpenSTA session for each mode (``func``, ``shift``) and corner (ss for setup,
+ff for hold, both checked in each) links ``trg_top`` to the routed netlists of
+both levels, so every ``u_sectorN`` is timed on its own cells. It reads the top
+SPEF of the corner, then the partition SPEF once for each instance with
+``read_spef -path u_sectorN``, and the top SDC of the mode with the clocks
+propagated.
+
+Each run reports the worst slack of all paths and of the paths that cross a
+partition boundary (top to partition, partition to top, ring and polar buses),
+the ``trig_clk`` insertion delay at the top's registers, the SRAM clock pins and
+each partition's registers, and the skew between the partitions. It fails on a
+negative slack, a net with no or partial parasitics, a SPEF name that the
+netlist does not hold, or a missing input. Reports go to ``build/flat_timing``.
+
+* The top SPEF must be read before the partition SPEFs. In the other order
+  OpenSTA drops the top's part of every net that crosses a partition pin, and
+  those nets still count as annotated.
+* A net must not carry the name of an instance, since OpenSTA then reads the
+  net's SPEF nodes as pins of that instance.
+* In the flat run the port delays of the top SDC count from the mean clock
+  arrival of all registers, partitions included, while the top's own sign-off
+  counts the top's registers alone. The two agree while the tree is balanced.
 
 Keep-out
 ========

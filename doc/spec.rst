@@ -19,6 +19,11 @@ with no top-level flop in between.
 The interface description specifies what is seen at the ports and registers,
 including the cases where two requests meet and what each reset does.
 
+The RTL is frozen at commit 00d3703. The first runs of both levels to GDS and
+sign-off called for no RTL change. A later change to ``rtl/`` needs a reason from
+a report, a review finding or a failing test, and the late change goes in as an
+ECO on the frozen partition database.
+
 
 Levels and units
 ================

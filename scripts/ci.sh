@@ -31,7 +31,7 @@ model_group() {
 # FUNCTION AT BOTH LEVELS
 function_group() {
   check top_function signoff run signoff/trg_top.toml -j 6 --only lock,design,bench,coverage,mutants --out "$OUT/signoff_top"
-  check sector_function signoff run signoff/trg_sector.toml -j 6 --only lock,design,bench --out "$OUT/signoff_sector"
+  check sector_function signoff run signoff/trg_sector.toml -j 6 --only lock,design,bench,coverage --out "$OUT/signoff_sector"
 }
 
 # A check that must fail: name, then the command, which passes here only when it exits non-zero.
