@@ -131,6 +131,36 @@ cells, taps, tree and repair over the core.
      - n/a
      - n/a
      - 935 trig_clk and 119 fab_clk registers
+   * - ``top-route-1``
+     - 63f223f
+     - trg_top
+     - global and detailed routing, antennas, GDS
+     - +0.10 (global route)
+     - 0
+     - +0.10 (global route)
+     - 0
+     - 0
+     - 3,287,709 um2 with macros, 66%
+   * - ``signoff-top-1``
+     - 63f223f
+     - trg_top
+     - full sign-off run, SIGNOFF FAIL
+     - -0.009
+     - n/a
+     - -0.352
+     - n/a
+     - 12 off-grid on met4, LVS clean
+     - 136,790 um2 of top cells
+   * - ``sector-route-4``, ``signoff-sector-3``
+     - 07d7fa1
+     - trg_sector
+     - pin diodes, routing, GDS, full sign-off run, SIGNOFF PASS
+     - +0.020
+     - 0
+     - +0.034
+     - 0
+     - 0 (KLayout deck), LVS clean
+     - 249,268 um2 of cells, 60.9%
 
 Records:
 
@@ -138,5 +168,6 @@ Records:
 * ``sector-place-1``, ``sector-cts-1``, ``sector-route-1``: sector_first_layout.rst
 * ``top-grt-1``, ``top-grt-2``: top_first_layout.rst
 * ``sector-route-2``: sector_routing.rst
-* ``signoff-sector-1``, ``sector-route-3``, ``signoff-sector-2``: sector_signoff.rst
+* ``signoff-sector-1``, ``sector-route-3``, ``signoff-sector-2``, ``sector-route-4``, ``signoff-sector-3``: sector_signoff.rst
 * ``top-cts-1`` to ``top-cts-5``: top_clock_tree.rst
+* ``top-route-1``, ``signoff-top-1``: top_signoff.rst

@@ -99,3 +99,41 @@ The repair cost 0.25 ns of setup. The worst path now runs from
 ``hot_threshold[0]`` into ``u_neighbor``, so the input budget of that port is
 the first place to look if the late change needs slack. The signoff/pending row
 of the electrical check was removed.
+
+
+Pin diodes
+==========
+
+The top's first route showed that the partition's input pins need diodes of
+their own (see the top's sign-off record). Run ``sector-route-4`` (commit
+07d7fa1 with the hook below) puts a ``diode_2`` beside each of the 222 signal
+inputs before global routing (``flow/trg_sector/global_route.tcl``), and the
+top's copy of the LEF states its diffusion area. Detailed routing again ended
+with 0 violations.
+
+Run ``signoff-sector-3`` on that database: SIGNOFF PASS, 27 checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff-sector-2``
+     - ``signoff-sector-3``
+   * - setup slack at ss
+     - +0.060 ns
+     - +0.020 ns
+   * - hold slack at ff
+     - +0.037 ns
+     - +0.034 ns
+   * - placed cells, utilization
+     - 33,199, 60.7%
+     - 33,499, 60.9%
+   * - power on the workload (typical)
+     - 25.2 mW
+     - 25.2 mW
+   * - static IR drop, worst rail
+     - 0.035%
+     - 0.038%
+
+The setup margin is now 20 ps, on the same ``hot_threshold`` path into
+``u_neighbor``.

@@ -35,7 +35,7 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "trg_sector"
-lef = "$sector_views/trg_sector.lef"
+lef = "build/kit/trg_sector.lef"
 gds = "build/trg_sector/results/6_final.gds"
 lib = { slow = "$sector_views/trg_sector_slow.lib", typical = "$sector_views/trg_sector_typical.lib", fast = "$sector_views/trg_sector_fast.lib" }
 report = "build/signoff/trg_sector/report.json"

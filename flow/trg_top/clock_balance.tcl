@@ -3,12 +3,23 @@ source $::env(TOP_FLOW_DIR)/clock_procs.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
+# CLOCK ROOTS
+# A root buffer beside each clock pin gives the pin's driver one short net.
+foreach clock {trig_clk fab_clk} {
+  set box [[$block findBTerm $clock] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  insert_buffer -buffer_cell $::env(TOP_TRUNK_BUFFER) -net [get_nets $clock] -location [list $x $y] \
+    -buffer_name ${clock}_root -net_name clknet_${clock}_root
+}
+set root_inst [[lindex [[[$block findBTerm trig_clk] getNet] getITerms] 0] getInst]
+
 # TRUNK
 # The partition trunk and the north strip root join the clock once the tree is built, so that the
 # tree builder neither sees nor buffers them. The north strip root hangs on the fork at the mouth of
 # the channel.
 set trunk_input [[$block findInst sector_clock_root] findITerm A]
-$trunk_input connect [[$block findBTerm trig_clk] getNet]
+$trunk_input connect [[$root_inst findITerm X] getNet]
 set north_input [[$block findInst north_strip_clock] findITerm A]
 $north_input connect [[[$block findInst sector_clock_fork] findITerm X] getNet]
 update_parasitics
@@ -82,34 +93,12 @@ foreach gate $late_gates {
 }
 
 # PARTITIONS
-# The partitions' registers must meet the mean of the top's registers. Whichever side is early gets
-# delay cells at its root: the trunk's first buffer, or the tree builder's two root buffers, one
-# for the registers and one for the SRAMs and gates.
+# The partitions' registers must meet the mean of the top's registers.
 read_partition_tree
-set tree_inputs {}
-foreach iterm [[[$block findBTerm trig_clk] getNet] getITerms] {
-  if {[$iterm isInputSignal] && $iterm ne $trunk_input} {
-    lappend tree_inputs $iterm
-  }
-}
-if {[llength $tree_inputs] != 2} {
-  error "trig_clk drives [llength $tree_inputs] cells besides the trunk, where the tree builder leaves two roots"
-}
-set top_mean [clock_mean trig_clk]
-set sector_now [sector_mean]
-puts [format "clock: top registers %.3f ns, partition registers %.3f ns" $top_mean $sector_now]
-if {$sector_now < $top_mean} {
-  set off [pad $trunk_input $top_mean sector_mean]
-} else {
-  set off [expr {-[pad $tree_inputs $sector_now {clock_mean trig_clk}]}]
-}
-puts [format "clock: partition registers %+.3f ns from the top's mean" $off]
+balance_partitions
 
 # FINAL TRIM
-if {$sector_now < $top_mean} {
-  set off [pad $trunk_input [clock_mean trig_clk] sector_mean]
-  puts [format "clock: partition registers %+.3f ns from the mean after the trim" $off]
-}
+balance_partitions
 foreach gate $late_gates {
   lassign $gate name clock_pin registers
   set off [pad [list $clock_pin] [clock_mean trig_clk] [list group_mean $registers]]
@@ -123,28 +112,6 @@ puts [format "clock: north strip registers %+.3f ns from the top's mean" $off]
 
 # EARLY LEAVES
 # The tree builder's leaves spread over half a nanosecond behind a gate whose sinks span the die.
-# Every leaf of trig_clk whose registers run early by more than TOP_LEAF_EARLY takes delay cells
-# ahead of its buffer. Late leaves stay as they are.
-set target [clock_mean trig_clk]
-set leaf_nets {}
-foreach pin [all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} {
-    continue
-  }
-  dict lappend leaf_nets [[$iterm getNet] getName] $pin
-}
-set padded 0
-dict for {net_name pins} $leaf_nets {
-  set driver [net_driver [$block findNet $net_name]]
-  if {$driver eq "" || ![is_clock_buffer $driver] || [clock_of [lindex $pins 0]] ne "trig_clk"} {
-    continue
-  }
-  if {[group_mean $pins] < $target - $::env(TOP_LEAF_EARLY)} {
-    pad [list [$driver findITerm A]] $target [list group_mean $pins]
-    incr padded
-  }
-}
-puts [format "clock: %d early leaves padded" $padded]
+pad_early_leaves
 puts [format "clock: trig_clk registers %.3f ns, partition registers %.3f ns, fab_clk registers %.3f ns" \
   [clock_mean trig_clk] [sector_mean] [clock_mean fab_clk]]

@@ -88,7 +88,8 @@ proc registers_below {net} {
 }
 
 # NEW CELLS
-# Cells are named after their job: delay or leaf.
+# Cells are named after their job: delay or leaf. A cell's output net takes its name with a prefix,
+# because a SPEF reader takes the node NAME:N of a net for a pin of an instance called NAME.
 proc add_clock_cell {role master x y input output_pins} {
   set block [ord::get_db_block]
   set name clock_${role}_[incr ::added_count]
@@ -99,7 +100,7 @@ proc add_clock_cell {role master x y input output_pins} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block clknet_$name]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   foreach iterm $output_pins {
@@ -202,4 +203,56 @@ proc centre {iterms} {
 proc clock_of {pin} {
   sta::worst_slack_cmd max
   return [lindex [dict keys [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]] 0]
+}
+
+# PARTITIONS AGAINST THE TOP
+# Whichever side is early gets delay cells at its root: the trunk's first buffer, or every other
+# load of the net of the root buffer at the clock pin, which are the tree builder's roots or the delay cells ahead of them.
+proc balance_partitions {} {
+  set block [ord::get_db_block]
+  set trunk_input [[$block findInst sector_clock_root] findITerm A]
+  set tree_inputs {}
+  set root_inst [[lindex [[[$block findBTerm trig_clk] getNet] getITerms] 0] getInst]
+  foreach iterm [[[$root_inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && $iterm ne $trunk_input} {
+      lappend tree_inputs $iterm
+    }
+  }
+  set top_mean [clock_mean trig_clk]
+  set sector_now [sector_mean]
+  puts [format "clock: top registers %.3f ns, partition registers %.3f ns" $top_mean $sector_now]
+  if {$sector_now < $top_mean} {
+    set off [pad [list $trunk_input] $top_mean sector_mean]
+  } else {
+    set off [expr {-[pad $tree_inputs $sector_now {clock_mean trig_clk}]}]
+  }
+  puts [format "clock: partition registers %+.3f ns from the top's mean" $off]
+}
+
+# EARLY LEAVES
+# Every leaf of trig_clk whose registers run early by more than TOP_LEAF_EARLY takes delay cells
+# ahead of its buffer. Late leaves stay as they are.
+proc pad_early_leaves {} {
+  set block [ord::get_db_block]
+  set target [clock_mean trig_clk]
+  set leaf_nets {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    dict lappend leaf_nets [[$iterm getNet] getName] $pin
+  }
+  set padded 0
+  dict for {net_name pins} $leaf_nets {
+    set driver [net_driver [$block findNet $net_name]]
+    if {$driver eq "" || ![is_clock_buffer $driver] || [clock_of [lindex $pins 0]] ne "trig_clk"} {
+      continue
+    }
+    if {[group_mean $pins] < $target - $::env(TOP_LEAF_EARLY)} {
+      pad [list [$driver findITerm A]] $target [list group_mean $pins]
+      incr padded
+    }
+  }
+  puts [format "clock: %d early leaves padded" $padded]
 }

@@ -13,7 +13,7 @@ proc place_clock_buffer {name x y input} {
   if {$input ne "NULL"} {
     [$inst findITerm A] connect $input
   }
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block clknet_$name]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   return $output
@@ -81,7 +81,7 @@ foreach inst [$block getInsts] {
 # TREE BUILDER
 # Only the registers' clock nets and the gated nets are built, since the tree builder would
 # otherwise buffer the trunk again.
-set clock_nets {trig_clk fab_clk north_strip_clock}
+set clock_nets {trig_clk fab_clk clknet_north_strip_clock}
 foreach inst [$block getInsts] {
   if {[string match *dlclkp* [[$inst getMaster] getName]]} {
     lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]

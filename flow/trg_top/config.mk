@@ -89,8 +89,10 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 
 # Repair keeps half the slew limit in hand, since the diodes that antenna repair adds later load
-# the nets they protect.
+# the nets they protect. The SRAMs' data outputs allow 27.6 fF, and the extracted load came out
+# a tenth over the estimate on long nets.
 export SLEW_MARGIN = 50
+export CAP_MARGIN = 20
 
 # CLOCK TREE AND TIMING REPAIR
 # The partition trunk and the north strip root are placed before the tree is built, and joined to

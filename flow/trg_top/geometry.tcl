@@ -137,9 +137,13 @@ foreach name $::fp(map_rams) {
 set keepout_size $::env(TOP_KEEPOUT_SIZE)
 set keepout_x [expr {$die_x1 - $::env(TOP_KEEPOUT_FROM_EAST) * ($die_x1 - $die_x0)}]
 set keepout_y [expr {$die_y0 + $::env(TOP_KEEPOUT_FROM_SOUTH) * ($die_y1 - $die_y0)}]
+# The box is widened to the 5 nm manufacturing grid, because the power straps are cut at its edges
+# and an edge off the grid fails the kit's off-grid rule.
 set ::fp(keepout) [list \
-  [expr {$keepout_x - $keepout_size / 2}] [expr {$keepout_y - $keepout_size / 2}] \
-  [expr {$keepout_x + $keepout_size / 2}] [expr {$keepout_y + $keepout_size / 2}]]
+  [expr {floor(($keepout_x - $keepout_size / 2) / 0.005) * 0.005}] \
+  [expr {floor(($keepout_y - $keepout_size / 2) / 0.005) * 0.005}] \
+  [expr {ceil(($keepout_x + $keepout_size / 2) / 0.005) * 0.005}] \
+  [expr {ceil(($keepout_y + $keepout_size / 2) / 0.005) * 0.005}]]
 lassign $::fp(keepout) keepout_x0 keepout_y0 keepout_x1 keepout_y1
 set keepout_gap $::env(TOP_KEEPOUT_GAP)
 set ::fp(keepout_cells) [list [expr {$keepout_x0 - $keepout_gap}] [expr {$keepout_y0 - $keepout_gap}] \

@@ -24,7 +24,8 @@ foreach line [read_lines $::env(CELL_LEF)] {
 # PARTITION PINS
 # The abstract gives no antenna areas, so the router would neither protect the nets into the
 # partition nor credit the drivers of the nets out of it. Each input takes the gate area of the cells
-# behind it in the partition's own database, and each output the drain area of its driver.
+# behind it in the partition's own database and the diffusion area of its pin diode, and each
+# output the drain area of its driver.
 read_db $::env(SECTOR_DB)
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
@@ -42,7 +43,7 @@ foreach bterm [$block getBTerms] {
     if {[$iterm isInputSignal] && [dict exists $kit_area $key GATE]} {
       set gate [expr {$gate + [dict get $kit_area $key GATE]}]
     }
-    if {[$iterm isOutputSignal] && [dict exists $kit_area $key DIFF]} {
+    if {[dict exists $kit_area $key DIFF] && ([$iterm isOutputSignal] || [string match *__diode_* $key])} {
       set diff [expr {$diff + [dict get $kit_area $key DIFF]}]
     }
   }
@@ -62,6 +63,9 @@ foreach line [read_lines $::env(SECTOR_LEF)] {
   lassign [dict get $pin_area $pin] gate diff
   if {$direction eq "INPUT" && $gate > 0} {
     lappend output [format "    ANTENNAGATEAREA %.4f ;" $gate]
+    if {$diff > 0} {
+      lappend output [format "    ANTENNADIFFAREA %.4f ;" $diff]
+    }
     incr annotated
   } elseif {$direction eq "OUTPUT" && $diff > 0} {
     lappend output [format "    ANTENNADIFFAREA %.4f ;" $diff]

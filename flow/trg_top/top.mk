@@ -36,9 +36,9 @@ $(TOP_KIT)/trg_sector.lef: $(TOP_SECTOR_LEF) $(TOP_SECTOR_DB) $(TOP_FLOW)/sector
 top-views: $(TOP_SRAM_VIEWS) $(TOP_KIT)/trg_sector.lef
 
 # STAGE STAMPS
-# ORFS follows its own inputs only, so each stamp is named after a hash of the stamp before it, the
-# stage's sections of the settings, and the scripts and views that the stage reads. A new hash
-# clears that stage and the later ones.
+# ORFS follows file dates, so each stage calls its do- targets, which take the results as they are.
+# Each stamp is named after a hash of the stamp before it, the stage's sections of the settings, and
+# the scripts and views that the stage reads. A new hash clears that stage and the later ones.
 top_hash = $(shell (echo $(1); sed -n '/^\# \($(2)\)$$/,/^\# [A-Z][A-Z ]*$$/p' $(TOP_FLOW)/config.mk; \
   cat $(3) /dev/null 2>/dev/null) | sha256sum | cut -c1-16)
 
@@ -64,33 +64,33 @@ endef
 # Signoff reads the netlist before scan as 1_synth.v.
 $(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH): | $(TOP_SRAM_VIEWS) $(TOP_KIT)/trg_sector.lef
 	$(call top_restart,synth floorplan place cts route finish)
-	$(TOP_ORFS) synth
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	cp -p $(TOP_WORK)/results/1_2_yosys.v $(TOP_WORK)/results/1_synth.v
 	touch $@
 
 $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_HASH): | $(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH)
 	$(call top_restart,floorplan place cts route finish)
-	$(TOP_ORFS) floorplan
+	$(TOP_ORFS) do-floorplan
 	touch $@
 
 $(TOP_STAMPS)/place-$(TOP_PLACE_HASH): | $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_HASH)
 	$(call top_restart,place cts route finish)
-	$(TOP_ORFS) place
+	$(TOP_ORFS) do-place
 	touch $@
 
 $(TOP_STAMPS)/cts-$(TOP_CTS_HASH): | $(TOP_STAMPS)/place-$(TOP_PLACE_HASH)
 	$(call top_restart,cts route finish)
-	$(TOP_ORFS) cts
+	$(TOP_ORFS) do-cts
 	touch $@
 
 $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH): | $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
 	$(call top_restart,route finish)
-	$(TOP_ORFS) route
+	$(TOP_ORFS) do-route
 	touch $@
 
 $(TOP_STAMPS)/finish-$(TOP_FINAL_HASH): | $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
 	$(call top_restart,finish)
-	$(TOP_ORFS) finish
+	$(TOP_ORFS) do-finish do-gds
 	touch $@
 
 top-synth: $(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH)
