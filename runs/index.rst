@@ -161,6 +161,26 @@ cells, taps, tree and repair over the core.
      - 0
      - 0 (KLayout deck), LVS clean
      - 249,268 um2 of cells, 60.9%
+   * - ``top-route-2``, ``signoff-top-2``
+     - 97a5030
+     - trg_top
+     - routing, GDS, full sign-off run, SIGNOFF FAIL
+     - +0.263
+     - 0
+     - +0.098
+     - 0
+     - 0, LVS clean
+     - 135,227 um2 of top cells, 66.2% with macros
+   * - ``flat-1``
+     - 97a5030
+     - both
+     - flat timing of both levels, PASS
+     - +0.364
+     - 0
+     - +0.056
+     - n/a
+     - n/a
+     - 0 nets without parasitics
 
 Records:
 
@@ -170,4 +190,5 @@ Records:
 * ``sector-route-2``: sector_routing.rst
 * ``signoff-sector-1``, ``sector-route-3``, ``signoff-sector-2``, ``sector-route-4``, ``signoff-sector-3``: sector_signoff.rst
 * ``top-cts-1`` to ``top-cts-5``: top_clock_tree.rst
-* ``top-route-1``, ``signoff-top-1``: top_signoff.rst
+* ``top-route-1``, ``signoff-top-1``, ``top-route-2``, ``signoff-top-2``: top_signoff.rst
+* ``flat-1``: flat_timing.rst

@@ -51,3 +51,76 @@ What we found:
 * The fabric clock pin drove a 481 fF net, and four SRAM data outputs were
   10% over their 27.6 fF limit. A root buffer now sits beside each clock pin,
   and the top's repair keeps a 20% margin on capacitance.
+
+
+Second route
+============
+
+Run ``top-route-2`` (commit 97a5030, 5 threads) took the top from synthesis to
+GDS with the fixes above and the partition of ``sector-route-4``. Global
+routing had no overflow, and antenna repair after it left one net. Detailed
+routing ended with 0 violations after two rounds of antenna repair.
+
+Run ``signoff-top-2``: ``signoff run signoff/trg_top.toml`` on that database,
+8 cores, 11 minutes, SIGNOFF FAIL with 23 checks passed. Timing, parasitics,
+DRC, LVS, routing, grid, IR, power and the levels check now pass.
+
+.. code-block:: text
+
+   FAIL  equiv, rtl  macros : 5 of 1154 macro inputs differ: u_sector3/scan_in[0], u_sector3/scan_in[2],
+                     u_sector2/scan_in[2], u_sector1/scan_in[1], u_sector0/scan_in[3]
+   FAIL  rtl        registers : 64 of 1061 registers' next states differ from the RTL:
+                     u_history.g_bank[0].capture[0] ... (1 register of the RTL has no partner: u_history.read_pending)
+   FAIL  structure  unread_input : 25 unread inputs not listed: ahb_htrans[0], ahb_hwdata[10] ...
+   FAIL  crossings  synchroniser/u_cfg_bridge.* : logic ahead of u_ahb.bridge_read_data[0] joins
+                     u_cfg_bridge.response_data[0], u_cfg_bridge.response_error and can glitch ...
+   FAIL  antenna    report_face[58] on met1 (ratio 443.27, at most 400.00),
+                     net6793 on met5 at u_sector3/patch_valid[7] (ratio 15078.86, at most 8045.44)
+   FAIL  clocks     port_skew/func/ss_100C_1v60/fab_clk : 0.62669 ns (at most 0.6)
+   FAIL  electrical slew/func/ss_100C_1v60 : 298 pins over; worst u_history.g_bank[1].u_read_gate.u_gate/SCE 2.03 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff-top-1``
+     - ``signoff-top-2``
+   * - setup slack at ss
+     - -0.009 ns
+     - passes (flat: +0.364 ns)
+   * - hold slack
+     - -0.352 ns
+     - passes (flat: +0.056 ns at ff)
+   * - nets without parasitics
+     - 21
+     - 0
+   * - slew pins over at ss
+     - 580, worst 6.0 ns
+     - 298, worst 2.03 ns
+   * - antenna nets
+     - 2
+     - 2
+   * - DRC
+     - 12 off-grid
+     - clean
+
+What the misses are:
+
+* The flow stitched the top's own trigger registers ahead of five partition
+  chains, so those partitions' scan inputs no longer came from the nets of the
+  RTL. They now follow the partition chains (next run).
+* Synthesis merged ``u_history.read_pending`` with an equal register, so the
+  capture registers behind its clock gate find no partner in the RTL. The RTL
+  holds the same flag twice. This is left for a reasoned RTL change.
+* The unread AHB inputs are as the interface description states and are now
+  listed with that reason. The crossing entries were narrowed: request and
+  acknowledge as synchronizers, the held address, write data and response as
+  qualified data.
+* The slew misses sit on about ten nets that run 1.3 mm north across the
+  partition array to the north strip, from a repair buffer in band B to one
+  buffer, with 33 to 44 antenna diodes each. Nothing can be placed over the
+  array or in the channel, so neither repair nor the diodes can go where they
+  are needed. The plan routes the trigger word through the side strips, where
+  repeaters can stand, and that is the next change.
+* The fabric port registers were 27 ps over the 0.6 ns bar. The early leaves of
+  ``fab_clk`` are now padded like those of ``trig_clk``.

@@ -54,24 +54,23 @@ reason = "both resets assert asynchronously and are released by a reset synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_trig_rst_fab_sync.*"]
-to = ["u_trig_down_sync.*"]
-reason = "the fabric sees the trigger domain's reset only through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_bridge.*"]
+from = ["u_cfg_bridge.req", "u_cfg_bridge.ack"]
 reason = "bridge request and acknowledge cross through two-flop synchronizers"
 
 [[crossing]]
-scheme = "qualified"
-from = ["u_cfg_bridge.*"]
-reason = "held address, write data and read data are stable while the synchronized request or acknowledge is high"
+scheme = "synchroniser"
+from = ["u_history.frozen"]
+reason = "the frozen level crosses to fab_clk through a two-flop synchronizer"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_history.*"]
-reason = "the frozen level crosses to fab_clk through a two-flop synchronizer"
+scheme = "qualified"
+from = ["u_cfg_bridge.address", "u_cfg_bridge.write", "u_cfg_bridge.write_data", "u_cfg_bridge.response_data", "u_cfg_bridge.response_error"]
+reason = "held address, write data and read data are stable while the synchronized request or acknowledge is high"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "registers take write data bits 7 to 0 and ignore the rest, and a SEQ transfer is handled like NONSEQ, as the interface description states"
 
 [[timing.macro_pin]]
 name = ["u_map*.u_ram.u_sram*addr*", "u_map*.u_ram.u_sram*wmask*", "u_history.u_ram*.u_sram*addr*", "u_history.u_ram*.u_sram*wmask*"]

@@ -111,7 +111,9 @@ set off [pad $north_input [clock_mean trig_clk] [list group_mean $north_register
 puts [format "clock: north strip registers %+.3f ns from the top's mean" $off]
 
 # EARLY LEAVES
-# The tree builder's leaves spread over half a nanosecond behind a gate whose sinks span the die.
-pad_early_leaves
+# The tree builder's leaves spread over half a nanosecond behind a gate whose sinks span the die,
+# and the fabric clock's port registers sat 0.63 ns after its mean.
+pad_early_leaves trig_clk
+pad_early_leaves fab_clk
 puts [format "clock: trig_clk registers %.3f ns, partition registers %.3f ns, fab_clk registers %.3f ns" \
   [clock_mean trig_clk] [sector_mean] [clock_mean fab_clk]]

@@ -230,11 +230,11 @@ proc balance_partitions {} {
 }
 
 # EARLY LEAVES
-# Every leaf of trig_clk whose registers run early by more than TOP_LEAF_EARLY takes delay cells
+# Every leaf of the clock whose registers run early by more than TOP_LEAF_EARLY takes delay cells
 # ahead of its buffer. Late leaves stay as they are.
-proc pad_early_leaves {} {
+proc pad_early_leaves {clock} {
   set block [ord::get_db_block]
-  set target [clock_mean trig_clk]
+  set target [clock_mean $clock]
   set leaf_nets {}
   foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -246,7 +246,7 @@ proc pad_early_leaves {} {
   set padded 0
   dict for {net_name pins} $leaf_nets {
     set driver [net_driver [$block findNet $net_name]]
-    if {$driver eq "" || ![is_clock_buffer $driver] || [clock_of [lindex $pins 0]] ne "trig_clk"} {
+    if {$driver eq "" || ![is_clock_buffer $driver] || [clock_of [lindex $pins 0]] ne $clock} {
       continue
     }
     if {[group_mean $pins] < $target - $::env(TOP_LEAF_EARLY)} {
@@ -254,5 +254,5 @@ proc pad_early_leaves {} {
       incr padded
     }
   }
-  puts [format "clock: %d early leaves padded" $padded]
+  puts [format "clock: %d early leaves of %s padded" $padded $clock]
 }

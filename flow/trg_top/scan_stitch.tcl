@@ -64,7 +64,8 @@ if {[dict size $domains] != 2} {
 
 # PARTITION CHAINS
 # Each top chain 0 to 6 already runs through two or three partition chains. The top's own trigger
-# registers go ahead of those with the fewest, so the longest chain grows no further.
+# registers follow those with the fewest, so the longest chain grows no further, and every
+# partition's scan input keeps the net that the RTL gives it.
 proc first_input {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -102,10 +103,10 @@ set first 0
 foreach chain $shortest {
   set group [lrange $registers $first [expr {$first + $share - 1}]]
   incr first $share
-  set head [dict get $heads $chain]
-  set last [stitch [$head getNet] $group]
-  $head disconnect
-  $head connect $last
+  set port [$block findBTerm scan_out\[$chain\]]
+  set last [stitch [$port getNet] $group]
+  $port disconnect
+  $port connect $last
   puts "scan: chain $chain holds [llength $group] top registers and $least partition chains"
 }
 

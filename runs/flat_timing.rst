@@ -1,0 +1,60 @@
+==========================
+Flat timing of both levels
+==========================
+
+Run ``flat-1``: ``make flat-timing`` on the sign-off outputs of
+``signoff-top-2`` and ``signoff-sector-3`` (commit 97a5030, 3 threads, 5
+minutes). Every net of both levels was annotated, and the check passed in both
+modes at both corners.
+
+.. code-block:: text
+
+   mode   corner           setup     hold  setup across  hold across  unannotated      skew  result
+   func   ss_100C_1v60     0.364    0.495          1.12         0.55            0     0.059  PASS
+   func   ff_n40C_1v95     4.420    0.056         4.568        0.056            0     0.028  PASS
+   shift  ss_100C_1v60     0.515    0.495         0.515         0.55            0     0.059  PASS
+   shift  ff_n40C_1v95     6.643    0.056         6.643        0.056            0     0.028  PASS
+   FLAT TIMING PASS
+
+Worst paths across the partition boundary, func mode:
+
+.. code-block:: text
+
+   ss  setup  top to partition   1.120  u_trig_rst_sync.held -> u_sector2/u_sector_in/hit_kept[0]/RESET_B
+   ss  setup  ring buses         7.492  u_sector3/u_window/ringh_out[26] -> u_sector2/u_mirror/ringh_q[26]
+   ff  hold   partition to top   0.056  u_sector0/u_classify/report_hot[2] -> u_decide.hot_e11[2]
+   ff  hold   ring buses         0.552  u_sector0/u_window/ringv_out[39] -> u_sector3/u_mirror/ringv_q[39]
+
+.. list-table:: trig_clk insertion delay at the registers
+   :header-rows: 1
+
+   * - group
+     - registers
+     - ss mean (min to max)
+     - ff mean (min to max)
+   * - top
+     - 935
+     - 4.543 (4.149 to 4.901) ns
+     - 1.746 (1.576 to 1.887) ns
+   * - SRAM clock pins
+     - 10
+     - 3.637 (3.175 to 3.824) ns
+     - 1.396 (1.218 to 1.473) ns
+   * - partitions
+     - 14,064
+     - 4.444 (4.328 to 4.600) ns
+     - 1.675 (1.630 to 1.734) ns
+
+The partitions' means lie 0.059 ns apart at ss, and 0.099 ns ahead of the
+top's registers. The thinnest margin is hold from the partitions' report
+registers into ``u_decide`` at ff (56 ps), which the balance of the trunk
+against the top's tree sets. The SRAMs have a typical view only, so the paths
+that touch them are estimates.
+
+The check was seen to fail on bad inputs: with the top's outputs missing it
+stops with ``FAIL func ss_100C_1v60: missing build/signoff/trg_top_missing/layout/final.v``
+in every run, and with all four partition SPEFs read under ``u_sector0`` it
+reports ``92511 nets unannotated`` and ``FLAT TIMING func ss_100C_1v60 FAIL``.
+An earlier run on ``signoff-top-1``, whose clock nets were partly annotated,
+failed with 21 such nets and the top's registers 1.28 ns after the
+partitions'.
