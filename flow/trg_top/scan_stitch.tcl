@@ -104,9 +104,12 @@ foreach chain $shortest {
   set group [lrange $registers $first [expr {$first + $share - 1}]]
   incr first $share
   set port [$block findBTerm scan_out\[$chain\]]
-  set last [stitch [$port getNet] $group]
+  set tail [$port getNet]
+  set last [stitch $tail $group]
   $port disconnect
   $port connect $last
+  # The partition's output net would keep the port's name, which a netlist then reads as the port.
+  $tail rename scan_tail_$chain
   puts "scan: chain $chain holds [llength $group] top registers and $least partition chains"
 }
 
