@@ -58,3 +58,25 @@ reports ``92511 nets unannotated`` and ``FLAT TIMING func ss_100C_1v60 FAIL``.
 An earlier run on ``signoff-top-1``, whose clock nets were partly annotated,
 failed with 21 such nets and the top's registers 1.28 ns after the
 partitions'.
+
+
+Final layout
+============
+
+Run ``flat-2``: ``make flat-timing`` on the outputs of ``signoff-top-4`` and
+``signoff-sector-3`` (commit 9f4940b, 4 threads, 6 minutes). Every net was
+annotated, and the check passed in both modes at both corners.
+
+.. code-block:: text
+
+   mode   corner           setup     hold  setup across  hold across  unannotated      skew  result
+   func   ss_100C_1v60     0.242    0.298         1.414        0.441            0     0.059  PASS
+   func   ff_n40C_1v95     4.383    0.084         4.383        0.097            0     0.007  PASS
+   shift  ss_100C_1v60     0.566    0.298         0.566        0.441            0     0.059  PASS
+   shift  ff_n40C_1v95     6.687    0.084         6.687        0.097            0     0.007  PASS
+   FLAT TIMING PASS
+
+At ss the top's registers average 5.019 ns (4.605 to 5.583) and the
+partitions' 4.896 ns (4.779 to 5.050), so the partitions lie 0.122 ns ahead and
+0.059 ns apart. At ff they lie 0.015 ns behind and 0.007 ns apart. The worst
+hold across a boundary is 0.097 ns at ff.

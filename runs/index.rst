@@ -181,6 +181,36 @@ cells, taps, tree and repair over the core.
      - n/a
      - n/a
      - 0 nets without parasitics
+   * - ``top-route-3``, ``top-route-4``, ``signoff-top-4``
+     - 9f4940b
+     - trg_top
+     - routing, GDS, full sign-off run, SIGNOFF FAIL (antenna, electrical)
+     - +0.118
+     - 0
+     - +0.078
+     - 0
+     - 0, LVS clean
+     - 136,594 um2 of top cells, 66.3% with macros
+   * - ``flat-2``
+     - 9f4940b
+     - both
+     - flat timing of both levels, PASS
+     - +0.242
+     - 0
+     - +0.084
+     - n/a
+     - n/a
+     - 0 nets without parasitics
+   * - ``make-signoff-1``
+     - 97a5030
+     - both
+     - make signoff from a clean checkout, to GDS at both levels
+     - as ``signoff-sector-3`` and ``signoff-top-2``
+     - 0
+     - same
+     - 0
+     - 0
+     - 21 of 22 steps passed
 
 Records:
 
@@ -190,5 +220,6 @@ Records:
 * ``sector-route-2``: sector_routing.rst
 * ``signoff-sector-1``, ``sector-route-3``, ``signoff-sector-2``, ``sector-route-4``, ``signoff-sector-3``: sector_signoff.rst
 * ``top-cts-1`` to ``top-cts-5``: top_clock_tree.rst
-* ``top-route-1``, ``signoff-top-1``, ``top-route-2``, ``signoff-top-2``: top_signoff.rst
-* ``flat-1``: flat_timing.rst
+* ``top-route-1`` to ``top-route-4``, ``signoff-top-1`` to ``signoff-top-4``: top_signoff.rst
+* ``flat-1``, ``flat-2``: flat_timing.rst
+* ``make-signoff-1``: make_signoff.rst

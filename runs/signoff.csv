@@ -29,7 +29,7 @@ trg_top,exceptions,22
 trg_top,hold_slack_ns,0.078262
 trg_top,max_delays_ns,10
 trg_top,period_ns,12.5
-trg_top,power_mw,178.633
+trg_top,power_mw,178.564
 trg_top,setup_slack_ns,0.1181
 trg_top,synth_cells,9119
 trg_top,timed_endpoints,6905

@@ -124,3 +124,73 @@ What the misses are:
   repeaters can stand, and that is the next change.
 * The fabric port registers were 27 ps over the 0.6 ns bar. The early leaves of
   ``fab_clk`` are now padded like those of ``trig_clk``.
+
+
+Third route
+===========
+
+Runs ``top-route-3`` and ``top-route-4`` (commits f59675d and 9f4940b, 6 and 8
+threads) took the top from placement to GDS with the top's registers stitched
+after the partition chains, the early leaves of ``fab_clk`` padded, and the
+crossing entries narrowed. The first of them left the partition's chain-end net
+with the name of the scan output port, so a written netlist drove the port twice
+(``structure``: 5 nets with drivers that can fight, and the scan shift saw five
+chains unknown after 1,945 cycles). The net is now renamed, and ``top-route-4``
+differs from ``top-route-3`` in that name alone.
+
+Run ``signoff-top-4``: ``signoff run signoff/trg_top.toml --record`` on
+``top-route-4``, 8 cores, 11 minutes, SIGNOFF FAIL with 28 checks passed.
+
+.. code-block:: text
+
+   FAIL  antenna    1 nets break an antenna rule: net7307 on met5 at u_sector3/patch_code[63]
+                    (ratio 14197.33, at most 10450.52)
+   FAIL  electrical slew/func/ss_100C_1v60 : 104 pins over; worst _14977_/B 2.784 ns (at most 0.75)
+                    capacitance/func/ss_100C_1v60 : 1 pins over; worst clock_delay_34/X 82.24 fF (at most 81.49)
+   PASS  equiv, rtl, structure, crossings, clocks, slack, parasitics, drc, lvs, ir, power, levels, ...
+   SIGNOFF FAIL trg_top (not signed off): 28 passed; failed: antenna, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff-top-2``
+     - ``signoff-top-4``
+   * - checks passed
+     - 23
+     - 28
+   * - setup slack at ss
+     - +0.263 ns
+     - +0.118 ns
+   * - hold slack at ff
+     - +0.098 ns
+     - +0.078 ns
+   * - port registers from the mean
+     - 0.627 ns (fab_clk, over 0.6)
+     - 0.551 ns
+   * - clock slew at typical
+     - 111 ps
+     - 111 ps
+   * - slew pins over at ss
+     - 298
+     - 104
+   * - antenna nets
+     - 2
+     - 1
+   * - static IR drop, worst rail
+     - 0.056%
+     - 0.050%
+   * - power on the workload (typical)
+     - 178.0 mW
+     - 178.6 mW
+
+The merged ``read_pending`` flag no longer fails ``rtl``: with the partitions'
+scan inputs back on their RTL nets, the register matching found its partner.
+
+Open: the slew and antenna misses are the long nets from band B to the north
+strip and to the northern partitions (trigger word, hit buses and reports of
+``u_sector2`` and ``u_sector3``). They cross the array, where no cell can stand,
+and the diodes that antenna repair puts at their ends load them further. The
+plan gives these nets to the side strips with their repeaters, and the next step
+is a placed repeater column in each side strip that these nets must pass, as the
+trunk does for the clock. Both misses are in signoff/pending.

@@ -7,33 +7,44 @@ each patch's neighborhood and find hot patches and cluster seeds, and the top fo
 hit-weighted dipole of the twelve face totals and a 32-bit trigger word every clock, 17 clocks after the
 hits. Two SRAMs keep the last 1,024 trigger words, frozen on an accepted word and read over AHB-Lite.
 
-![trg_top after placement](runs/trg_top_placed.png)
+![trg_top after routing](runs/trg_top_routed.png)
 
 The routed partition is in `runs/trg_sector_routed.png`.
 
-The design is **not signed off**. The partition is routed clean and its first full `signoff` run passed
-26 checks and failed on slew, capacitance and scan-output buffers (run `signoff-sector-1`). The top is
-placed on its floorplan with timing met at ss, and is not routed yet.
+The design is **not signed off**. The partition passes `signoff` (SIGNOFF PASS, run `signoff-sector-3`).
+The top is routed to GDS with timing, DRC, LVS, IR drop and flat timing across both levels met. Its
+`signoff` run fails on antenna (one net) and electrical (slew on the long nets over the partition
+array), as listed in `signoff/pending` (run `signoff-top-4`). `make signoff` rebuilt both levels to GDS
+from a clean checkout of an earlier commit (run `make-signoff-1`). The RTL is frozen at commit 00d3703.
+The late change (ECO) has not started.
 
 ## Targets and results
 
+Top figures rest on the SRAMs' typical view with a 10% derate, so they are estimates.
+
 | target | specification | result | run, commit |
 |---|---|---|---|
-| trigger clock | 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.35 ns | partition +0.31 ns routed and extracted; top +0.80 ns at global route | `signoff-sector-1`, 00d3703; `top-grt-2`, 9ea6d5d |
-| hold | at ff, 0.05 ns | partition +0.037 ns routed; top -0.22 ns (into `u_sector0/scan_in[0]`) | same |
-| fabric clock | 50 MHz, asynchronous | top WNS +2.99 ns, crossing bounds +4.27 ns | `top-grt-2`, 9ea6d5d |
-| throughput | 8 hits and 1 word a clock | 8 hits, 1 word a clock | bench `test=workload`, 967bbed |
-| latency | at most 18 clocks | 17 clocks | bench `test=workload`, 967bbed |
-| testbench | all runs pass, coverage 90%, mutants 85% and 70% | 12 of 12 runs, 100% of lines and 99.2% of branches, 29 of 30 and 19 of 20 mutants | `signoff --only bench,coverage,mutants`, 967bbed |
-| partition outline | 1.25:1, 52% starting utilization | 1.2501:1, 52.00% (737.84 x 590.24 um), 60.6% routed | `sector-route-2`, 00d3703 |
-| partition routing | met1 to met4, clean | 0 violations, DRC and LVS clean, antennas clean | `signoff-sector-1`, 00d3703 |
-| partition sign-off | SIGNOFF PASS | FAIL: electrical (76 slew, 8 capacitance pins, 3 scan outputs unbuffered) | `signoff-sector-1`, 00d3703 |
-| top routing | met1 to met5, power on met4 and met5 | global route, 0 overflow | `top-grt-2` |
-| channels | at most 40 um | 39.56 um and 38.08 um | `top-grt-2` |
-| keep-out | 150 x 150 um at 40% from east, 35% from south | x 1197.91 to 1347.91, y 757.05 to 907.05 on a 2121.52 x 2377.28 um die, no cell, no met1 to met4 | `top-grt-2` |
-| static IR drop | 3% per rail (1.5% top, 1.5% partition) | partition 0.04% with ideal supplies at its pins; top not measured | `signoff-sector-1` |
-| flat timing | both levels with extracted parasitics | not run yet | |
-| cells | 82,000 estimated | 4 x 29,219 + 9,162 = 126,038 after synthesis, window depth 6 | `sector-route-2`, 00d3703 |
+| trigger clock | 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.35 ns | partition +0.020 ns; top +0.118 ns; flat +0.242 ns | `signoff-sector-3`, 97a5030; `signoff-top-4`, 9f4940b; `flat-2`, 9f4940b |
+| hold | at ff, 0.05 ns | partition +0.034 ns; top +0.078 ns; flat +0.084 ns | same |
+| fabric clock | 50 MHz, asynchronous | met in both modes at every corner, crossings pass | `signoff-top-4` |
+| throughput | 8 hits and 1 word a clock | 8 hits, 1 word a clock | bench `test=workload`, both sign-off runs |
+| latency | at most 18 clocks | 17 clocks | bench `test=workload` |
+| testbench | all runs pass, coverage 90% | 12 of 12 runs; top 100% lines, 99.2% branches; partition 100% and 100% | `signoff-top-4`, `signoff-sector-3` |
+| partition outline | 1.25:1, 52% starting utilization | 1.2501:1, 52.0% (737.84 x 590.24 um), 60.9% routed | `sector-route-4`, 97a5030 |
+| partition routing | met1 to met4, clean | 0 violations, DRC and LVS clean, antennas clean | `signoff-sector-3` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff-sector-3`, 97a5030 |
+| top routing | met1 to met5, power on met4 and met5 | 0 violations, DRC and LVS clean; 1 antenna net | `signoff-top-4` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; antenna (1 net), electrical (104 slew pins up to 2.78 ns, 1 capacitance pin) | `signoff-top-4`, 9f4940b |
+| channels | at most 40 um | 39.56 um and 38.08 um, no cell | `check-routed` on `top-route-4` |
+| keep-out | 150 x 150 um at 40% from east, 35% from south | 1197.91 to 1347.91 by 758.95 to 908.95 um on a 2121.52 x 2382.72 um die, no cell, no met1 to met4 shape | `check-routed` on `top-route-4` |
+| scan | mux-D, chains shift at both levels | partition 4 chains of 879; top chains of 2,637, 1,945 (four), 2,637, 1,941 and 109 flops, all shift | `scan-shift-top` on `top-route-4` |
+| clock skew across levels | balanced against the partitions' insertion delay | partitions 0.059 ns apart, 0.122 ns ahead of the top's registers at ss (5.02 ns insertion) | `flat-2` |
+| static IR drop | 3% per rail (1.5% top, 1.5% partition) | VSS: top 0.045% plus partition 0.038% = 0.083%; VDD 0.072% | `check-ir-split`, `signoff-top-4`, `signoff-sector-3` |
+| flat timing | both levels with extracted parasitics | PASS in both modes at ss and ff | `flat-2`, 9f4940b |
+| cells | 82,000 estimated | 4 x 29,219 + 9,119 = 125,995 after synthesis, window depth 6 | `signoff-top-4` |
+
+The IR figures feed each supply at every top-level strap, because the chip's bump plan is not given. The
+power figure of the workload is 178.6 mW at typical with 6 mW for each SRAM (`signoff-top-4`).
 
 ## Layout of the repository
 
@@ -44,7 +55,8 @@ placed on its floorplan with timing met at ss, and is not routed yet.
 | `model/` | the reference model (Python) |
 | `tests/` | model tests, and the testbench's cases generated by `scripts/gen_cases.py` |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | ORFS configuration and Tcl hooks of each level |
+| `flow/` | ORFS configuration and Tcl hooks of each level, and the make fragments of the checks |
+| `scripts/` | the project's own checks: floorplan and routed layout, IR split, flat timing, scan shift, four-state |
 | `signoff/` | sign-off configurations, the locked limits, and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table, run records and layout pictures |
@@ -52,11 +64,19 @@ placed on its floorplan with timing met at ss, and is not routed yet.
 ## Use
 
 The landing checks are `make ci` (called by `.ci/run`): generated files against their generators, the
-model tests, `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,bench` at the partition,
-the partition through global placement with its floorplan and scan check and `signoff run --early`, and the
-top's netlist with `signoff run --early`. The flow runs by stage: `make sector-synth` to `make sector-final`,
-`make sector-abstract`, then `make top-synth` to `make top-final`. `make xcheck` runs the four-state check.
+model tests, `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,bench,coverage`
+at the partition, the partition through global placement with its floorplan and scan check and
+`signoff run --early`, the top placed on the partition's outline with its floorplan check, the top's
+netlist with `signoff run --early`, the four-state check, the scan shift of both levels, and three runs that
+must fail on bad inputs.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff` on each, and then the
+project's own checks: scan shift through every chain of both levels, the four-state check, the floorplan
+and routed-layout checks, flat timing (`make flat-timing`) and the IR split (`make check-ir-split`). It
+prints a table of every step and fails unless all pass. `make handoff` collects GDS, LEF, Liberty at three
+corners, netlist, SPEF and SDC of both levels under `build/handoff`. The flow also runs by stage:
+`make sector-synth` to `make sector-final`, `make sector-abstract`, then `make top-synth` to `make top-final`.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with yosys and
-OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and the sky130A PDK with
+OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and the sky130A PDK with
 `sky130_sram_macros`.
