@@ -211,6 +211,16 @@ cells, taps, tree and repair over the core.
      - 0
      - 0
      - 21 of 22 steps passed
+   * - ``top-strip-1``, ``top-strip-2``
+     - 2d02980 with a hook, not kept
+     - trg_top
+     - global routing, stopped (RSZ-3006, then GRT-0232 after antenna repair)
+     - n/a
+     - n/a
+     - n/a
+     - 0, then congestion at the channel mouth
+     - n/a
+     - 342 side-strip repeaters
 
 Records:
 
@@ -220,6 +230,6 @@ Records:
 * ``sector-route-2``: sector_routing.rst
 * ``signoff-sector-1``, ``sector-route-3``, ``signoff-sector-2``, ``sector-route-4``, ``signoff-sector-3``: sector_signoff.rst
 * ``top-cts-1`` to ``top-cts-5``: top_clock_tree.rst
-* ``top-route-1`` to ``top-route-4``, ``signoff-top-1`` to ``signoff-top-4``: top_signoff.rst
+* ``top-route-1`` to ``top-route-4``, ``signoff-top-1`` to ``signoff-top-4``, ``top-strip-1``, ``top-strip-2``: top_signoff.rst
 * ``flat-1``, ``flat-2``: flat_timing.rst
 * ``make-signoff-1``: make_signoff.rst

@@ -38,3 +38,14 @@ The partition gave SIGNOFF PASS and the top SIGNOFF FAIL with 23 checks
 passed, the same verdicts as ``signoff-sector-3`` and ``signoff-top-2`` on the
 same commit, so the build repeats from the committed files. The later fixes
 (``signoff-top-4``) have not been through a clean ``make signoff`` yet.
+
+
+Hand-off views
+==============
+
+``make handoff`` on the databases of ``top-route-4`` and ``sector-route-4``
+(commit 2d02980, 52 seconds) wrote both levels' views under ``build/handoff``:
+GDS, LEF, Liberty at slow, typical and fast (one session a corner), the netlist
+and SPEF of each corner from sign-off's outputs, and the SDC of both modes. The
+top's Liberty rests on the SRAMs' typical view, so it is an estimate. The views
+themselves were not read back into another tool here.

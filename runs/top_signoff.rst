@@ -194,3 +194,27 @@ and the diodes that antenna repair puts at their ends load them further. The
 plan gives these nets to the side strips with their repeaters, and the next step
 is a placed repeater column in each side strip that these nets must pass, as the
 trunk does for the clock. Both misses are in signoff/pending.
+
+
+Repeaters in the side strips (not kept)
+=======================================
+
+Runs ``top-strip-1`` and ``top-strip-2`` (working copies of 2d02980, not
+committed) tried the plan's answer to the long nets. After global placement a
+hook found the 114 nets that run from below the array to its northern half or
+back, and put each through a column of three ``buf_8`` repeaters, 400 um apart,
+in the side strip next to its northern end (342 repeaters).
+
+* ``top-strip-1`` marked the repeaters dont_touch, and placement repair stopped
+  on them: ``[ERROR RSZ-3006] Failed to insert buffer before loads for net
+  net8320``.
+* ``top-strip-2`` left them free and spread the columns over twelve lanes of
+  the strip. Global routing itself had no overflow, but the incremental route
+  after the first antenna round stopped with ``[ERROR GRT-0232] Routing
+  congestion too high``, at the mouth of the vertical channel in band B
+  (capacity 16, usage 17), where the horizontal runs from ``u_decide`` to the
+  strips meet the hit buses and the clock trunk.
+
+So the repeaters alone do not solve it. The horizontal runs from band B to the
+strips need room of their own above the history SRAMs, or ``u_decide``'s E16
+and E11 stages need to sit in the strips, and that is the next attempt.
