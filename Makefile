@@ -1,6 +1,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
-NUM_CORES ?= 4
+# Placement and routing repeat exactly only at one thread count, so every level, every stage and
+# every recorded run uses this one.
+FLOW_THREADS := 8
+NUM_CORES := $(FLOW_THREADS)
 
 .PHONY: all
 all: sector-final

@@ -4,7 +4,7 @@ SIGNOFF_SUMMARY := $(SIGNOFF_DIR)/summary.txt
 
 # Steps call make through this variable, not by name, so that make -n signoff lists them and
 # runs none.
-SIGNOFF_MAKE = $(MAKE) --no-print-directory NUM_CORES=$(NUM_CORES) TOP_CORES=$(TOP_CORES)
+SIGNOFF_MAKE = $(MAKE) --no-print-directory
 
 .PHONY: signoff handoff handoff-sector handoff-top
 

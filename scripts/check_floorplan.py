@@ -34,8 +34,8 @@ TOP_EDGES = {
     "E": ("scan_en", "test_mode", "scan_in", "scan_out"),
 }
 SECTOR_EDGES = {
-    "S": ("trig_clk", "trig_rst_n", "sector_id", "patch_valid", "patch_code", "report_", "hot_threshold",
-          "scan_en", "test_mode", "scan_in", "scan_out"),
+    "WN": ("trig_clk", "trig_rst_n", "sector_id", "patch_valid", "patch_code", "report_", "hot_threshold",
+           "scan_en", "test_mode", "scan_in", "scan_out"),
     "E": ("ringh_",),
     "N": ("ringv_",),
     "NE": ("polar_",),
@@ -388,6 +388,9 @@ def check_pins(block, level):
             distance = y1 - center[1] if edge == "E" else x1 - center[0]
             if edge not in ("N", "E") or distance > POLAR_CORNER_UM:
                 wrong.append(f"{name} on {edge}, {distance:.1f} um from the NE corner")
+        elif wanted[0] == "WN":
+            if edge != "W" or center[1] < (y0 + y1) / 2:
+                wrong.append(f"{name} on {edge} at y {center[1]:.1f}, not on the north half of W")
         elif edge != wanted[0]:
             wrong.append(f"{name} on {edge}, not {wanted[0]}")
     text = f"{count} ports on their edges" if not wrong else f"{len(wrong)} wrong: " + ", ".join(wrong[:4])

@@ -49,12 +49,12 @@ own_group() {
 
 # PARTITION THROUGH GLOBAL PLACEMENT, THEN THE TOP PLACED ON ITS OUTLINE
 placement_group() {
-  check sector_place make ci-place NUM_CORES=4
+  check sector_place make ci-place
   check sector_floorplan make check-floorplan-sector
-  check sector_outline make sector-outline NUM_CORES=2
+  check sector_outline make sector-outline
   check sector_early signoff run signoff/trg_sector.toml -j 2 --early build/trg_sector/results/3_3_place_gp.odb \
     --out "$OUT/signoff_sector_early" &
-  check top_place make top-place TOP_CORES=4
+  check top_place make top-place
   check top_floorplan make check-floorplan-top
   check_fails top_floorplan_bad_layers openroad -python -no_splash -exit scripts/check_floorplan.py --level top \
     --config tests/cases/floorplan_top_met4.mk --odb build/trg_top/results/3_place.odb --rtl rtl
@@ -66,7 +66,7 @@ placement_group() {
 
 # TOP NETLIST
 top_group() {
-  check top_netlist make top-netlist TOP_CORES=2 TOP_WORK=$PWD/build/trg_top_netlist
+  check top_netlist make top-netlist TOP_WORK=$PWD/build/trg_top_netlist
   check top_early signoff run signoff/trg_top.toml -j 2 --early build/trg_top_netlist/results/1_synth.v \
     --out "$OUT/signoff_top_early"
 }

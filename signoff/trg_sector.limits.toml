@@ -21,3 +21,14 @@ ir_drop_pct = 1.5
 
 [routing]
 top_layer = "met4"
+
+[[goal]]
+figure = "die_area_um2"
+min = 433300.0
+max = 437700.0
+
+[[goal]]
+figure = "outline_ratio"
+value = "die_width_um / die_height_um"
+min = 1.245
+max = 1.255

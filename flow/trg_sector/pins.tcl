@@ -7,7 +7,7 @@ set ::die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
 proc ::place_edge {names edge start end} {
     set count [llength $names]
     set step [expr {$count > 1 ? ($end - $start) / ($count - 1) : 0.0}]
-    if {$edge eq "east"} {
+    if {$edge in {east west}} {
         set layer met3
         set offset 0.34
         set pitch 0.68
@@ -26,6 +26,7 @@ proc ::place_edge {names edge start end} {
             south { set location [list $along 0.0] }
             north { set location [list $along $::die_height] }
             east { set location [list $::die_width $along] }
+            west { set location [list 0.0 $along] }
         }
         place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
             -force_to_die_boundary
@@ -52,9 +53,10 @@ proc ::interleave {outputs inputs} {
     return $pairs
 }
 
-# SOUTH EDGE
-# Hit bus and report toward the base west corner, which faces the side strips in every copy.
-# The clock enters at the middle of the edge.
+# WEST EDGE
+# Every group that faces the top sits on the half toward the north-west corner, which lies beside a
+# side strip and near the horizontal channel in every copy. From the middle of the edge upward:
+# test, threshold, hit bus, clock and reset, report. Groups are 2.1 um a pin with 6 um between them.
 set lanes {}
 for {set lane 0} {$lane < 8} {incr lane} {
     lappend lanes "patch_valid\[$lane\]"
@@ -62,18 +64,19 @@ for {set lane 0} {$lane < 8} {incr lane} {
         lappend lanes "patch_code\[[expr {8 * $lane + $bit}]\]"
     }
 }
-::place_edge $lanes south 15.0 [expr {0.40 * $::die_width}]
-
-set report [concat [::bus report_seeds*] [::bus report_hot*] [::bus report_face*]]
-::place_edge $report south [expr {0.40 * $::die_width + 8.0}] [expr {0.48 * $::die_width}]
-
-set central [list trig_rst_n trig_clk {*}[::bus sector_id*]]
-::place_edge $central south [expr {0.50 * $::die_width - 6.0}] [expr {0.50 * $::die_width + 12.0}]
-
-::place_edge [::bus hot_threshold*] south [expr {0.56 * $::die_width}] [expr {0.66 * $::die_width}]
-
 set test [list scan_en test_mode {*}[::bus scan_in*] {*}[::bus scan_out*]]
-::place_edge $test south [expr {0.74 * $::die_width}] [expr {0.90 * $::die_width}]
+set central [list trig_rst_n trig_clk {*}[::bus sector_id*]]
+set report [concat [::bus report_seeds*] [::bus report_hot*] [::bus report_face*]]
+
+set along [expr {0.50 * $::die_height + 5.0}]
+foreach group [list $test [::bus hot_threshold*] $lanes $central $report] {
+    set span [expr {2.1 * ([llength $group] - 1)}]
+    ::place_edge $group west $along [expr {$along + $span}]
+    set along [expr {$along + $span + 6.0}]
+}
+if {$along - 6.0 > $::die_height - 10.0} {
+    error "west edge groups end at [format %.1f [expr {$along - 6.0}]] um, past the north-west corner"
+}
 
 # EAST EDGE
 # Horizontal ring, then the polar outputs within 60 um of the north-east corner.

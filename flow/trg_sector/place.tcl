@@ -19,9 +19,9 @@ proc ::inner_net {terminal} {
 }
 
 # SCAN CHAINS
-# The flops are split west to east into four stripes of equal count. Each chain climbs the
-# west half of its stripe and comes back down the east half, so that both ends lie on the
-# south edge with the scan pins.
+# The flops are split south to north into four stripes of equal count. Each chain runs east along
+# the south half of its stripe and comes back west along the north half, so that both ends lie
+# near the west edge with the scan pins.
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
         lappend flops [list $x $y $inst]
     }
 }
-set flops [lsort -integer -index 0 $flops]
+set flops [lsort -integer -index 1 $flops]
 set chains 4
 set total [llength $flops]
 
@@ -37,11 +37,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $total / $chains}]
     set last [expr {($chain + 1) * $total / $chains - 1}]
     set middle [expr {($first + $last + 1) / 2}]
-    set climb [lsort -integer -index 1 [lrange $flops $first [expr {$middle - 1}]]]
-    set descent [lsort -integer -decreasing -index 1 [lrange $flops $middle $last]]
+    set outward [lsort -integer -index 0 [lrange $flops $first [expr {$middle - 1}]]]
+    set homeward [lsort -integer -decreasing -index 0 [lrange $flops $middle $last]]
 
     set source_net [::inner_net [$block findBTerm "scan_in\[$chain\]"]]
-    foreach entry [concat $climb $descent] {
+    foreach entry [concat $outward $homeward] {
         set inst [lindex $entry 2]
         set scan_data [$inst findITerm SCD]
         $scan_data disconnect
@@ -66,7 +66,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         [$buffer findITerm A] connect $source_net
         [$buffer findITerm X] connect $port_net
         set pin [$output getBBox]
-        $buffer setLocation [$pin xMin] [[$block getCoreArea] yMin]
+        $buffer setLocation [[$block getCoreArea] xMin] [$pin yMin]
         $buffer setPlacementStatus PLACED
     }
     utl::info FLW 903 "Scan chain $chain: [expr {$last - $first + 1}] flops."

@@ -3,7 +3,7 @@ TOP_FLOW := $(TOP_PROJECT)/flow/trg_top
 TOP_WORK ?= $(TOP_PROJECT)/build/trg_top
 TOP_KIT ?= $(TOP_PROJECT)/build/kit
 TOP_STAMPS := $(TOP_WORK)/stamps
-TOP_CORES ?= 4
+TOP_CORES := $(FLOW_THREADS)
 TOP_SECTOR_LEF ?= $(TOP_PROJECT)/build/trg_sector/abstract/trg_sector.lef
 TOP_SECTOR_DB ?= $(firstword $(wildcard $(addprefix $(TOP_PROJECT)/build/trg_sector/results/,6_final.odb 4_cts.odb 3_3_place_gp.odb)))
 
