@@ -67,11 +67,17 @@ if {!$signoff} {
 }
 
 # RESETS
-# Both resets assert asynchronously and are released by a two-flop synchronizer in their own domain.
+# trig_rst_n asserts asynchronously and is released by a two-flop synchronizer in each clock domain.
 # A bound instead of a port delay keeps the release and the test bypass timed, and the hold
 # check goes because a late release only costs the synchronizer one more cycle.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {trig_rst_n fab_rst_n}]
-set_false_path -hold -from [get_ports {trig_rst_n fab_rst_n}]
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports trig_rst_n]
+set_false_path -hold -from [get_ports trig_rst_n]
+
+# fab_rst_n is the AHB-Lite bus reset. The chip releases it on a fab_clk edge and the fabric flops
+# behind the AHB port take it without a synchronizer, so its release gets the AHB input budget and
+# is timed for recovery and removal at those flops.
+set_input_delay {*}$fab_edge -max 10.0 [get_ports fab_rst_n]
+set_input_delay {*}$fab_edge -min 0.0 [get_ports fab_rst_n]
 
 # CROSSINGS: BRIDGE HANDSHAKE AND FROZEN FLAG
 # Request, acknowledge and the frozen level each enter a two-flop synchronizer. The bound keeps the

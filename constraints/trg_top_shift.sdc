@@ -16,8 +16,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/sky130_sram_1kbyte_1r
 
 # TEST CONTROLS
 set test_controls [get_ports {test_mode scan_en}]
-# Shift holds both high, so the scan path is selected, the reset synchronizers are bypassed and the
-# clock gates are open.
+# Shift holds both high, so the scan path is selected, the trigger reset synchronizers are bypassed
+# and the clock gates are open.
 set_case_analysis 1 $test_controls
 
 # BOARD
@@ -59,11 +59,17 @@ set_output_delay {*}$fab_edge -max 20.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$fab_edge -min 0.0 [get_ports {scan_out[7]}]
 
 # RESETS
-# Both resets assert asynchronously and are released by a two-flop synchronizer in their own domain.
+# trig_rst_n asserts asynchronously and is released by a two-flop synchronizer in each clock domain.
 # A bound instead of a port delay keeps the release and the test bypass timed, and the hold
 # check goes because a late release only costs the synchronizer one more cycle.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {trig_rst_n fab_rst_n}]
-set_false_path -hold -from [get_ports {trig_rst_n fab_rst_n}]
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports trig_rst_n]
+set_false_path -hold -from [get_ports trig_rst_n]
+
+# fab_rst_n is the AHB-Lite bus reset and reaches the fabric flops without a synchronizer in every
+# mode, so scan shift and capture control it from the port. Its release is timed for recovery and
+# removal against fab_clk with the budget of the other shift inputs.
+set_input_delay {*}$fab_edge -max 20.0 [get_ports fab_rst_n]
+set_input_delay {*}$fab_edge -min 0.0 [get_ports fab_rst_n]
 
 # CROSSINGS: BRIDGE HANDSHAKE AND FROZEN FLAG
 # Request, acknowledge and the frozen level each enter a two-flop synchronizer. The bound keeps the

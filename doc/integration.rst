@@ -51,18 +51,19 @@ Clocks and resets
 * ``trig_clk`` (80 MHz, south edge) and ``fab_clk`` (50 MHz, west edge) are
   asynchronous to each other and need no phase relation. Both run at 20 MHz in
   scan shift.
-* ``trig_rst_n`` and ``fab_rst_n`` are active low. They may assert at any
-  time and are synchronized inside the block, so the chip needs no reset
-  synchronizer of its own.
+* ``trig_rst_n`` and ``fab_rst_n`` are active low and may assert at any time.
+* ``trig_rst_n`` may also be released at any time. It is synchronized inside
+  the block, so the chip needs no synchronizer for it.
+* ``fab_rst_n`` is the AHB-Lite bus reset. The chip must release it
+  synchronously to ``fab_clk``, on the same edge as the AHB manager's reset,
+  and it must reach the port within 10 ns of that edge, counted like the AHB
+  input budgets. The fabric flops behind the AHB port take it without a
+  synchronizer, so the block leaves reset with the manager and takes a
+  transfer at the first edge after the release. The manager needs no idle cycles after
+  the reset.
 * ``trig_rst_n`` must last at least 32 ``trig_clk`` cycles and ``fab_rst_n``
   at least 8 ``fab_clk`` cycles, with both clocks running. The interface
   description derives both.
-* The AHB manager must stay idle for the first three ``fab_clk`` edges after
-  ``fab_rst_n`` rises. The block's own reset synchronizer still holds its AHB
-  logic then, and a transfer taken there is ignored with OKAY, because a
-  subordinate must answer IDLE with a zero-wait OKAY and cannot stall it. A
-  manager released by the same reset through a synchronizer of three flops
-  meets this.
 * Port budgets count from the mean clock arrival at the port registers. Inputs
   assume a ``sky130_fd_sc_hd__buf_4`` driver and outputs a 10 fF load.
 
@@ -116,7 +117,9 @@ Scan
 The top has eight mux-D chains on ``scan_in[7:0]`` and ``scan_out[7:0]`` at
 the east edge. Chains 0 to 6 are clocked by ``trig_clk`` and include the
 partitions' chains, and chain 7 is clocked by ``fab_clk``. Shift runs with
-``test_mode`` = 1 and ``scan_en`` = 1. ``test_mode`` bypasses the reset
-synchronizers and opens the clock gates, so both reset ports must be held high
-during shift and capture. Synchronizer flops are not on any chain. The chain
-lengths are given in the scan report of the top.
+``test_mode`` = 1 and ``scan_en`` = 1. ``test_mode`` bypasses the trigger
+reset synchronizers and opens the clock gates. ``fab_rst_n`` reaches the
+fabric flops directly in every mode. Both reset ports therefore control the
+flops in scan and must be held high during shift and capture. Synchronizer
+flops are not on any chain. The chain lengths are given in the scan report of
+the top.

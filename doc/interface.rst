@@ -68,9 +68,9 @@ period.
    * - ``fab_rst_n``
      - in
      - 1
-     - ``fab_clk``, asserts asynchronously
+     - ``fab_clk``, asserts asynchronously, released on a ``fab_clk`` edge
      - W
-     - input 6.25 ns
+     - input 10 ns
    * - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``,
        ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
        ``ahb_hready``
@@ -226,8 +226,9 @@ it is at most 20, counting the return to idle of the previous transfer.
 Registers
 ---------
 
-The trigger registers are reset by ``trig_rst_n`` and FAB_STATUS by
-``fab_rst_n``. MAP and HISTORY are SRAM and keep their contents through both
+The trigger registers are reset by ``trig_rst_n``. FAB_STATUS follows the
+trigger domain through both resets and reads 0b10 while that domain is in
+reset. MAP and HISTORY are SRAM and keep their contents through both
 resets. The edge in parentheses is the pipeline edge at which a
 configuration value is read.
 
@@ -304,7 +305,7 @@ configuration value is read.
      - fabric
      - ro
      - [0] ``frozen_view``, [1] ``trig_down``
-     - 0b10
+     - 0b10 (from ``trig_rst_n``)
      - history readable when [0] = 1, trigger domain reachable when [1] = 0
    * - 0x4000 to 0x7FFC
      - MAP
@@ -432,9 +433,14 @@ resource, or says that they cannot meet or that their order is free.
 Resets
 ======
 
-Each reset is asserted asynchronously and released through a reset
-synchronizer in its own domain, two or three edges after the port rises. SRAM
-contents survive both.
+Both resets are asserted asynchronously. ``trig_rst_n`` is released through a
+reset synchronizer on ``trig_clk``, two or three edges after the port rises.
+``fab_rst_n`` is the AHB-Lite bus reset. The chip releases it on a ``fab_clk``
+edge, together with the AHB manager, and every fabric-domain flop that a
+transfer can reach takes it directly, so the fabric domain leaves reset at the
+first ``fab_clk`` edge after the port rises. The synchronizers of ``trig_down``
+and of the frozen flag are not reset by ``fab_rst_n`` and keep sampling
+through it. SRAM contents survive both.
 
 .. list-table::
    :header-rows: 1
@@ -452,9 +458,10 @@ contents survive both.
        transfer ends with ERROR and its request is dropped, ``frozen_view``
        falls, and HISTORY reads end with ERROR.
    * - ``fab_rst_n``
-     - AHB state, the fabric side of the bridge (request, synchronizers,
-       re-arm mask), ``frozen_view`` and ``trig_down`` at their reset values.
-       The held address and data are kept. ``ahb_hreadyout`` is 1 and
+     - AHB state, the fabric side of the bridge (request, acknowledge
+       synchronizer, re-arm mask) and the history read port at their reset
+       values. ``trig_down`` and ``frozen_view`` keep showing the trigger
+       domain. The held address and data are kept. ``ahb_hreadyout`` is 1 and
        ``ahb_hresp`` 0, and nothing is taken.
      - The trigger domain runs on, with hits, words and the history unchanged.
        A bridge transfer that it has already taken completes there, and one
@@ -488,8 +495,16 @@ Both clocks must run during either reset.
 * The request falls at once. The trigger side sees that within 3 ``trig_clk``
   cycles (37.5 ns) and lowers its acknowledge at that edge.
 * The fabric's acknowledge synchronizer is held at 0 during the reset and
-  must not find the old acknowledge high when it leaves reset. 160 ns covers
-  the 37.5 ns four times over.
+  must not find the old acknowledge high at the first edge after the release.
+* A re-arm caught by the reset may still land in the trigger domain within
+  those 37.5 ns and clear the frozen flag. The frozen flag synchronizer, which
+  keeps sampling, shows that within 3 ``fab_clk`` cycles (60 ns), so
+  ``frozen_view`` cannot show the old freeze after the release.
+* 160 ns covers the longer bound, 97.5 ns, with margin.
+
+The release of ``fab_rst_n`` must reach the port within its input budget
+(section Top ports) after the ``fab_clk`` edge that releases it. Recovery and
+removal at the fabric flops are timed against that budget.
 
 First access after a reset
 --------------------------
@@ -501,12 +516,11 @@ First access after a reset
   0b10. Once ``trig_down`` is 0, the registers read their reset values and MAP
   accesses work, since RUN is 0. The first hits taken are those at the E0 edge
   after the write that sets RUN.
-* After ``fab_rst_n`` rises, a transfer taken at the first two ``fab_clk``
-  edges is ignored, with OKAY and no effect, and one at the third edge may be
-  ignored. From the fourth edge on, transfers are taken. ``trig_down`` starts
-  at 1 and settles within two more edges, so a trigger-domain access ends with
-  ERROR until FAB_STATUS[1] reads 0. ``frozen_view`` starts at 0 and follows
-  the frozen flag after two edges.
+* After ``fab_rst_n`` rises, transfers are taken from the first ``fab_clk``
+  edge on and answered as the table of responses says. ``trig_down`` and
+  ``frozen_view`` show the trigger domain at that edge already, so with the
+  trigger domain up a register or MAP access is served there, and so is a
+  history read while the history is frozen.
 
 
 Partition ports

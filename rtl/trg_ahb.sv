@@ -36,6 +36,7 @@ module trg_ahb (
   // history read port
   output logic        history_read,
   output logic [9:0]  history_address,
+  output logic        history_capture,
   input  logic [31:0] history_data
 );
 
@@ -88,6 +89,7 @@ module trg_ahb (
   // are captured after one wait state.
   assign history_read = accept && word_access && history_space && !ahb_hwrite && frozen_view && !trig_down;
   assign history_address = ahb_haddr[11:2];
+  assign history_capture = (state == HISTORY_WAIT);
 
   // BRIDGE CONTROL
   logic bridge_idle;

@@ -12,6 +12,7 @@ module trg_history (
   input  logic        fab_rst_n,
   input  logic        read_enable,    // AHB address phase
   input  logic [9:0]  read_address,
+  input  logic        read_capture,   // wait state of the read
   output logic [31:0] read_data,
   output logic        frozen_sync     // fab_clk
 );
@@ -99,18 +100,13 @@ module trg_history (
   );
 
   // READ CAPTURE
-  logic read_pending;
   logic read_bank;
 
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
-      read_pending <= 1'b0;
       read_bank <= 1'b0;
-    end else begin
-      read_pending <= read_enable;
-      if (read_enable) begin
-        read_bank <= read_address[9];
-      end
+    end else if (read_enable) begin
+      read_bank <= read_address[9];
     end
   end
 
@@ -124,7 +120,7 @@ module trg_history (
 
     trg_clock_gate u_read_gate (
       .clk        (fab_clk),
-      .enable     (read_pending && (read_bank == 1'(bank))),
+      .enable     (read_capture && (read_bank == 1'(bank))),
       .test_enable(test_mode),
       .gated_clk  (bank_clk)
     );
@@ -139,9 +135,11 @@ module trg_history (
   assign read_data = bank_capture[read_bank];
 
   // FROZEN FLAG CROSSING
+  // It samples on through a fabric reset, so a history read taken at the first edge after the
+  // release already sees the flag.
   trg_sync u_frozen_sync (
     .clk  (fab_clk),
-    .rst_n(fab_rst_n),
+    .rst_n(1'b1),
     .d    (frozen),
     .q    (frozen_sync)
   );

@@ -26,8 +26,10 @@ module trg_top
 );
 
   // RESETS
+  // fab_rst_n is the AHB-Lite bus reset, which the chip releases on a fab_clk edge, so the fabric flops
+  // that a transfer reaches take it straight from the port and leave reset on the same edge as the
+  // manager. It needs no test bypass, and scan shift and capture control it from the port.
   logic trig_reset_n;
-  logic fab_reset_n;
   logic trig_reset_fab_n;   // trigger reset on fab_clk, asserts at once
   logic trig_down;
 
@@ -38,13 +40,6 @@ module trg_top
     .rst_out_n(trig_reset_n)
   );
 
-  trg_reset_sync u_fab_rst_sync (
-    .clk      (fab_clk),
-    .rst_n    (fab_rst_n),
-    .test_mode(test_mode),
-    .rst_out_n(fab_reset_n)
-  );
-
   trg_reset_sync u_trig_rst_fab_sync (
     .clk      (fab_clk),
     .rst_n    (trig_rst_n),
@@ -52,13 +47,12 @@ module trg_top
     .rst_out_n(trig_reset_fab_n)
   );
 
-  // After a fabric reset this synchronizer reports the trigger domain as down
-  // until it has sampled the trigger reset.
-  trg_sync #(
-    .RESET_VALUE(1'b1)
-  ) u_trig_down_sync (
+  // This synchronizer is left out of the fabric reset and samples on through it, as both clocks run
+  // during a reset. A reset value would stand for two edges after the release and refuse the first
+  // transfers to a trigger domain that is up.
+  trg_sync u_trig_down_sync (
     .clk  (fab_clk),
-    .rst_n(fab_reset_n),
+    .rst_n(1'b1),
     .d    (!trig_reset_fab_n),
     .q    (trig_down)
   );
@@ -287,6 +281,7 @@ module trg_top
   logic [10:0] hist_fill;
   logic        history_read;
   logic [9:0]  history_address;
+  logic        history_capture;
   logic [31:0] history_data;
   logic        frozen_sync;
 
@@ -300,9 +295,10 @@ module trg_top
     .hist_ptr    (hist_ptr),
     .hist_fill   (hist_fill),
     .fab_clk     (fab_clk),
-    .fab_rst_n   (fab_reset_n),
+    .fab_rst_n   (fab_rst_n),
     .read_enable (history_read),
     .read_address(history_address),
+    .read_capture(history_capture),
     .read_data   (history_data),
     .frozen_sync (frozen_sync)
   );
@@ -324,7 +320,7 @@ module trg_top
 
   trg_ahb u_ahb (
     .fab_clk          (fab_clk),
-    .fab_rst_n        (fab_reset_n),
+    .fab_rst_n        (fab_rst_n),
     .ahb_hsel         (ahb_hsel),
     .ahb_haddr        (ahb_haddr),
     .ahb_htrans       (ahb_htrans),
@@ -351,6 +347,7 @@ module trg_top
     .response_error   (response_error),
     .history_read     (history_read),
     .history_address  (history_address),
+    .history_capture  (history_capture),
     .history_data     (history_data)
   );
 
@@ -363,7 +360,7 @@ module trg_top
   trg_cfg_bridge u_cfg_bridge (
     .test_mode     (test_mode),
     .fab_clk       (fab_clk),
-    .fab_rst_n     (fab_reset_n),
+    .fab_rst_n     (fab_rst_n),
     .load_address  (load_address),
     .address_in    (bridge_address),
     .write_in      (bridge_write),

@@ -48,9 +48,9 @@ reason = "scan flops are swapped in and chained by the flow after synthesis"
 
 [[crossing]]
 scheme = "reset"
-from = ["trig_rst_n", "fab_rst_n"]
+from = ["trig_rst_n"]
 modes = ["func"]
-reason = "both resets assert asynchronously and are released by a reset synchronizer in their own domain"
+reason = "the trigger reset asserts asynchronously and is released by a reset synchronizer in each clock domain (u_trig_rst_sync on trig_clk, u_trig_rst_fab_sync on fab_clk). fab_rst_n is not one: it is the AHB-Lite bus reset, released on a fab_clk edge and timed against fab_clk at the fabric flops like the other AHB inputs"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -16,7 +16,9 @@ The top is routed to GDS with timing, DRC, LVS, IR drop and flat timing across b
 `signoff` run fails on antenna (one net) and electrical (slew on the long nets over the partition
 array), as listed in `signoff/pending` (run `signoff-top-4`). `make signoff` rebuilt both levels to GDS
 from a clean checkout of an earlier commit (run `make-signoff-1`). The RTL is frozen at commit 00d3703.
-The late change (ECO) has not started.
+One change was made under the freeze, for revision 2 of the plan: `fab_rst_n` now reaches the fabric flops
+directly instead of through a reset synchronizer, because a transfer in the first cycles after the bus reset
+was lost. The late change (ECO) has not started.
 
 ## Targets and results
 
