@@ -153,3 +153,4 @@ xcheck:
 include flow/scan.mk
 
 include flow/flat.mk flow/targets.mk flow/release.mk
+include flow/eco.mk

@@ -7,7 +7,10 @@ part in it and were given only the requirements and the architecture plan.
 They worked concrete cases through it and reported only faults they could
 show. The first round gave DR-01 to DR-09. A second round on the revised plan
 gave three more cases, R2-1 to R2-3, and R2-1 replaced the fix of DR-01. Ties
-now give a seed at every hot tied patch, identically in all sectors.
+now give a seed at every hot tied patch, identically in all sectors. Revision 2
+of the plan moved the partition's top-facing pins to its west edge and made
+``fab_rst_n`` a bus reset taken directly by the fabric domain. Its review, made
+the same way against the plan and the built design, gave R3-1 and R3-2.
 
 The last column is the state of the covering test or run. Bench runs are named
 by their plusarg.
@@ -56,9 +59,14 @@ by their plusarg.
      - The freeze loads HIST_PTR and HIST_FILL (held at 1,024). Words beyond
        the fill count are stale.
      - ``+test=history``: freeze, read, re-arm, accepts 10 and 100 clocks
-       later and the earliest accept after reset (about 42 clocks, since RUN
-       resets to 0). Pointer, fill, and no unknown read.
-     - passes (bench at 967bbed)
+       later, and the earliest accept after ``trig_rst_n`` rises. RUN resets
+       to 0, so eight hits a clock wait at the ports while RUN is written at
+       the first ``fab_clk`` edge that ``trig_down`` lets through. With the
+       reset configuration the second row that RUN lets in is the first
+       accept, 30 to 35 clocks after the release by the synchronizer bounds
+       (30 or 31 in the bench). Pointer, fill, every valid word read back, and
+       no unknown read.
+     - passes in the bench on 11d105e
    * - DR-04
      - Re-arm at trigger edge r and a new accept at r + 1. The frozen flag is
        low for 12.5 ns, which no ``fab_clk`` edge sees in 37.5% of phase
@@ -169,6 +177,45 @@ by their plusarg.
        while a read waits on the bridge, and in each ``fab_clk`` cycle of a
        transfer); the crossing check of sign-off has not run yet
      - passes in the bench (967bbed); crossing check not run
+   * - R3-1
+     - ``fab_rst_n`` released after ``fab_clk`` edge F0. The port takes a RUN
+       write at F1 and hands it to the bridge at F2, but a request flop behind
+       a two-flop reset synchronizer is still held at F2, so the write is lost,
+       with OKAY and no effect or with HREADYOUT low for good. A re-arm there
+       clears the fabric's frozen view but never reaches the trigger domain,
+       so the history stays frozen and every later read ends with ERROR. A
+       history read at F1 meets a read port still in reset.
+     - high
+     - ``fab_rst_n`` is the AHB-Lite bus reset, released synchronously to
+       ``fab_clk`` by the chip. Every fabric-domain flop that a transfer can
+       reach takes it directly, timed for recovery and removal, and the fabric
+       domain has no reset synchronizer.
+     - ``+test=resets``: a RUN write, a re-arm and a history read, each taken
+       at the first ``fab_clk`` edge after ``fab_rst_n`` rises and judged in
+       the trigger domain (hits taken from the edge after the write lands; the
+       history running, freezing again on the next accept and reading back its
+       words; the freezing word returned with OKAY). Every run releases
+       ``fab_rst_n`` 1 ns after a ``fab_clk`` edge. Sign-off timing of
+       recovery and removal in both modes.
+     - passes in the bench on 11d105e; recovery and removal timing not
+       run yet
+   * - R3-2
+     - Band B horizontal room with 80 um channels at half the raw tracks. The
+       east cut (x 1,378 um) has 188 + 81 routes for 250 partition nets, 43
+       SRAM read nets and the clock trunk (112%). The west cut (x 986 um) has
+       375 for 250 partition nets and about 128 fabric nets (101%). The east
+       history SRAM leaves no path below it to the east strip, and the last
+       attempt stopped at 106%.
+     - medium
+     - Each side is counted from the netlist, and the band B channels are
+       sized from the global-route congestion map (about 110 um each, with
+       the die about 60 um taller and the keep-out still clear). The router's
+       per-partition selection and the report input registers may sit at the
+       foot of the side strip they serve, so that one hit bus per side crosses
+       band B.
+     - global route of the top, congestion map in ``runs/``; CI floorplan
+       check of band B and the keep-out against the die
+     - open, the global route has not been recorded yet
 
 The reviewers also worked through and found sound: the HEALPix table (168 and
 24 neighbors, symmetric, rotation invariant, 15/15/2 boundary sets), the ring

@@ -24,6 +24,12 @@ sign-off called for no RTL change. A later change to ``rtl/`` needs a reason fro
 a report, a review finding or a failing test, and the late change goes in as an
 ECO on the frozen partition database.
 
+One change was made under the freeze, for revision 2 of the plan: the fabric
+domain takes ``fab_rst_n`` directly, with no reset synchronizer, because a
+transfer in the first cycles after the bus reset was lost. With it, the
+history read port gave up its copy of the AHB wait state, a register that
+synthesis had merged with its equal in ``trg_ahb``.
+
 
 Levels and units
 ================
@@ -340,7 +346,8 @@ clocks.
    * - E8
      - partition
      - hot (neighborhood sum greater than ``hot_threshold``), largest (no
-       neighbor window greater than the own), three face totals
+       neighbor window greater than the own), support (section Seed
+       support), three face totals
    * - E9
      - partition
      - hot and seed tallies of each face
@@ -383,13 +390,14 @@ Hot patches and seeds
 
 The neighborhood sum of a patch is its own window count plus the window counts
 of its seven or eight neighbors. A patch is hot when its neighborhood sum is
-greater than ``hot_threshold`` (strictly). A patch is a seed when it is hot and
-no neighbor has a greater window count.
+greater than ``hot_threshold`` (strictly). A patch is a seed when it is hot,
+no neighbor has a greater window count and it has support (section Seed
+support).
 
 There is no tie-break. When a hot patch and a neighbor share the largest count
-of a neighborhood, each of them that is hot is a seed, and a flat-topped
-cluster is counted more than once. We accept that because both tie-breaks that
-we examined fail:
+of a neighborhood, each of them that is hot and has support is a seed, and a
+flat-topped cluster is counted more than once. We accept that because both
+tie-breaks that we examined fail:
 
 * A rule that lets any neighbor win a tie (for example the lower global patch
   code) can hand the tie to a neighbor that is not hot. Neither patch is then a
@@ -400,6 +408,67 @@ we examined fail:
 
 Without a tie-break the outcome depends only on window counts and is the
 same in all sectors and at either side of a boundary.
+
+
+Seed support
+============
+
+A patch has support when at least two of its neighbors have a window count
+that is not zero, and only a patch with support can be a seed. A flashing tube
+puts all its hits into one patch, which is then hot and holds the largest count
+of its neighborhood, but it makes no seed because its neighbors are empty.
+
+Every neighbor counts alike, whether it is an own patch or a mirror patch of a
+ring or polar neighbor. One hit in the window is enough, and the own count of
+the patch is not part of the test. Sums, hot patches, face totals and the
+missing tie-break stay as they are. A tie across a boundary therefore gives a
+seed on each side that has support, which may be both sides, one or neither.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - window counts, ``hot_threshold`` = 3
+     - seeds
+   * - one patch at 5, all neighbors empty
+     - none
+   * - one patch at 5, one neighbor at 1
+     - none
+   * - one patch at 5, two neighbors at 1, in any sector
+     - the patch
+   * - two patches at 3 that touch across a boundary, nothing else
+     - none
+   * - as above, and a third patch at 1 that touches both
+     - both
+
+The test uses the E7 window counts that the sums use and adds no port and no
+stage, so the latency stays at 17 clocks. ``trg_neighbor`` flags each of the
+80 terms that is not zero and registers, for each own patch, whether two or
+more of its neighbor terms are flagged. ``trg_classify`` takes the flag into
+the seed ahead of the E9 tallies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 60
+
+   * - register
+     - bits
+     - edge
+     - set when
+   * - ``supported`` in ``trg_neighbor``
+     - 48
+     - E8
+     - two or more neighbor terms of the own patch are not zero
+
+The frozen sources do not contain the rule. It is kept as patches in ``eco/``,
+and ``make eco-sources`` applies them to a copy in ``build/eco/src``, where the
+patched generator also writes the cases ``eco_lone``, ``eco_support``,
+``eco_ties`` and ``eco_ties_one``. The configurations
+``signoff/trg_sector_eco.toml`` and ``signoff/trg_top_eco.toml`` sign off that
+copy. Synthesized with the partition's flow settings, the change takes the
+partition from 29,219 to 29,954 cells, and 48 of the new cells are flops. The
+fan-in cone of ``supported`` holds 1,291 cells, 668 of which feed nothing else,
+and the cone of the seed tallies grows from 364 to 379 cells.
 
 
 Partition report
@@ -597,13 +666,38 @@ freeze capture, the bridge's held registers and the history read capture.
 Resets
 ======
 
-``trig_rst_n`` and ``fab_rst_n`` are active low. Each is asserted
-asynchronously and released through a ``trg_reset_sync`` in its own domain. The
-top synchronizes ``trig_rst_n`` once and drives the top's trigger-domain
-registers and the partitions' ``trig_rst_n`` from that synchronizer. The four
-partitions therefore leave reset in the same cycle. A second ``trg_reset_sync``
-followed by a ``trg_sync`` brings ``trig_rst_n`` into the fabric domain as
+``trig_rst_n`` and ``fab_rst_n`` are active low and asserted asynchronously.
+``trig_rst_n`` is released through a ``trg_reset_sync`` on ``trig_clk``. The
+top synchronizes it once and drives the top's trigger-domain registers and the
+partitions' ``trig_rst_n`` from that synchronizer. The four partitions
+therefore leave reset in the same cycle. A second ``trg_reset_sync`` followed
+by a ``trg_sync`` brings ``trig_rst_n`` into the fabric domain as
 ``trig_down``, which is the only form of it that AHB logic reads.
+
+``fab_rst_n`` is the AHB-Lite bus reset. The chip releases it synchronously to
+``fab_clk``, on the same edge as the AHB manager, and every fabric-domain flop
+that a transfer can reach takes it directly:
+
+* the AHB port state and the re-arm mask of the frozen view (``trg_ahb``)
+* the bridge's request flop and acknowledge synchronizer
+* the history read port
+
+The fabric domain has no reset synchronizer, so it leaves reset on the edge
+that the manager does and serves a transfer at the first edge after the
+release. A synchronizer there held the port in reset for two more edges, in
+which a transfer was ignored with OKAY, and one that released the port alone
+would hand a transfer to a bridge still in reset. The release is timed for
+recovery and removal at these flops against an input budget on ``fab_clk``,
+the same as that of the AHB inputs. No bypass is involved, so scan shift and
+capture control these resets from the port, as ``test_mode`` lets them do for
+the trigger domain.
+
+The two synchronizers that carry trigger-domain state to the fabric, for
+``trig_down`` and for the frozen flag, are not reset by ``fab_rst_n``. They
+keep sampling during a fabric reset, which both clocks run through, and show
+the trigger domain at the first edge after the release. With a reset value
+they would stand for two more edges and refuse a register access or a history
+read there. The minimum length of ``fab_rst_n`` lets them settle.
 
 Control and valid registers, window sums, the history pointer, fill and flag,
 the configuration registers, the report registers and ``trig_word`` are reset.
@@ -943,7 +1037,7 @@ the inputs that this needs, the own and mirror window counts, are present at E7,
 so the change stays inside ``trg_neighbor`` (a nonzero flag per neighbor term
 and a test for two or more, registered at E8 beside ``largest``) and
 ``trg_classify`` (one more term in the seed). It needs no new port and does not
-change the latency.
+change the latency. Section Seed support gives the rule as built.
 
 The change is made as an ECO on the frozen partition database, with the outline
 and pins unchanged. It uses the whitespace and spare cells left near those two

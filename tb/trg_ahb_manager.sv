@@ -33,6 +33,7 @@ module trg_ahb_manager
   bit   [31:0] rdata [SLOTS];
   int unsigned accept_cycle [SLOTS];
   int unsigned done_cycle [SLOTS];
+  realtime     accept_time [SLOTS];
 
   int errors;
   int transfers;
@@ -126,7 +127,9 @@ module trg_ahb_manager
                      data_phase.bus.min_wait, data_phase.bus.max_wait));
     end
 
-    if (response == ERROR || data_phase.bus.write) begin
+    if ($isunknown(data)) begin
+      fail($sformatf("%s returned HRDATA 0x%08h with unknown bits", describe(data_phase), data));
+    end else if (response == ERROR || data_phase.bus.write) begin
       if (data != 0) begin
         fail($sformatf("%s returned HRDATA 0x%08h with %0s, expected 0", describe(data_phase), data,
                        response == ERROR ? "ERROR" : "a write"));
@@ -205,6 +208,9 @@ module trg_ahb_manager
       out_ready = hreadyout;
       out_resp = hresp;
       out_data = hrdata;
+      if (fab_rst_n && $isunknown({out_ready, out_resp})) begin
+        fail($sformatf("HREADYOUT %b HRESP %b unknown", out_ready, out_resp));
+      end
 
       if (!fab_rst_n) begin
         if (reset_settled && (!out_ready || out_resp)) begin
@@ -267,6 +273,7 @@ module trg_ahb_manager
             error_seen = 0;
             other_left = address_phase.bus.other_wait;
             accept_cycle[address_phase.id % SLOTS] = trig_cycle;
+            accept_time[address_phase.id % SLOTS] = $realtime;
             drive_write_data = address_phase.bus.write && address_phase.bus.trans[1];
             if (!address_phase.bus.trans[1]) begin
               done[address_phase.id % SLOTS] = 1;

@@ -843,22 +843,35 @@ module trg_tb;
     access(address, 1'b0, 0, WORD, OKAY, 1'b1, expected, expected, response, data);
   endtask
 
-  // First accesses after fab_rst_n rises. A write taken at the second edge is ignored with OKAY, an IDLE
-  // fills the third, and a FAB_STATUS read taken at the fourth edge must be served. With the trigger domain up,
-  // trigger registers are refused until trig_down falls, and the ignored write must have left no trace.
-  task automatic access_after_fab_reset(input bit [3:0] allowed_status, input bit trig_up);
+  // First accesses after fab_rst_n rises: a HOT_THRESHOLD access taken at the first fab_clk edge with the given
+  // outcome, then a FAB_STATUS read. A write that ends with OKAY must have landed and a read must return the
+  // register, since an OKAY without that is a port still held in reset. A read leaves a case in progress
+  // undisturbed. The caller releases the reset just before.
+  task automatic access_after_fab_reset(input bit [3:0] allowed_status, input int outcome, input bit write);
+    int        first_id;
     int        id;
+    bit [6:0]  new_value;
     bit [31:0] status;
-    id = u_manager.issue(bus_request(1'b1, NONSEQ, HOT_THRESHOLD, 1'b1, WORD, {25'($urandom), ~shadow_hot}, OKAY,
-                                     1'b0, 0, 0, 0, 0, 0, 1'b0));
-    id = u_manager.issue(bus_request(1'b1, IDLE, 16'($urandom), 1'b1, WORD, 0, OKAY, 1'b0, 0, 0, 0, 0, 0, 1'b0));
+    realtime   first_edge;
+    new_value = write ? ~shadow_hot : shadow_hot;
+    first_id = u_manager.issue(bus_request(1'b1, NONSEQ, HOT_THRESHOLD, write, WORD, {25'($urandom), new_value},
+                                           outcome, !write, {25'b0, shadow_hot}, {25'b0, shadow_hot},
+                                           outcome == OKAY ? 1 : 0, outcome == ERROR ? 0 : BRIDGE_MAX, 0, 1'b0));
     id = u_manager.issue(bus_request(1'b1, NONSEQ, FAB_STATUS, 1'b0, WORD, 0, OKAY, 1'b0, 0, 0, 0, 0, 0, 1'b0));
+    @(posedge fab_clk);
+    first_edge = $realtime;
     u_manager.wait_idle();
+    if (u_manager.accept_time[first_id % u_manager.SLOTS] != first_edge) begin
+      fail("the access after fab_rst_n was not taken at the first fab_clk edge");
+    end
     status = u_manager.rdata[id % u_manager.SLOTS];
     if (status > 3 || !allowed_status[status[1:0]]) begin
-      fail($sformatf("FAB_STATUS 0x%08h at the fourth fab_clk edge after fab_rst_n", status));
+      fail($sformatf("FAB_STATUS 0x%08h after the first transfer after fab_rst_n", status));
     end
-    if (trig_up) begin
+    if (u_manager.resp[first_id % u_manager.SLOTS] == OKAY) begin
+      update_shadow(HOT_THRESHOLD, {25'b0, new_value});
+    end
+    if (outcome != ERROR) begin
       wait_trig_up();
       check_register(HOT_THRESHOLD);
     end
@@ -928,13 +941,7 @@ module trg_tb;
     join_none
   endtask
 
-  task automatic assert_fab_reset();
-    fab_rst_n = 0;
-    #(FAB_RESET_CYCLES * FAB_PERIOD);
-    fab_rst_n = 1;
-  endtask
-
-  // Releases fab_rst_n just after a rising edge, as an AHB-Lite reset is released.
+  // Releases fab_rst_n 1 ns after a rising fab_clk edge, as the chip releases the bus reset with the manager.
   task automatic pulse_fab_reset();
     fab_rst_n = 0;
     #(FAB_RESET_CYCLES * FAB_PERIOD);
@@ -1547,22 +1554,84 @@ module trg_tb;
     int          previous;
     int          response;
     bit [31:0]   data;
+    int          status_id [3];
+    int          run_id [2];
+    int          first_outcome;
+    int          written;
+    int unsigned first_word;
+    realtime     first_edge;
 
     ensure_probe_map();
 
-    // Accepted word soon after a trigger reset, with the reset configuration
+    // Earliest accept after a trigger reset. Eight probe hits a clock wait at the ports through the reset. Three
+    // FAB_STATUS reads fill the fab_clk edges in which trig_down must still be 1, and RUN is written at the
+    // next edge, or two edges later if trig_down needed its fifth edge to fall. The two rows that RUN lets in
+    // first give window counts 8 and 16, and with the reset configuration the second is the first accept.
+    probe_rate = 8;
+    set_traffic(TRAFFIC_PROBE);
     assert_trig_reset();
-    wait_trig_up();
+    run_possible = 1;
+    @(posedge fab_clk);
+    first_edge = $realtime;
+    #1;
+    status_id[0] = u_manager.issue(bus_request(1'b1, NONSEQ, FAB_STATUS, 1'b0, WORD, 0, OKAY, 1'b1, 32'h2, 32'h2, 0,
+                                               0, 0, 1'b0));
+    status_id[1] = u_manager.issue(bus_request(1'b1, NONSEQ, FAB_STATUS, 1'b0, WORD, 0, OKAY, 1'b1, 32'h2, 32'h2, 0,
+                                               0, 0, 1'b0));
+    status_id[2] = u_manager.issue(bus_request(1'b1, NONSEQ, FAB_STATUS, 1'b0, WORD, 0, OKAY, 1'b1, 32'h2, 32'h0, 0,
+                                               0, 0, 1'b0));
+    for (int index = 0; index < 2; index++) begin
+      run_id[index] = u_manager.issue(bus_request(1'b1, NONSEQ, CTRL, 1'b1, WORD, {31'($urandom), 1'b1}, EITHER,
+                                                  1'b0, 0, 0, 0, BRIDGE_MAX, 0, 1'b0));
+    end
+    u_manager.wait_idle();
+    if (u_manager.accept_time[run_id[0] % u_manager.SLOTS]
+        != u_manager.accept_time[status_id[2] % u_manager.SLOTS] + FAB_PERIOD) begin
+      fail("bench: the first RUN write did not follow the FAB_STATUS reads back to back");
+    end
+    first_outcome = u_manager.rdata[status_id[2] % u_manager.SLOTS] == 0 ? OKAY : ERROR;
+    if (u_manager.resp[run_id[0] % u_manager.SLOTS] != first_outcome) begin
+      fail("the first RUN write disagrees with trig_down as FAB_STATUS showed it the cycle before");
+    end
+    if (u_manager.resp[run_id[1] % u_manager.SLOTS] != OKAY) begin
+      fail("RUN write refused five fab_clk cycles after trig_rst_n rose");
+    end
+    written = u_manager.resp[run_id[0] % u_manager.SLOTS] == OKAY ? run_id[0] : run_id[1];
+    update_shadow(CTRL, 32'h1);
+    wait_cycles(LATENCY + 4);
+    set_traffic(TRAFFIC_IDLE);
+
+    first_word = 0;
+    for (int unsigned cycle = trig_release_cycle + 1; cycle < trig_cycle; cycle++) begin
+      if (first_word == 0 && word_log[cycle % LOG_SIZE] != 0 && word_log[cycle % LOG_SIZE] != IDLE_WORD) begin
+        first_word = cycle;
+      end
+    end
+    if (first_word == 0 || first_word - LATENCY <= u_manager.accept_cycle[written % u_manager.SLOTS]
+        || first_word - LATENCY > u_manager.done_cycle[written % u_manager.SLOTS] + 1) begin
+      fail($sformatf("RUN written at clocks %0d to %0d, first hits taken at %0d",
+                     u_manager.accept_cycle[written % u_manager.SLOTS], u_manager.done_cycle[written % u_manager.SLOTS],
+                     first_word - LATENCY));
+    end
+    if (word_log[first_word % LOG_SIZE] != patch_word(8, PROBE_CODE)
+        || word_log[(first_word + 1) % LOG_SIZE] != patch_word(16, PROBE_CODE)) begin
+      fail($sformatf("words 0x%08h 0x%08h after RUN, expected 0x%08h 0x%08h", word_log[first_word % LOG_SIZE],
+                     word_log[(first_word + 1) % LOG_SIZE], patch_word(8, PROBE_CODE), patch_word(16, PROBE_CODE)));
+    end
     r_low = reset_write_edge();
     r_high = r_low;
-    start_predictor();
-    set_run(1);
-    probe_burst(8, 3, e0);
-    wait_cycles(LATENCY + 4);
     check_history(r_low, r_high, 1'b1, -1, HISTORY_WORDS, frozen, pointer, fill, freeze_cycle);
     expect_frozen(frozen);
-    $display("history: frozen %0d clocks after trig_rst_n, HIST_PTR %0d, HIST_FILL %0d", freeze_cycle - r_low,
-             pointer, fill);
+    if (frozen && freeze_cycle != first_word + 1) begin
+      fail($sformatf("history frozen at clock %0d, expected the accepted word of clock %0d", freeze_cycle,
+                     first_word + 1));
+    end
+    $display("history: RUN taken at fab_clk edge %0d after trig_rst_n rose, first accept frozen at clock %0d",
+             $rtoi((u_manager.accept_time[written % u_manager.SLOTS] - first_edge) / FAB_PERIOD + 1.5),
+             freeze_cycle - trig_release_cycle);
+    $display("history: HIST_PTR %0d, HIST_FILL %0d", pointer, fill);
+    wait_cycles(window_depth + 4);
+    start_predictor();
 
     // Later accepted words leave a frozen history alone
     probe_burst(8, 3, e0);
@@ -1687,7 +1756,7 @@ module trg_tb;
     previous = pointer;
     rearm_running(r_low, r_high);
     pulse_fab_reset();
-    access_after_fab_reset(4'b0101, 1'b1);
+    access_after_fab_reset(4'b0001, OKAY, 1'b0);
     poll_status(32'h0, 4'b0100);
     read_history($urandom % HISTORY_WORDS, ERROR, 1'b0, 0, response, data);
     check_register(HIST_CTRL);
@@ -1698,7 +1767,7 @@ module trg_tb;
 
     // fab_rst_n alone while frozen: the history must show as frozen again
     pulse_fab_reset();
-    access_after_fab_reset(4'b1111, 1'b1);
+    access_after_fab_reset(4'b0010, OKAY, 1'b0);
     poll_status(32'h1, 4'b1101);
     for (int index = 0; index < 4; index++) begin
       read_history(wrap(pointer - index), OKAY, 1'b1, word_log[(freeze_cycle - index) % LOG_SIZE], response, data);
@@ -1726,7 +1795,7 @@ module trg_tb;
     wait_fab(3 + $urandom % 8);
     #(1.0 + ($urandom % 18));
     pulse_fab_reset();
-    access_after_fab_reset(4'b0101, 1'b1);
+    access_after_fab_reset(4'b0011, OKAY, 1'b0);
     check_register(CTRL);
   endtask
 
@@ -1785,8 +1854,8 @@ module trg_tb;
     fork
       assert_trig_reset();
       begin
-        assert_fab_reset();
-        access_after_fab_reset(4'b0100, 1'b0);
+        pulse_fab_reset();
+        access_after_fab_reset(4'b0100, ERROR, 1'b1);
         expect_refused(SPH_RATIO, 1'b0);
         if (trig_rst_n) begin
           fail("bench: the accesses after fab_rst_n outlasted trig_rst_n");
@@ -1810,10 +1879,127 @@ module trg_tb;
         pulse_fab_reset();
       end
     join
-    access_after_fab_reset(4'b0101, 1'b1);
+    access_after_fab_reset(4'b0101, EITHER, 1'b1);
     check_reset_values();
     set_traffic(TRAFFIC_IDLE);
     play_case("review");
+
+    first_cycle_after_fab_reset();
+  endtask
+
+  // Pulses fab_rst_n and queues one transfer as the release comes, so that the manager drives it in the first
+  // cycle after the release and the port takes it at the first fab_clk edge. Returns once it has ended.
+  task automatic transfer_after_fab_reset(input bit [15:0] address, input bit write, input bit [31:0] data,
+                                          input bit check, input bit [31:0] expected, output int id);
+    int      low;
+    int      high;
+    realtime first_edge;
+    wait_limits(address, write, WORD, OKAY, low, high);
+    pulse_fab_reset();
+    id = u_manager.issue(bus_request(1'b1, NONSEQ, address, write, WORD, data, OKAY, check, expected, expected, low,
+                                     high, 0, 1'b0));
+    @(posedge fab_clk);
+    first_edge = $realtime;
+    u_manager.wait_done(id);
+    if (u_manager.accept_time[id % u_manager.SLOTS] != first_edge) begin
+      fail($sformatf("transfer to 0x%04h after fab_rst_n was not taken at the first fab_clk edge", address));
+    end
+  endtask
+
+  // A RUN write, a re-arm and a history read, each taken at the first fab_clk edge after fab_rst_n rises, and
+  // each judged by what the trigger domain did with it.
+  task automatic first_cycle_after_fab_reset();
+    int unsigned r_low;
+    int unsigned r_high;
+    int unsigned e0;
+    int unsigned freeze_cycle;
+    int unsigned last_freeze;
+    int unsigned first_word;
+    bit          frozen;
+    int          pointer;
+    int          fill;
+    int          previous;
+    int          id;
+    int          response;
+    bit [31:0]   data;
+
+    // RUN write. One probe hit a clock waits at the ports, and the first hits taken must be those of an edge
+    // after the write was taken and no later than the edge after it ended.
+    set_run(0);
+    write_configuration(7'd10, 8'd128, 8'd1, 7'd8);
+    wait_cycles(LATENCY + window_depth + 4);
+    probe_rate = 1;
+    run_possible = 1;
+    set_traffic(TRAFFIC_PROBE);
+    wait_cycles(4);
+    transfer_after_fab_reset(CTRL, 1'b1, {31'($urandom), 1'b1}, 1'b0, 0, id);
+    if (u_manager.resp[id % u_manager.SLOTS] == OKAY) begin
+      update_shadow(CTRL, 32'h1);
+      wait_cycles(LATENCY + 2);
+      first_word = 0;
+      for (int unsigned cycle = u_manager.accept_cycle[id % u_manager.SLOTS]; cycle < trig_cycle; cycle++) begin
+        if (first_word == 0 && word_log[cycle % LOG_SIZE] != IDLE_WORD) begin
+          first_word = cycle;
+        end
+      end
+      if (first_word == 0) begin
+        fail("RUN written in the first cycle after fab_rst_n: no hit was taken");
+      end else if (first_word - LATENCY <= u_manager.accept_cycle[id % u_manager.SLOTS]
+                   || first_word - LATENCY > u_manager.done_cycle[id % u_manager.SLOTS] + 1) begin
+        fail($sformatf("RUN written after fab_rst_n at clocks %0d to %0d, first hits taken at %0d",
+                       u_manager.accept_cycle[id % u_manager.SLOTS], u_manager.done_cycle[id % u_manager.SLOTS],
+                       first_word - LATENCY));
+      end else if (word_log[first_word % LOG_SIZE] != patch_word(1, PROBE_CODE)) begin
+        fail($sformatf("cycle %0d: first word 0x%08h after RUN, expected 0x%08h", first_word,
+                       word_log[first_word % LOG_SIZE], patch_word(1, PROBE_CODE)));
+      end
+    end
+    set_traffic(TRAFFIC_IDLE);
+    check_register(CTRL);
+    if (!shadow_run) begin
+      set_run(1);
+    end
+    wait_cycles(LATENCY + window_depth + 4);
+
+    // Re-arm. The history is frozen by an accept and re-armed by a write in the first cycle. It must show as
+    // running at once, freeze on the next accept and return that event's words.
+    start_predictor();
+    rearm_running(r_low, r_high);
+    probe_burst(8, 3, e0);
+    wait_cycles(LATENCY + window_depth + 4);
+    check_history(r_low, r_high, 1'b0, 0, 4, frozen, pointer, fill, freeze_cycle);
+    expect_frozen(frozen);
+    previous = pointer;
+    last_freeze = freeze_cycle;
+    transfer_after_fab_reset(HIST_CTRL, 1'b1, {31'($urandom), 1'b1}, 1'b0, 0, id);
+    if (u_manager.resp[id % u_manager.SLOTS] == OKAY) begin
+      r_low = u_manager.accept_cycle[id % u_manager.SLOTS] + 1;
+      r_high = u_manager.done_cycle[id % u_manager.SLOTS];
+      shadow_frozen = 0;
+      check_status(32'h0);
+      check_register(HIST_CTRL);
+      read_history($urandom % HISTORY_WORDS, ERROR, 1'b0, 0, response, data);
+    end else begin
+      rearm_running(r_low, r_high);
+    end
+    probe_burst(8, 3, e0);
+    wait_cycles(LATENCY + window_depth + 4);
+    check_history(r_low, r_high, 1'b1, previous, 16, frozen, pointer, fill, freeze_cycle);
+    expect_frozen(frozen);
+    if (frozen && freeze_cycle <= last_freeze) begin
+      fail($sformatf("history still holds the freeze of clock %0d after the re-arm", last_freeze));
+    end
+    $display("resets: re-armed in the first cycle after fab_rst_n at clocks %0d to %0d, frozen again at %0d", r_low,
+             r_high, freeze_cycle);
+
+    // History read of the word that froze the history, then of the word before it
+    transfer_after_fab_reset(HISTORY_BASE | 16'(pointer << 2), 1'b0, 0, 1'b1, word_log[freeze_cycle % LOG_SIZE], id);
+    read_history(wrap(pointer - 1), OKAY, 1'b1, word_log[(freeze_cycle - 1) % LOG_SIZE], response, data);
+    check_register(HIST_CTRL);
+    check_register(HIST_PTR);
+    check_register(HIST_FILL);
+    stop_predictor();
+    set_run(0);
   endtask
 
   // RUN: CROSSINGS
@@ -1837,7 +2023,7 @@ module trg_tb;
     #(fraction * FAB_PERIOD);
     pulse_fab_reset();
     landed = write && u_manager.done[id % u_manager.SLOTS] && u_manager.resp[id % u_manager.SLOTS] == OKAY;
-    access_after_fab_reset(4'b0101, 1'b1);
+    access_after_fab_reset(4'b0001, OKAY, 1'b1);
     access(SPH_RATIO, 1'b0, 0, WORD, OKAY, 1'b1, {24'b0, write ? new_value : old_value},
            {24'b0, landed ? new_value : old_value}, response, data);
     shadow_ratio = data[7:0];

@@ -40,7 +40,7 @@ module trg_xcheck_tb;
 
   always @(negedge trig_clk) begin
     if (checking) begin
-      if ($isunknown({trig_word, ahb_hreadyout, ahb_hresp, ahb_hrdata, scan_out})) begin
+      if ((^{trig_word, ahb_hreadyout, ahb_hresp, ahb_hrdata, scan_out}) === 1'bx) begin
         unknown++;
         if (unknown <= 5) begin
           $display("UNKNOWN at %0t: trig_word %h hreadyout %b hresp %b hrdata %h scan_out %b", $time, trig_word,
@@ -59,6 +59,8 @@ module trg_xcheck_tb;
     repeat (TRIG_RESET_CYCLES) @(posedge trig_clk);
     #1;
     trig_rst_n = 1'b1;
+    @(posedge fab_clk);
+    #1;
     fab_rst_n = 1'b1;
     repeat (4) @(posedge trig_clk);
     checking = 1'b1;

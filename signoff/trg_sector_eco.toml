@@ -1,0 +1,161 @@
+include = "signoff/trg_sector.limits.toml"
+design = "build/eco/src/designs/trg_sector_eco.json"
+patience = 2
+
+# Written by the ECO stage: the patched netlist from make eco-synth, then the frozen routed database
+# with the changed cones copied in. None of them is built yet.
+[files]
+synth = "build/eco/trg_sector/results/1_synth.v"
+odb = "build/eco/trg_sector/results/6_final.odb"
+gds = "build/eco/trg_sector/results/6_final.gds"
+
+# The four copies are placed at the top as before, so the routed partition keeps its outline, its pins
+# and their order on each edge, and gains no port.
+[frozen]
+start = "build/trg_sector/results/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trg_sector_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trg_sector_shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained by the flow after synthesis"
+
+[[timing.port]]
+name = "patch_*"
+modes = ["func"]
+input_ns = [0.0, 7.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "hot_threshold*"
+modes = ["func"]
+input_ns = [0.0, 7.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "sector_id*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "trig_rst_n"
+modes = ["func"]
+input_ns = [0.0, 7.5]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 7.5]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 7.5]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [-0.1, 7.5]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "ring*_in*"
+modes = ["func"]
+input_ns = [-0.1, 7.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "polar_in*"
+modes = ["func"]
+input_ns = [-0.1, 7.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "report_*"
+modes = ["func"]
+output_ns = [0.0, 7.5]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [-0.2, 7.5]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "ring*_out*"
+modes = ["func"]
+output_ns = [-0.2, 7.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "polar_out*"
+modes = ["func"]
+output_ns = [-0.2, 7.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [-0.1, 20.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [-0.2, 20.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = "trig_clk"
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_4"
