@@ -51,6 +51,13 @@ own_group() {
 placement_group() {
   check sector_place make ci-place
   check sector_floorplan make check-floorplan-sector
+  check sector_floorplan_old_edge bash -c 'set -e
+    CASE_ODB=build/trg_sector/results/3_3_place_gp.odb CASE_OUT=build/ci/old_edge.odb \
+      openroad -no_splash -exit tests/cases/sector_pin_old_edge.tcl
+    ! openroad -python -no_splash -exit scripts/check_floorplan.py --level sector \
+      --config flow/trg_sector/config.mk --odb build/ci/old_edge.odb \
+      --util-odb build/trg_sector/results/3_1_place_gp_skip_io.odb --rtl rtl > build/ci/old_edge.log 2>&1
+    grep "^FAIL pins .*not on the north half of W" build/ci/old_edge.log'
   check sector_outline make sector-outline
   check sector_early signoff run signoff/trg_sector.toml -j 2 --early build/trg_sector/results/3_3_place_gp.odb \
     --out "$OUT/signoff_sector_early" &
