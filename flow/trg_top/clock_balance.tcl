@@ -16,12 +16,11 @@ set root_inst [[lindex [[[$block findBTerm trig_clk] getNet] getITerms] 0] getIn
 
 # TRUNK
 # The partition trunk and the north strip root join the clock once the tree is built, so that the
-# tree builder neither sees nor buffers them. The north strip root hangs on the fork at the mouth of
-# the channel.
+# tree builder neither sees nor buffers them. The north strip root hangs on the west tap.
 set trunk_input [[$block findInst sector_clock_root] findITerm A]
 $trunk_input connect [[$root_inst findITerm X] getNet]
 set north_input [[$block findInst north_strip_clock] findITerm A]
-$north_input connect [[[$block findInst sector_clock_fork] findITerm X] getNet]
+$north_input connect [[[$block findInst sector_clock_west_tap] findITerm X] getNet]
 update_parasitics
 
 # SLEW AT THE SINKS
@@ -92,6 +91,13 @@ foreach gate $late_gates {
   pad [list $clock_pin] [clock_mean trig_clk] [list group_mean $registers]
 }
 
+# EARLY LEAVES
+# The tree builder's leaves spread over half a nanosecond behind a gate whose sinks span the die,
+# and the fabric clock's port registers sat 0.63 ns after its mean. They are padded before the
+# partitions are balanced, because the padding moves the mean by a quarter of a nanosecond.
+pad_early_leaves trig_clk
+pad_early_leaves fab_clk
+
 # PARTITIONS
 # The partitions' registers must meet the mean of the top's registers.
 read_partition_tree
@@ -110,10 +116,5 @@ set north_registers [registers_below [[[$block findInst north_strip_clock] findI
 set off [pad $north_input [clock_mean trig_clk] [list group_mean $north_registers]]
 puts [format "clock: north strip registers %+.3f ns from the top's mean" $off]
 
-# EARLY LEAVES
-# The tree builder's leaves spread over half a nanosecond behind a gate whose sinks span the die,
-# and the fabric clock's port registers sat 0.63 ns after its mean.
-pad_early_leaves trig_clk
-pad_early_leaves fab_clk
 puts [format "clock: trig_clk registers %.3f ns, partition registers %.3f ns, fab_clk registers %.3f ns" \
   [clock_mean trig_clk] [sector_mean] [clock_mean fab_clk]]

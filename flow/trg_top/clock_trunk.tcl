@@ -21,59 +21,60 @@ proc place_clock_buffer {name x y input} {
 
 # PARTITION TRUNK
 # The partitions' own trees are about as deep as the top's, so their clock pins must be reached
-# early and along equal paths. The trunk starts beside the clock pin, climbs to the mouth of the
-# vertical channel and forks there. One tap feeds the two southern partitions. The other sits at the
-# top of the channel and feeds the northern pair, whose clock pins face north. Both taps lie on the
-# channel's centre line, and each partition pin gets a buffer of its own beside it on the tap's row,
-# so every tap-to-pin path has the same length. The balancing step joins the trunk to the clock pin.
-lassign [lindex $::fp(channels) 0] channel_x0 channel_y0 channel_x1 channel_y1
-set trunk_x [expr {($channel_x0 + $channel_x1) / 2}]
+# early and along equal paths. The trunk starts beside the clock pin and climbs to a fork in the
+# middle of band B, level with the channel above the history SRAMs. From there one branch runs to
+# the foot of each side strip and up to a tap level with the horizontal channel, where the clock
+# pins of the two partitions on that side lie the same distance below and above. Each pin gets a
+# buffer of its own beside it. The balancing step joins the trunk to the clock pin.
 lassign $::fp(array) array_x0 array_y0 array_x1 array_y1
 set port_box [[$block findBTerm trig_clk] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set trunk_x [expr {($array_x0 + $array_x1) / 2}]
+set fork_y $station_channel_y
+set tap_y $station_channel_level_y
+set tap_x(west) [expr {$array_x0 - 40.0}]
+set tap_x(east) [expr {$array_x1 + 40.0}]
 
-set root_y [expr {$core_y0 + $row_height}]
-set trunk [place_clock_buffer sector_clock_root [expr {$port_x + 10 * $site_width}] $root_y NULL]
-set fork [place_clock_buffer sector_clock_fork $trunk_x [expr {$array_y0 - 6 * $row_height}] $trunk]
-set south_y [expr {$array_y0 - 3 * $row_height}]
-set north_y [expr {$array_y1 + 3 * $row_height}]
-set south [place_clock_buffer sector_clock_south $trunk_x $south_y $fork]
-set north [place_clock_buffer sector_clock_north $trunk_x $north_y $fork]
+set trunk [place_clock_buffer sector_clock_root [expr {$port_x + 10 * $site_width}] [expr {$core_y0 + $row_height}] NULL]
+set fork [place_clock_buffer sector_clock_fork $trunk_x $fork_y $trunk]
+foreach side {west east} {
+  set foot [place_clock_buffer sector_clock_${side}_foot $tap_x($side) $fork_y $fork]
+  set tap($side) [place_clock_buffer sector_clock_${side}_tap $tap_x($side) $tap_y $foot]
+}
 
 # NORTH STRIP
-# The trigger word registers and the report registers of the northern partitions lie in the north
-# strip, beyond the array. A branch of the main tree would reach them round the partitions, so they
-# get a root of their own at the top of the channel, which the balancing step feeds from the trunk.
-set north_strip [place_clock_buffer north_strip_clock $trunk_x [expr {$array_y1 + 6 * $row_height}] NULL]
-set trig_net [[$block findBTerm trig_clk] getNet]
+# The trigger word registers lie in the north strip above the west side strip, beyond the reach of
+# the main tree. They get a root of their own, which the balancing step hangs on the west tap.
+lassign $::fp(word_box) word_x0 word_y0 word_x1 word_y1
+set north_strip [place_clock_buffer north_strip_clock [expr {($word_x0 + $word_x1) / 2}] \
+  [expr {$word_y0 + 2 * $row_height}] NULL]
 set moved 0
-foreach iterm [$trig_net getITerms] {
-  set inst [$iterm getInst]
-  if {[$inst getMaster] ne "NULL" && ![[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
-    lassign [$iterm getAvgXY] found x y
-    if {$y > $array_y1 * $dbu && ![string match *dlclkp* [[$inst getMaster] getName]]} {
-      $iterm disconnect
-      $iterm connect $north_strip
-      incr moved
-    }
+foreach inst [$block getInsts] {
+  if {[string match u_decide.trig_word* [$inst getName]] && [string match *__*df* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm CLK]
+    $iterm disconnect
+    $iterm connect $north_strip
+    incr moved
   }
+}
+if {$moved != 32} {
+  error "found $moved trig_word registers"
 }
 puts "clock: $moved registers in the north strip on their own root"
 
 # PARTITION CLOCK PINS
 # Clock gates and SRAM clock pins stay on the tree builder's nets.
+set middle_x [expr {($array_x0 + $array_x1) / 2}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "trg_sector"} {
     continue
   }
   set iterm [$inst findITerm trig_clk]
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set sector_y [expr {[[$inst getBBox] yMin] / double($dbu)}]
-  if {$sector_y < ($array_y0 + $array_y1) / 2} {
-    set leaf [place_clock_buffer sector_clock_[$inst getName] [expr {$pin_x / double($dbu)}] $south_y $south]
-  } else {
-    set leaf [place_clock_buffer sector_clock_[$inst getName] [expr {$pin_x / double($dbu)}] $north_y $north]
-  }
+  set pin_x [expr {$pin_x / double($dbu)}]
+  set side [expr {$pin_x < $middle_x ? "west" : "east"}]
+  set leaf_x [expr {$side eq "west" ? $pin_x - 20.0 : $pin_x + 10.0}]
+  set leaf [place_clock_buffer sector_clock_[$inst getName] $leaf_x [expr {$pin_y / double($dbu)}] $tap($side)]
   $iterm disconnect
   $iterm connect $leaf
 }

@@ -56,7 +56,7 @@ export ADDER_MAP_FILE :=
 # SCAN
 # Flops become scan flops before any constraint is read, since the swap makes new instances.
 # Synchronizer stages stay off the chains.
-export TOP_DONT_SCAN = u_trig_rst_sync.* u_fab_rst_sync.* u_trig_rst_fab_sync.* u_trig_down_sync.* \
+export TOP_DONT_SCAN = u_trig_rst_sync.* u_trig_rst_fab_sync.* u_trig_down_sync.* \
   u_cfg_bridge.u_req_sync.* u_cfg_bridge.u_ack_sync.* u_history.u_frozen_sync.*
 export POST_SYNTH_TCL = $(TOP_FLOW_DIR)/scan_replace.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
@@ -69,7 +69,7 @@ export TOP_NORTH_STRIP = 40
 export TOP_SIDE_STRIP = 270
 export TOP_MAP_SPACING = 60
 export TOP_SRAM_MARGIN = 50
-export TOP_BAND_CHANNEL = 80
+export TOP_BAND_CHANNEL = 110
 export TOP_SRAM_TOP_GRID = 6.9 0.8
 export TOP_MACRO_HALO = 5
 export TOP_KEEPOUT_SIZE = 150
@@ -83,8 +83,17 @@ export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
+# Repeaters for every net between band B and the partitions stand fixed at their stations before
+# the placer builds the logic round them.
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/strip_repeaters.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_release.tcl
+export TOP_REPEATER = sky130_fd_sc_hd__buf_4
 export PLACE_DENSITY = 0.55
+# Routability mode counted the fixed repeater stations as congestion, inflated the cells by 135%,
+# never brought the overflow under 0.12 and diverged (GPL-0305). Congestion is judged at global
+# route instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 
@@ -93,6 +102,11 @@ export MAX_ROUTING_LAYER = met5
 # a tenth over the estimate on long nets.
 export SLEW_MARGIN = 50
 export CAP_MARGIN = 20
+
+# Repair may change a gate's footprint. An a2111oi_1 in the AHB decode leaves its output at 0.49 ns
+# with no load at ss, over the 0.375 ns that the margin leaves, and repair held to the footprint
+# added buffers behind it without end until the timer's stack overflowed.
+export MATCH_CELL_FOOTPRINT = 0
 
 # CLOCK TREE AND TIMING REPAIR
 # The partition trunk and the north strip root are placed before the tree is built, and joined to
@@ -112,5 +126,6 @@ export HOLD_SLACK_MARGIN = 0.1
 # ROUTING
 # The flow's own antenna repair after global routing is replaced by one with a ratio margin.
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_grt.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/detail_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

@@ -160,6 +160,34 @@ set ::fp(place,[lindex $::fp(history_rams) 1]) [list $east_x $history_y R0]
 set west_clearance [expr {$keepout_x0 - ($west_x + $history_width)}]
 set east_clearance [expr {$east_x - $keepout_x1}]
 
+# REPEATER STATIONS
+# Every top net to or from a partition runs through the side strip on its own side and through the
+# channel above the history SRAMs, with a repeater at each station. Stations lie at most about 400
+# um apart: the middle of band B, the foot of the strip, level with the lower halves of the
+# southern partitions' interface, and level with the horizontal channel, where the interfaces of
+# both partitions on a side meet. The west strip goes on to the north strip for the trigger word.
+set station_channel_y [expr {($history_top + $array_y0) / 2}]
+set station_low_y [expr {$array_y0 + 0.5 * $sector_height}]
+set station_channel_level_y [expr {[lindex $row_y 1] - $channel / 2}]
+set station_high_y [expr {$station_channel_level_y + 0.55 * $sector_height}]
+set station_top_y [expr {$array_y1 + $north_strip / 2}]
+set west_strip_x [expr {$array_x0 - 80.0}]
+set east_strip_x [expr {$array_x1 + 80.0}]
+set ::fp(stations,west) [list \
+  [list band_inner [expr {$west_x + 0.9 * $history_width}] $station_channel_y] \
+  [list band_outer [expr {$west_x + 0.4 * $history_width}] $station_channel_y] \
+  [list foot $west_strip_x $station_channel_y] \
+  [list low $west_strip_x $station_low_y] \
+  [list channel $west_strip_x $station_channel_level_y] \
+  [list high $west_strip_x $station_high_y] \
+  [list top [expr {$array_x0 + 40.0}] $station_top_y]]
+set ::fp(stations,east) [list \
+  [list band_inner [expr {$east_x + 0.3 * $history_width}] $station_channel_y] \
+  [list foot $east_strip_x $station_channel_y] \
+  [list low $east_strip_x $station_low_y] \
+  [list channel $east_strip_x $station_channel_level_y]]
+set ::fp(word_box) [list $core_x0 $array_y1 [expr {$array_x0 + 200.0}] $core_y1]
+
 # SANITY
 if {$keepout_y0 < $map_top || $keepout_y1 > $array_y0} {
   error "keep-out y $keepout_y0 to $keepout_y1 leaves band B ($map_top to $array_y0)"

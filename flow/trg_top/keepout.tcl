@@ -31,10 +31,10 @@ foreach box $::fp(map_gaps) {
 }
 
 # TRIGGER WORD REGISTERS
-# The output registers stay in the north strip next to their pins, and the word crosses the die
-# ahead of them.
+# The output registers stay in the north strip next to their pins, above the west side strip, and
+# the word comes up the strip ahead of them.
 set region [odb::dbRegion_create $block trig_word_registers]
-odb::dbBox_create $region {*}[to_dbu $::fp(north_strip)]
+odb::dbBox_create $region {*}[to_dbu $::fp(word_box)]
 set registers 0
 foreach inst [$block getInsts] {
   if {[string match u_decide.trig_word* [$inst getName]] && [string match *__*df* [[$inst getMaster] getName]]} {

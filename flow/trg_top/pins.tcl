@@ -34,8 +34,10 @@ lassign [lindex $::fp(map_gaps) 1] gap_x0 gap_y0 gap_x1
 set_io_pin_constraint -region bottom:[span $gap_x0 $gap_x1] -pin_names {trig_clk trig_rst_n} -group -order
 
 # TRIGGER WORD, NORTH
+# Above the west side strip, at the end of the trigger word's way through it.
+lassign $::fp(word_box) word_x0 word_y0 word_x1 word_y1
 lassign $::fp(array) array_x0 array_y0 array_x1 array_y1
-set_io_pin_constraint -region top:[span $array_x0 $array_x1] -pin_names [ports trig_word*]
+set_io_pin_constraint -region top:[span [expr {$word_x0 + 20.0}] $word_x1] -pin_names [ports trig_word*]
 
 # AHB-LITE, WEST
 # Band B and the lower half of the side strip, next to the AHB logic and the history read port.

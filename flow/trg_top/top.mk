@@ -48,10 +48,11 @@ TOP_SYNTH_HASH := $(call top_hash,synth $(notdir $(TOP_SECTOR_DB)),VIEWS\|SYNTHE
   $(TOP_SECTOR_LEF) $(wildcard $(addprefix $(dir $(TOP_SECTOR_LEF))trg_sector_,fast.lib slow.lib)))
 TOP_FLOORPLAN_HASH := $(call top_hash,$(TOP_SYNTH_HASH),FLOORPLAN,$(addprefix $(TOP_FLOW)/, \
   die.tcl geometry.tcl macros.tcl keepout.tcl tapcell.tcl pdn.tcl))
-TOP_PLACE_HASH := $(call top_hash,$(TOP_FLOORPLAN_HASH),PLACEMENT,$(addprefix $(TOP_FLOW)/,pins.tcl scan_stitch.tcl))
+TOP_PLACE_HASH := $(call top_hash,$(TOP_FLOORPLAN_HASH),PLACEMENT,$(addprefix $(TOP_FLOW)/,pins.tcl scan_stitch.tcl \
+  strip_repeaters.tcl place_release.tcl))
 TOP_CTS_HASH := $(call top_hash,$(TOP_PLACE_HASH),CLOCK TREE AND TIMING REPAIR,$(addprefix $(TOP_FLOW)/, \
   clock_trunk.tcl clock_procs.tcl clock_balance.tcl post_cts.tcl))
-TOP_ROUTE_HASH := $(call top_hash,$(TOP_CTS_HASH),ROUTING,$(TOP_FLOW)/post_grt.tcl)
+TOP_ROUTE_HASH := $(call top_hash,$(TOP_CTS_HASH),ROUTING,$(TOP_FLOW)/post_grt.tcl $(TOP_FLOW)/detail_route.tcl)
 TOP_FINAL_HASH := $(call top_hash,$(TOP_ROUTE_HASH),FINISH,$(wildcard $(TOP_PROJECT)/build/trg_sector/results/6_final.gds))
 
 define top_restart
@@ -108,6 +109,20 @@ top-final: $(TOP_STAMPS)/finish-$(TOP_FINAL_HASH)
 
 top-global-place: top-floorplan
 	$(TOP_ORFS) $(TOP_WORK)/results/3_3_place_gp.odb
+
+# BAND B
+# Nets across band B beside each history SRAM against its tracks, and the global-route congestion
+# map of the routed stage.
+.PHONY: top-band-count top-congestion-map
+top-band-count: top-place
+	BAND_ODB=$(TOP_WORK)/results/3_place.odb openroad -no_splash -exit $(TOP_PROJECT)/scripts/band_b_nets.tcl \
+	  | tee $(TOP_WORK)/reports/band_b_nets.txt
+	grep -c '^band_b' $(TOP_WORK)/reports/band_b_nets.txt | grep -qx 4
+
+top-congestion-map: top-global-route
+	CONGESTION_ODB=$(TOP_WORK)/results/5_1_grt.odb CONGESTION_IMAGE=$(TOP_WORK)/congestion.png \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash -exit $(TOP_FLOW)/congestion_image.tcl
 
 top-global-route: top-cts
 	$(TOP_ORFS) $(TOP_WORK)/results/5_1_grt.odb
