@@ -836,6 +836,13 @@ step reports from the first synthesis:
 We keep whitespace near ``trg_neighbor`` and ``trg_classify``, and spare cells
 are placed after global placement, for the late change.
 
+The top-facing pins sit on the half of the W edge toward the NW corner, 2.1 um
+apart with 6 um between groups, from 5 um above the middle of the edge to 12 um
+below the corner. In every orientation of the array this half faces a side
+strip and lies within 300 um of the horizontal channel. On the S edge, where
+the first floorplan had them, the two northern copies faced the north strip
+across 1.3 mm of array with no place for a repeater.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 52 30
@@ -843,9 +850,9 @@ are placed after global placement, for the late change.
    * - base edge
      - pins
      - count
-   * - S
-     - ``trig_clk``, ``trig_rst_n``, ``sector_id``, hit bus, report,
-       ``hot_threshold``, test
+   * - W, the half toward the NW corner
+     - test, ``hot_threshold``, hit bus, ``trig_rst_n``, ``trig_clk``,
+       ``sector_id``, report, in that order from the middle of the edge
      - 126
    * - E
      - ``ringh_out``, ``ringh_in``

@@ -6,13 +6,17 @@ One row a run that reached a stage. Timing is at ss (1.60 V, 100 C) with 5%
 derates and 0.35 ns setup uncertainty, hold at ff (1.95 V, -40 C). The
 partition's figures rest on standard cells only. The top's figures rest on the
 SRAMs' typical view with a 10% derate, so they are estimates. Utilization counts
-cells, taps, tree and repair over the core.
+cells, taps, tree and repair over the core. Placement and routing repeat exactly
+only at one thread count. From run ``sector-route-5`` on every level runs at 8
+threads, the count that the Makefile fixes. The earlier runs used 6 to 8, and
+``make-signoff-1`` used 4.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - commit
+     - threads
      - level
      - stage reached
      - WNS (ns)
@@ -23,6 +27,7 @@ cells, taps, tree and repair over the core.
      - area
    * - ``depth-sweep``
      - 7b032cf
+     - not recorded
      - trg_sector
      - synthesis, depths 6 to 10
      - n/a
@@ -33,6 +38,7 @@ cells, taps, tree and repair over the core.
      - 35,176 to 35,880 cells
    * - ``sector-place-1``
      - 9ea6d5d
+     - not recorded
      - trg_sector
      - detailed placement
      - +0.64
@@ -43,6 +49,7 @@ cells, taps, tree and repair over the core.
      - 36,363 cells, 55.9%
    * - ``sector-cts-1``
      - 9ea6d5d
+     - not recorded
      - trg_sector
      - clock tree and repair
      - +0.36
@@ -53,6 +60,7 @@ cells, taps, tree and repair over the core.
      - 37,105 cells, 58.7%
    * - ``sector-route-1``
      - 9ea6d5d
+     - not recorded
      - trg_sector
      - detailed routing, stopped
      - n/a
@@ -63,6 +71,7 @@ cells, taps, tree and repair over the core.
      - 37,105 cells
    * - ``top-grt-1``
      - 9ea6d5d
+     - not recorded
      - trg_top
      - global routing, band B channels 50 um
      - n/a
@@ -73,6 +82,7 @@ cells, taps, tree and repair over the core.
      - 13,470 cells
    * - ``top-grt-2``
      - 9ea6d5d
+     - not recorded
      - trg_top
      - global routing, band B channels 80 um
      - +0.80
@@ -83,6 +93,7 @@ cells, taps, tree and repair over the core.
      - 13,131 cells
    * - ``sector-route-2``
      - 00d3703
+     - not recorded
      - trg_sector
      - detailed routing, antennas, fill, GDS
      - +0.09 (after repair, global-route parasitics)
@@ -93,6 +104,7 @@ cells, taps, tree and repair over the core.
      - 29,219 cells after synthesis, 59.4% before diodes
    * - ``signoff-sector-1``
      - 00d3703
+     - not recorded
      - trg_sector
      - full sign-off run
      - +0.31
@@ -103,6 +115,7 @@ cells, taps, tree and repair over the core.
      - 248,070 um2 of cells, 60.6%
    * - ``sector-route-3``
      - efab0cf
+     - not recorded
      - trg_sector
      - detailed routing with a repair round after the diodes, GDS
      - +0.16 (flow's extraction)
@@ -113,6 +126,7 @@ cells, taps, tree and repair over the core.
      - 33,199 cells placed, 60.7%
    * - ``signoff-sector-2``
      - efab0cf
+     - not recorded
      - trg_sector
      - full sign-off run, SIGNOFF PASS
      - +0.060
@@ -123,6 +137,7 @@ cells, taps, tree and repair over the core.
      - 248,486 um2 of cells, 60.7%
    * - ``top-cts-1`` to ``top-cts-5``
      - 63f223f
+     - not recorded
      - trg_top
      - clock tree and repair (placement parasitics)
      - +0.60
@@ -133,6 +148,7 @@ cells, taps, tree and repair over the core.
      - 935 trig_clk and 119 fab_clk registers
    * - ``top-route-1``
      - 63f223f
+     - not recorded
      - trg_top
      - global and detailed routing, antennas, GDS
      - +0.10 (global route)
@@ -143,6 +159,7 @@ cells, taps, tree and repair over the core.
      - 3,287,709 um2 with macros, 66%
    * - ``signoff-top-1``
      - 63f223f
+     - not recorded
      - trg_top
      - full sign-off run, SIGNOFF FAIL
      - -0.009
@@ -153,6 +170,7 @@ cells, taps, tree and repair over the core.
      - 136,790 um2 of top cells
    * - ``sector-route-4``, ``signoff-sector-3``
      - 07d7fa1
+     - not recorded
      - trg_sector
      - pin diodes, routing, GDS, full sign-off run, SIGNOFF PASS
      - +0.020
@@ -163,6 +181,7 @@ cells, taps, tree and repair over the core.
      - 249,268 um2 of cells, 60.9%
    * - ``top-route-2``, ``signoff-top-2``
      - 97a5030
+     - not recorded
      - trg_top
      - routing, GDS, full sign-off run, SIGNOFF FAIL
      - +0.263
@@ -173,6 +192,7 @@ cells, taps, tree and repair over the core.
      - 135,227 um2 of top cells, 66.2% with macros
    * - ``flat-1``
      - 97a5030
+     - not recorded
      - both
      - flat timing of both levels, PASS
      - +0.364
@@ -183,6 +203,7 @@ cells, taps, tree and repair over the core.
      - 0 nets without parasitics
    * - ``top-route-3``, ``top-route-4``, ``signoff-top-4``
      - 9f4940b
+     - not recorded
      - trg_top
      - routing, GDS, full sign-off run, SIGNOFF FAIL (antenna, electrical)
      - +0.118
@@ -193,6 +214,7 @@ cells, taps, tree and repair over the core.
      - 136,594 um2 of top cells, 66.3% with macros
    * - ``flat-2``
      - 9f4940b
+     - not recorded
      - both
      - flat timing of both levels, PASS
      - +0.242
@@ -203,6 +225,7 @@ cells, taps, tree and repair over the core.
      - 0 nets without parasitics
    * - ``make-signoff-1``
      - 97a5030
+     - 4
      - both
      - make signoff from a clean checkout, to GDS at both levels
      - as ``signoff-sector-3`` and ``signoff-top-2``
@@ -213,6 +236,7 @@ cells, taps, tree and repair over the core.
      - 21 of 22 steps passed
    * - ``top-strip-1``, ``top-strip-2``
      - 2d02980 with a hook, not kept
+     - not recorded
      - trg_top
      - global routing, stopped (RSZ-3006, then GRT-0232 after antenna repair)
      - n/a
@@ -221,6 +245,28 @@ cells, taps, tree and repair over the core.
      - 0, then congestion at the channel mouth
      - n/a
      - 342 side-strip repeaters
+   * - ``sector-route-5``
+     - e3c55d3
+     - 8
+     - trg_sector
+     - GDS
+     - +0.21 (flow)
+     - 0
+     - +0.03 (flow)
+     - 21, then 0
+     - 0
+     - 254,612 um2 (60.5%)
+   * - ``signoff-sector-4``
+     - e3c55d3
+     - 8
+     - trg_sector
+     - sign-off, PASS
+     - +0.108
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 247,620 um2 of cells
 
 Records:
 
@@ -228,8 +274,9 @@ Records:
 * ``sector-place-1``, ``sector-cts-1``, ``sector-route-1``: sector_first_layout.rst
 * ``top-grt-1``, ``top-grt-2``: top_first_layout.rst
 * ``sector-route-2``: sector_routing.rst
-* ``signoff-sector-1``, ``sector-route-3``, ``signoff-sector-2``, ``sector-route-4``, ``signoff-sector-3``: sector_signoff.rst
+* ``signoff-sector-1``, ``sector-route-3``, ``signoff-sector-2``, ``sector-route-4``, ``signoff-sector-3``, ``sector-route-5``, ``signoff-sector-4``: sector_signoff.rst
 * ``top-cts-1`` to ``top-cts-5``: top_clock_tree.rst
 * ``top-route-1`` to ``top-route-4``, ``signoff-top-1`` to ``signoff-top-4``, ``top-strip-1``, ``top-strip-2``: top_signoff.rst
 * ``flat-1``, ``flat-2``: flat_timing.rst
 * ``make-signoff-1``: make_signoff.rst
+* ``mutants-top-1``, ``mutants-top-2``: top_mutants.rst

@@ -137,3 +137,66 @@ Run ``signoff-sector-3`` on that database: SIGNOFF PASS, 27 checks passed.
 
 The setup margin is now 20 ps, on the same ``hot_threshold`` path into
 ``u_neighbor``.
+
+
+Interface on the west edge
+==========================
+
+Revision 2 of the plan moves every top-facing pin from the base S edge to the
+half of the W edge toward the NW corner (``flow/trg_sector/pins.tcl``), so that
+each copy's interface faces a side strip near the horizontal channel. The scan
+chains now run east along the south half of a stripe and back west along its
+north half, so both ends lie near the scan pins. The outline, the RTL and the
+synthesized netlist (29,219 cells) are unchanged.
+
+Run ``sector-route-5`` (8 threads) first stopped in global routing:
+
+.. code-block:: text
+
+   met3             80190         43996           54.86%             1 /  0 / 17
+   Total           287232        160105           55.74%             2 /  0 / 21
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The 21 overflowing gcells stood in one column at x 414 to 421 um, beside the
+met4 strap at x 410 um, whose via stack at every rail notches met3. The hit bus
+and report now flow east and west across the whole partition, so horizontal
+demand is highest there. We gave met3 its full capacity (adjustment 0.05 to 0)
+in ``flow/trg_sector/global_route.tcl``. Global routing then ended with no
+overflow (met3 at 51%), and detailed routing with 0 violations and 0 antenna
+nets.
+
+Run ``signoff-sector-4`` on that database (commit e3c55d3): SIGNOFF PASS, 28
+checks passed. The first attempt failed only the record check, because the new
+outline ratio was not yet in ``runs/signoff.csv``. The run with ``--record``
+passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff-sector-3`` (S edge)
+     - ``signoff-sector-4`` (W edge)
+   * - setup slack at ss
+     - +0.020 ns
+     - +0.108 ns
+   * - hold slack at ff
+     - +0.034 ns
+     - +0.039 ns
+   * - routed utilization (design area over core)
+     - 60.9%
+     - 60.5%
+   * - wire length
+     - 1,110,910 um
+     - 1,113,200 um
+   * - power on the workload (typical)
+     - 25.2 mW
+     - 25.0 mW
+   * - static IR drop, VDD and VSS
+     - 0.038% worst
+     - 0.030% and 0.052%
+
+The worst setup path is still ``hot_threshold[2]`` into ``u_neighbor``'s hot
+flags (+0.108 ns at ss). The worst hold is the ring output ``ringh_out[51]``
+against the exchange budget (+0.039 ns at ff). This routed database, rebuilt by
+``make sector-final`` from commit e3c55d3, is the frozen database of the late
+change.

@@ -4,18 +4,19 @@ trg_sector,bench_latency_clocks,17
 trg_sector,bench_words_per_clock,1
 trg_sector,bench_workload_end_ns,66234.4
 trg_sector,bench_workload_start_ns,47468.8
-trg_sector,cell_area_um2,249268
+trg_sector,cell_area_um2,247617
 trg_sector,core_area_um2,421079
 trg_sector,die_area_um2,435503
 trg_sector,excepted_endpoints,0
 trg_sector,exceptions,4
-trg_sector,hold_slack_ns,0.033899
+trg_sector,hold_slack_ns,0.039158
+trg_sector,outline_ratio,1.25007
 trg_sector,period_ns,12.5
-trg_sector,power_mw,25.1935
-trg_sector,setup_slack_ns,0.019829
+trg_sector,power_mw,24.9841
+trg_sector,setup_slack_ns,0.107947
 trg_sector,synth_cells,29219
 trg_sector,timed_endpoints,15668
-trg_sector,wire_length_um,1.11091e+06
+trg_sector,wire_length_um,1.11319e+06
 trg_top,bench_hits_per_clock,8
 trg_top,bench_latency_clocks,17
 trg_top,bench_words_per_clock,1
