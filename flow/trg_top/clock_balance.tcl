@@ -14,6 +14,21 @@ foreach clock {trig_clk fab_clk} {
 }
 set root_inst [[lindex [[[$block findBTerm trig_clk] getNet] getITerms] 0] getInst]
 
+# TREE ROOT
+# The tree builder's roots of trig_clk get one buffer in front of them at their centre, so that
+# delay cells put ahead of the tree drive a single short net. Padded in front of two roots far
+# apart, the last delay cell drove 171 fF with 2.4 ns of slew.
+set tree_roots [lmap iterm [[[$root_inst findITerm X] getNet] getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set iterm
+}]
+if {[llength $tree_roots] > 1} {
+  lassign [centre $tree_roots] x y
+  add_clock_cell tree $::env(TOP_TRUNK_BUFFER) $x $y [[$root_inst findITerm X] getNet] $tree_roots
+}
+
 # TRUNK
 # The partition trunk and the north strip root join the clock once the tree is built, so that the
 # tree builder neither sees nor buffers them. The north strip root hangs on the west tap.

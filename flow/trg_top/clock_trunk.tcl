@@ -35,10 +35,13 @@ set tap_y $station_channel_level_y
 set tap_x(west) [expr {$array_x0 - 40.0}]
 set tap_x(east) [expr {$array_x1 + 40.0}]
 
+# Each branch takes a buffer halfway to the foot, since one clkbuf_16 at the fork drove both 800 um
+# runs (0.52 pF) with 0.77 ns of slew.
 set trunk [place_clock_buffer sector_clock_root [expr {$port_x + 10 * $site_width}] [expr {$core_y0 + $row_height}] NULL]
 set fork [place_clock_buffer sector_clock_fork $trunk_x $fork_y $trunk]
 foreach side {west east} {
-  set foot [place_clock_buffer sector_clock_${side}_foot $tap_x($side) $fork_y $fork]
+  set middle [place_clock_buffer sector_clock_${side}_middle [expr {($trunk_x + $tap_x($side)) / 2}] $fork_y $fork]
+  set foot [place_clock_buffer sector_clock_${side}_foot $tap_x($side) $fork_y $middle]
   set tap($side) [place_clock_buffer sector_clock_${side}_tap $tap_x($side) $tap_y $foot]
 }
 

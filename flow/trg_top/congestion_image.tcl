@@ -1,13 +1,6 @@
 # Global route again on the routed stage's database, so that the router's own grid fills the
-# congestion heat map, and save it with the macros and blockages.
+# congestion heat map, then save the map with the macros in a session of the viewer.
 read_db $::env(CONGESTION_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 global_route -congestion_iterations 30
-gui::fit
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Scale bar" visible true
-gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-gui::set_heatmap Routing ShowLegend 1
-save_image -resolution 2 $::env(CONGESTION_IMAGE)
+gui::show "source $::env(TOP_FLOW_DIR)/congestion_view.tcl" false

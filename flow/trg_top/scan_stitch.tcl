@@ -82,6 +82,7 @@ for {set chain 0} {$chain < 7} {incr chain} {
   set iterm $head
   while {$iterm ne ""} {
     incr length
+    dict set tails $chain [[$iterm getInst] getName]
     set pin [string map {scan_in scan_out} [[$iterm getMTerm] getName]]
     set iterm [first_input [[[$iterm getInst] findITerm $pin] getNet]]
   }
@@ -97,12 +98,36 @@ dict for {chain length} $lengths {
 }
 
 # TRIGGER CHAINS
-set registers [by_location [dict get $domains trig_clk]]
+# The output registers of the trigger word stand in the north strip above the west side strip. They
+# are stitched in one run at the head of the chain whose partition chains end in u_sector3, whose
+# interface lies in the same strip, so that one scan net enters the north strip and one leaves it.
+set word_registers {}
+set registers {}
+foreach inst [dict get $domains trig_clk] {
+  if {[string match u_decide.trig_word* [$inst getName]]} {
+    lappend word_registers $inst
+  } else {
+    lappend registers $inst
+  }
+}
+set registers [by_location $registers]
+set word_chain ""
+foreach chain $shortest {
+  if {[dict get $tails $chain] eq "u_sector3"} {
+    set word_chain $chain
+  }
+}
+if {$word_chain eq "" || [llength $word_registers] != 32} {
+  error "no chain for the [llength $word_registers] trigger word registers"
+}
 set share [expr {int(ceil([llength $registers] / double([llength $shortest])))}]
 set first 0
 foreach chain $shortest {
   set group [lrange $registers $first [expr {$first + $share - 1}]]
   incr first $share
+  if {$chain == $word_chain} {
+    set group [concat [by_location $word_registers] $group]
+  }
   set port [$block findBTerm scan_out\[$chain\]]
   set tail [$port getNet]
   set last [stitch $tail $group]

@@ -122,34 +122,46 @@ proc add_repeater {side station_index input} {
 
 # NETS BY QUERY
 # Every net between the top and a partition, but the clock, the strap ties and the ring and polar
-# exchange between partitions, and the trigger word's way to its output registers.
+# exchange between partitions, and the trigger word's way to its output registers in the north
+# strip: their data and scan inputs hang on the west strip's top station.
 set word_registers {}
+set word_inputs {}
 foreach inst [$block getInsts] {
   if {[string match u_decide.trig_word* [$inst getName]] && [string match *__*df* [[$inst getMaster] getName]]} {
-    lappend word_registers [$inst findITerm D]
+    lappend word_registers $inst
+    foreach pin {D SCD} {
+      lappend word_inputs [$inst findITerm $pin]
+    }
   }
 }
 if {[llength $word_registers] != 32} {
   error "found [llength $word_registers] trig_word registers"
 }
-set word_nets [lmap iterm $word_registers {[$iterm getNet] getName}]
 
 set routes {}
+set word_exits {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
     continue
   }
-  set ends {}
   set exchange 0
   set tied 0
   set partitions {}
   set sides {}
   set other 0
+  set word_source 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     if {[string match *conb* [$master getName]]} {
       set tied 1
+    }
+    if {$inst in $word_registers} {
+      dict set sides west 1
+      if {[$iterm isOutputSignal]} {
+        set word_source 1
+      }
+      continue
     }
     if {[$master getName] ne "trg_sector"} {
       incr other
@@ -162,11 +174,14 @@ foreach net [$block getNets] {
     dict set partitions [$inst getName] 1
     dict set sides $side_of([$inst getName]) 1
   }
-  if {$exchange || $tied} {
+  if {$exchange || $tied || [dict size $sides] == 0} {
     continue
   }
-  set is_word [expr {[$net getName] in $word_nets}]
-  if {[dict size $partitions] == 0 && !$is_word} {
+  # An output register's own net leaves the north strip only where it carries on down the chain.
+  if {$word_source} {
+    if {$other} {
+      lappend word_exits $net
+    }
     continue
   }
   # Chains joined between partitions on one side stay wires in their strip.
@@ -174,6 +189,28 @@ foreach net [$block getNets] {
     continue
   }
   lappend routes $net
+}
+
+# SCAN EXIT OF THE NORTH STRIP
+# The loads of an output register outside the north strip move to a chain that runs from the top
+# station down to the middle of band B.
+set top_station [expr {[llength $::fp(stations,west)] - 1}]
+foreach net $word_exits {
+  set remote {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $word_registers} {
+      lappend remote $iterm
+    }
+  }
+  set previous $net
+  for {set index $top_station} {$index >= 0} {incr index -1} {
+    set inst [add_repeater west $index $previous]
+    set previous [[$inst findITerm X] getNet]
+  }
+  foreach iterm $remote {
+    $iterm disconnect
+    $iterm connect $previous
+  }
 }
 
 # CHAINS
@@ -190,9 +227,9 @@ foreach net $routes {
       set side $side_of([$inst getName])
       lassign [$iterm getAvgXY] found x y
       set station [attach_station $side $y]
-    } elseif {[lsearch -exact $word_registers $iterm] >= 0} {
+    } elseif {$iterm in $word_inputs} {
       set side west
-      set station [expr {[llength $::fp(stations,west)] - 1}]
+      set station $top_station
     } else {
       continue
     }
@@ -252,4 +289,4 @@ foreach net $routes {
     array unset station_net
   }
 }
-puts "strip repeaters: [llength $routes] nets, $::repeater_count repeaters"
+puts "strip repeaters: [llength $routes] nets and [llength $word_exits] scan exits, $::repeater_count repeaters"

@@ -122,7 +122,7 @@ top-band-count: top-place
 top-congestion-map: top-global-route
 	CONGESTION_ODB=$(TOP_WORK)/results/5_1_grt.odb CONGESTION_IMAGE=$(TOP_WORK)/congestion.png \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_splash -exit $(TOP_FLOW)/congestion_image.tcl
+	  TOP_FLOW_DIR=$(TOP_FLOW) openroad -no_splash -exit $(TOP_FLOW)/congestion_image.tcl
 
 top-global-route: top-cts
 	$(TOP_ORFS) $(TOP_WORK)/results/5_1_grt.odb
