@@ -267,6 +267,39 @@ threads, the count that the Makefile fixes. The earlier runs used 6 to 8, and
      - 0
      - 0
      - 247,620 um2 of cells
+   * - ``top-place-6``, ``top-place-7``, ``top-place-8``
+     - 653dc94 (working copy)
+     - 8
+     - trg_top
+     - placement, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,619 repeaters
+   * - ``top-route-5``
+     - 653dc94
+     - 8
+     - trg_top
+     - GDS
+     - +0.16 (flow)
+     - 0
+     - n/a
+     - 0
+     - 0
+     - 64% design area over core
+   * - ``signoff-top-5``
+     - 653dc94
+     - 8
+     - trg_top
+     - sign-off, FAIL
+     - +0.136
+     - 0
+     - -0.067
+     - 0
+     - 0
+     - 134,020 um2 of cells
 
 Records:
 
@@ -276,7 +309,7 @@ Records:
 * ``sector-route-2``: sector_routing.rst
 * ``signoff-sector-1``, ``sector-route-3``, ``signoff-sector-2``, ``sector-route-4``, ``signoff-sector-3``, ``sector-route-5``, ``signoff-sector-4``: sector_signoff.rst
 * ``top-cts-1`` to ``top-cts-5``: top_clock_tree.rst
-* ``top-route-1`` to ``top-route-4``, ``signoff-top-1`` to ``signoff-top-4``, ``top-strip-1``, ``top-strip-2``: top_signoff.rst
+* ``top-route-1`` to ``top-route-5``, ``signoff-top-1`` to ``signoff-top-5``, ``top-strip-1``, ``top-strip-2``, ``top-place-6`` to ``top-place-8``: top_signoff.rst
 * ``flat-1``, ``flat-2``: flat_timing.rst
 * ``make-signoff-1``: make_signoff.rst
 * ``mutants-top-1``, ``mutants-top-2``: top_mutants.rst

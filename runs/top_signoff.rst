@@ -218,3 +218,100 @@ in the side strip next to its northern end (342 repeaters).
 So the repeaters alone do not solve it. The horizontal runs from band B to the
 strips need room of their own above the history SRAMs, or ``u_decide``'s E16
 and E11 stages need to sit in the strips, and that is the next attempt.
+
+
+Interface on the west edge, repeater stations (revision 2)
+==========================================================
+
+With the partition's interface on its west edge (run ``sector-route-5``), each
+copy faces a side strip near the horizontal channel. The top was rebuilt on that
+abstract with the floorplan of revision 2 of the plan:
+
+* ``strip_repeaters.tcl`` finds every net between band B and a partition by
+  query (the ring and polar exchange, the clock and the strap ties excepted)
+  and fixes one buf_4 at each station from the middle of band B out to the
+  strip level of the pins that it serves, before global placement. The
+  trigger word climbs the west strip to its output registers in the north
+  strip above it.
+* Band B's channels above and below the history SRAMs grow from 80 to 110 um,
+  as the plan review counted (die 2,121.52 x 2,448.00 um).
+* The partition trunk forks in band B and taps each side strip level with the
+  horizontal channel.
+
+Three placement attempts stopped before the first complete run (8 threads each):
+
+* ``top-place-6``: the repeaters were marked dont_touch, and the placer's
+  virtual repair stopped on one of them: ``[ERROR RSZ-3006] Failed to insert
+  buffer before loads for net trig_reset_n``. The repeaters stay fixed through
+  global placement only (``place_release.tcl`` frees them after it), and the
+  placer's buffer removal was seen to keep all 1,619 of them.
+* ``top-place-7``: placement repair ended with signal 11. Under gdb the stack
+  was 34,729 frames of ``sta::Levelize::visit`` below
+  ``rsz::RepairDesign::makeRepeater``. With its debug output, repair showed an
+  a2111oi_1 in the AHB decode at 0.49 ns of slew with no load, over the 0.375
+  ns that the 50% slew margin leaves, and it put a buf_1 behind it without end.
+  Repair held to the cell's footprint cannot size the gate up, so the top now
+  sets ``MATCH_CELL_FOOTPRINT = 0``.
+* ``top-place-8``: routability-driven placement inflated the cells by 135%
+  round the fixed stations and never brought the overflow under 0.12:
+  ``[ERROR GPL-0305] RePlAce diverged during gradient descent calculation``.
+  It is off for the top, as for the partition, and congestion is judged at
+  global routing.
+
+Run ``top-route-5`` (commit 653dc94) then placed 261 nets through 1,619
+repeaters and reached GDS. Global routing ended with no overflow after 18 extra
+iterations. The band B count (``make top-band-count``) on its placement:
+
+.. code-block:: text
+
+   band_b west cut x 985.78 um: nets 381 (partition 148, history SRAM 32, logic 201, clock 0)
+   band_b east cut x 1378.16 um: nets 261 (partition 115, history SRAM 41, logic 105, clock 0)
+
+Antenna repair found 728 nets over the rule at first and 0 after five rounds,
+and slew was repaired again with the diodes in place. Detailed routing ended
+with 0 violations. A scan of the routed DEF found no wire of any net over a
+partition, but three nets ran up the vertical channel between the array's
+columns, and ``u_decide``'s E16 word registers had been pulled into the north
+strip: the scan stitch had chained them next to the output registers there.
+
+Run ``signoff-top-5`` on it: SIGNOFF FAIL, 26 checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff-top-4``
+     - ``signoff-top-5``
+   * - setup slack at ss
+     - +0.118 ns
+     - +0.136 ns
+   * - hold slack at ff
+     - +0.078 ns
+     - -0.067 ns, 1 endpoint (scan path into ``trig_word[0]``)
+   * - antenna
+     - 1 net
+     - 0 nets
+   * - slew over 0.75 ns at ss
+     - 104 pins, worst 2.78 ns
+     - 17 pins, all on one clock net, 2.40 ns
+   * - port skew of trig_clk at ss
+     - 0.551 ns
+     - 0.893 ns (north strip registers late)
+   * - DRC, LVS
+     - clean
+     - clean
+   * - static IR drop, VDD and VSS
+     - 0.050% worst
+     - 0.044% and 0.055%
+   * - power on the workload (typical)
+     - 178.6 mW
+     - 177.5 mW
+
+The slew misses sit on one net. The partitions' registers came out 2.1 ns
+later than the top's, so the balancing step put delay cells ahead of the tree
+builder's two roots, and the last of them drove both roots, far apart (171 fF,
+2.4 ns). The fork drove both 800 um branches (0.52 pF, 0.77 ns). The north
+strip's registers ended 0.9 ns after the top's mean, which fails port skew and
+gives the one hold miss. The fixes of the next run: the tree's roots get one
+buffer in front of them, each trunk branch a buffer halfway, and the output
+registers one scan run of their own after the chain that ends in ``u_sector3``.
