@@ -867,9 +867,10 @@ across 1.3 mm of array with no place for a repeater.
 Top
 ---
 
-The die is built from south to north. The figures are the first estimate, from
-the partition estimate above, and the top floorplan script recomputes all of
-them from the partition outline and the SRAM sizes in the database.
+The die is built from south to north. The top floorplan script
+(``flow/trg_top/geometry.tcl``) computes every strip and channel from the
+partition outline and the SRAM sizes in the database. The figures below are
+those of run ``top-route-5``, with the partition at 737.84 x 590.24 um.
 
 .. list-table::
    :header-rows: 1
@@ -879,50 +880,72 @@ them from the partition outline and the SRAM sizes in the database.
      - height (um)
      - contents
    * - south strip
-     - 70
+     - 75.5
      - hit pins, link input registers, port 0 address drive, port 0 data
        capture
    * - map SRAM row
      - 446.46
      - four map SRAMs, link 0 at the west, 60 um apart
    * - band B
-     - 516.54
-     - port 1 data capture just above the map row, router, ``trg_decide``,
-       ``trg_cfg``, ``trg_cfg_bridge``, ``trg_ahb`` near the west edge, the two
-       history SRAMs, the keep-out
+     - 642.94
+     - a 114.8 um channel, the two history SRAMs (416.54 um) with the
+       keep-out between them, a 111.6 um channel; router, ``trg_decide``,
+       ``trg_cfg``, ``trg_cfg_bridge`` and ``trg_ahb`` between the SRAMs and in
+       the channels
    * - partition array
-     - 1,250
-     - 2 x 2 partitions with 40 um channels, side strips beside it
+     - 1,218.56
+     - 2 x 2 partitions with 38 to 40 um channels, side strips of 292.6 and
+       293.5 um beside it
    * - north strip
-     - 40
-     - ``trig_word`` output registers
+     - 43.5
+     - ``trig_word`` output registers above the west side strip
    * - die
-     - 2,323
+     - 2,448.00 (width 2,121.52)
      -
 
 * Width. The map SRAM row sets it: 4 x 455.3 + 3 x 60 = 2,001.2 um plus a
-  margin on each side gives about 2,100 um. The array is 2 x 756 + 40 = 1,552 um
-  wide, which leaves side strips of about 270 um. They carry the hit buses and
-  reports of the northern partitions and the trigger word, with their repeaters
-  and the report input registers of those partitions.
-* Band B. It must hold the 416.54 um history SRAMs, one on each side of the
-  keep-out, so its height is the SRAM height plus a 50 um channel above and
-  below. A band sized only to clear the keep-out would leave the strip above
-  the SRAMs too narrow for the 252 south-edge pins of the two southern
-  partitions.
+  50 um margin on each side. The array is 2 x 737.84 + 40 = 1,515.7 um wide,
+  which leaves side strips of about 293 um.
+* Side strips. Every top net to or from a partition runs in the side strip on
+  its partitions' side and in band B. The interfaces of ``u_sector0`` and
+  ``u_sector3`` face the west strip, those of ``u_sector1`` and ``u_sector2``
+  the east strip, each within 300 um of the horizontal channel. Repeaters
+  (buf_4) stand at stations at most about 400 um apart: two in the channel
+  above the west history SRAM and one above the east one, the foot of each
+  strip, a station level with the lower half of the southern interfaces, and
+  one level with the horizontal channel where both interfaces of a side meet.
+  ``flow/trg_top/strip_repeaters.tcl`` finds the nets by query and fixes the
+  repeaters before global placement, so no net crosses the array and no cell
+  stands in a channel or over a partition. The hit bus is shared by the four
+  partitions and branches at the middle of band B, so 72 hit nets cross band B
+  on each side, not 144.
+* North strip. It holds the 32 output registers of the trigger word above the
+  west side strip. The word climbs that strip through three more stations.
+* Band B. It holds the 416.54 um history SRAMs with a channel above and below.
+  In run ``top-route-5`` the placed netlist has 381 nets across the cut at the
+  inner edge of the west SRAM (148 to or from partitions, 32 of the SRAM, 201
+  of the logic and the AHB side) and 261 across the inner edge of the east SRAM
+  (115, 41 and 105). The east SRAM stands against the east margin, so the
+  eastbound nets use the channel above it. At 80 um, the channels held the
+  westbound nets at 101% and the eastbound at 112% of their room by the plan
+  review's count. At 110 um global routing ends with no overflow, and the
+  congestion map (``runs/trg_top_congestion.png``) shows the channel above the
+  SRAMs as the most used part of the top.
 * Keep-out. The process monitor's keep-out is 150 x 150 um, centered 40% of the
-  die width from the east edge and 35% of the die height from the south. On a
-  2,100 x 2,323 um die it spans x 1,185 to 1,335 um and y 738 to 888 um. Band B
-  spans y 516.5 to 1,033 um, and the keep-out lies inside it with 221 um below
-  and 145 um above. It carries a hard placement blockage and routing blockages
-  on met1 to met4, and met5 may cross it. It lies in the path of the hit buses
-  to ``u_sector1``, which route around it. Its position is recomputed from the
-  die whenever the die changes, and a floorplan check in CI holds it.
-* Channels. The channels between partitions are plain, 40 um wide, and hold no
-  cell. Ring paths run output register, pin, channel, pin, input register.
+  die width from the east edge and 35% of the die height from the south. On the
+  2,121.52 x 2,448.00 um die it spans x 1,197.9 to 1,347.9 um and y 781.8 to
+  931.8 um, inside band B (y 532.1 to 1,175.0 um), 212 um from the west history
+  SRAM and 30 um from the east one. It carries a hard placement blockage and
+  routing blockages on met1 to met4, and met5 may cross it. Its position is
+  recomputed from the die whenever the die changes, and a floorplan check in CI
+  holds it.
+* Channels. The channels between partitions are plain, at most 40 um wide, and
+  hold no cell. Ring paths run output register, pin, channel, pin, input
+  register.
 * Pins. Hit links, ``trig_clk`` and ``trig_rst_n`` are on the south edge,
-  ``trig_word`` on the north edge, AHB-Lite with ``fab_clk`` and ``fab_rst_n``
-  on the west edge and the test ports on the east edge.
+  ``trig_word`` on the north edge above the west side strip, AHB-Lite with
+  ``fab_clk`` and ``fab_rst_n`` on the west edge and the test ports on the east
+  edge.
 
 Power
 -----
@@ -940,9 +963,13 @@ Clocking
 ========
 
 ``trig_clk`` enters at the south edge. Its tree reaches the south strip, the
-clock pins of the map SRAMs, band B, the history write ports, the north strip
-and the four partitions' ``trig_clk`` pins, two of which are reached through
-the side strips. The top tree is balanced against the partitions' insertion
+clock pins of the map SRAMs, band B, the history write ports and the north
+strip. A placed trunk of clkbuf_16 reaches the four partitions' ``trig_clk``
+pins: it climbs from the clock pin to a fork in band B, level with the channel
+above the history SRAMs, runs to the foot of each side strip and up to a tap
+level with the horizontal channel. The two clock pins of a side lie the same
+distance below and above that tap, and each has a buffer of its own beside it.
+The north strip's registers hang on the west tap through a root of their own. The top tree is balanced against the partitions' insertion
 delay from their timing views and against the SRAM clock pins, and flat timing
 across both levels with extracted parasitics is the proof.
 
