@@ -24,10 +24,11 @@ foreach box $::fp(channels) {
 }
 
 # MAP SRAM GAPS
-# The placer would fill the gaps with logic and crowd the SRAM side pins, so only buffers go there.
+# The gaps hold no cell. The placer would fill them with logic and crowd the SRAM side pins, and the
+# rows between the macro halos of one gap lie between two met4 straps of VDD, so a repair buffer
+# put there had no supply (PSM-0069 in run top-route-6).
 foreach box $::fp(map_gaps) {
-  set blockage [odb::dbBlockage_create $block {*}[to_dbu $box]]
-  $blockage setSoft
+  odb::dbBlockage_create $block {*}[to_dbu $box]
 }
 
 # TRIGGER WORD REGISTERS
