@@ -23,14 +23,6 @@ foreach box $::fp(channels) {
   odb::dbBlockage_create $block {*}[to_dbu $box]
 }
 
-# MAP SRAM GAPS
-# The gaps hold no cell. The placer would fill them with logic and crowd the SRAM side pins, and the
-# rows between the macro halos of one gap lie between two met4 straps of VDD, so a repair buffer
-# put there had no supply (PSM-0069 in run top-route-6).
-foreach box $::fp(map_gaps) {
-  odb::dbBlockage_create $block {*}[to_dbu $box]
-}
-
 # TRIGGER WORD REGISTERS
 # The output registers stay in the north strip next to their pins, above the west side strip, and
 # the word comes up the strip ahead of them.

@@ -34,9 +34,11 @@ proc cut_rows_at {box} {
 
 # ROWS
 # Neither the keep-out with its gap nor a channel between partitions may hold a cell, tap cells
-# included.
+# included. The gaps between the map SRAMs hold none either. The placer would fill them with logic
+# and crowd the SRAM side pins, and in one gap the rows lie between two met4 straps of VDD, so a
+# repair buffer put there had no supply (PSM-0069 in run top-route-6).
 cut_rows_at $::fp(keepout_cells)
-foreach box $::fp(channels) {
+foreach box [concat $::fp(channels) $::fp(map_gaps)] {
   cut_rows_at $box
 }
 
