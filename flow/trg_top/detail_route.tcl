@@ -8,3 +8,8 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
+
+# New buffers take their supplies as special connections. Left out, the router wired the supply pins
+# of two of them as a signal net, which the final report found cut off from the grid (PSM-0069 in
+# runs top-route-6 and top-route-7).
+global_connect
