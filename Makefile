@@ -154,3 +154,4 @@ include flow/scan.mk
 
 include flow/flat.mk flow/targets.mk flow/release.mk
 include flow/eco.mk
+include flow/eco_top.mk

@@ -197,8 +197,9 @@ by their plusarg.
        words; the freezing word returned with OKAY). Every run releases
        ``fab_rst_n`` 1 ns after a ``fab_clk`` edge. Sign-off timing of
        recovery and removal in both modes.
-     - passes in the bench on 11d105e; recovery and removal timing not
-       run yet
+     - passes in the bench on 11d105e; recovery and removal are timed in
+       the slack check of ``signoff-top-6``, which fails only at the link
+       clock gate, not on the fabric reset
    * - R3-2
      - Band B horizontal room with 80 um channels at half the raw tracks. The
        east cut (x 1,378 um) has 188 + 81 routes for 250 partition nets, 43
@@ -215,7 +216,10 @@ by their plusarg.
        band B.
      - global route of the top, congestion map in ``runs/``; CI floorplan
        check of band B and the keep-out against the die
-     - open, the global route has not been recorded yet
+     - ``top-route-8``: 110 um channels, 369 nets at the west cut and 265
+       at the east cut against about 1,190 tracks each, global route without
+       overflow, map in ``runs/trg_top_congestion.png``; the hit bus is shared
+       by the four partitions, so 72 of its nets cross band B on each side
 
 The reviewers also worked through and found sound: the HEALPix table (168 and
 24 neighbors, symmetric, rotation invariant, 15/15/2 boundary sets), the ring

@@ -870,7 +870,7 @@ Top
 The die is built from south to north. The top floorplan script
 (``flow/trg_top/geometry.tcl``) computes every strip and channel from the
 partition outline and the SRAM sizes in the database. The figures below are
-those of run ``top-route-5``, with the partition at 737.84 x 590.24 um.
+those of run ``top-route-8``, with the partition at 737.84 x 590.24 um.
 
 .. list-table::
    :header-rows: 1
@@ -885,7 +885,8 @@ those of run ``top-route-5``, with the partition at 737.84 x 590.24 um.
        capture
    * - map SRAM row
      - 446.46
-     - four map SRAMs, link 0 at the west, 60 um apart
+     - four map SRAMs, link 0 at the west, 60 um apart, with no rows in the
+       gaps between them
    * - band B
      - 642.94
      - a 114.8 um channel, the two history SRAMs (416.54 um) with the
@@ -922,10 +923,11 @@ those of run ``top-route-5``, with the partition at 737.84 x 590.24 um.
 * North strip. It holds the 32 output registers of the trigger word above the
   west side strip. The word climbs that strip through three more stations.
 * Band B. It holds the 416.54 um history SRAMs with a channel above and below.
-  In run ``top-route-5`` the placed netlist has 381 nets across the cut at the
-  inner edge of the west SRAM (148 to or from partitions, 32 of the SRAM, 201
-  of the logic and the AHB side) and 261 across the inner edge of the east SRAM
-  (115, 41 and 105). The east SRAM stands against the east margin, so the
+  In run ``top-route-8`` the placed netlist has 369 nets across the cut at the
+  inner edge of the west SRAM (138 to or from partitions, 39 of the SRAM, 192
+  of the logic and the AHB side) and 265 across the inner edge of the east SRAM
+  (136, 45 and 84), against about 1,190 horizontal tracks of met1, met3 and
+  met5 at each cut (``make top-band-count``). The east SRAM stands against the east margin, so the
   eastbound nets use the channel above it. At 80 um, the channels held the
   westbound nets at 101% and the eastbound at 112% of their room by the plan
   review's count. At 110 um global routing ends with no overflow, and the

@@ -38,3 +38,47 @@ eco-synth: eco-sources
 	  NUM_CORES=$(NUM_CORES) \
 	  do-yosys-canonicalize do-yosys do-1_synth
 	cp $(ECO_SECTOR_WORK)/results/1_2_yosys.v $(ECO_SECTOR_WORK)/results/1_synth.v
+
+# ECO LAYOUT
+# The changed cones are copied into the frozen routed database and only their nets are routed
+# again. The result is written as the fill stage of its own work folder, where the flow's final
+# report and GDS merge finish it like any partition. A rehearsal sets ECO_FROZEN_ODB and
+# ECO_LAYOUT_WORK to a copy elsewhere.
+ECO_THREADS := 4
+ECO_FROZEN_ODB ?= $(CURDIR)/build/trg_sector/results/6_final.odb
+ECO_LAYOUT_WORK ?= $(ECO_SECTOR_WORK)
+ECO_SYNTH_NETLIST ?= $(ECO_SECTOR_WORK)/results/1_synth.v
+ECO_REROUTE ?= changed
+ECO_DENSITY ?= 0.30
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/trg_sector/config.mk \
+  WORK_HOME=$(ECO_LAYOUT_WORK) \
+  RESULTS_DIR=$(ECO_LAYOUT_WORK)/results \
+  LOG_DIR=$(ECO_LAYOUT_WORK)/logs \
+  REPORTS_DIR=$(ECO_LAYOUT_WORK)/reports \
+  OBJECTS_DIR=$(ECO_LAYOUT_WORK)/objects \
+  NUM_CORES=$(ECO_THREADS)
+
+.PHONY: eco-sector eco-sector-layout eco-sector-final
+eco-sector: eco-synth
+	$(MAKE) --no-print-directory eco-sector-layout eco-sector-final
+
+# The frozen database is a prerequisite without a rule, so a missing one stops make here and no
+# flow is started to build it.
+eco-sector-layout: $(ECO_FROZEN_ODB) $(ECO_SYNTH_NETLIST)
+	mkdir -p $(ECO_LAYOUT_WORK)/results $(ECO_LAYOUT_WORK)/logs $(ECO_LAYOUT_WORK)/reports
+	test $(ECO_SYNTH_NETLIST) -ef $(ECO_LAYOUT_WORK)/results/1_synth.v \
+	  || cp $(ECO_SYNTH_NETLIST) $(ECO_LAYOUT_WORK)/results/1_synth.v
+	rm -f $(ECO_LAYOUT_WORK)/results/6_*
+	ECO_FROZEN_ODB=$(ECO_FROZEN_ODB) ECO_SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) \
+	  ECO_FLOW=$(CURDIR)/flow/eco ECO_WORK=$(ECO_LAYOUT_WORK)/eco ECO_REROUTE=$(ECO_REROUTE) ECO_DENSITY=$(ECO_DENSITY) \
+	  $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco/sector_eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $(ECO_LAYOUT_WORK)/results/6_1_fill.odb
+
+eco-sector-final:
+	$(ECO_ORFS) do-6_report do-gds
+
+# The chains of the ECO database, with the new flops in them, shift like those of the partition.
+.PHONY: eco-scan-shift
+eco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift-sector SCAN_SECTOR_ODB=$(ECO_LAYOUT_WORK)/results/6_final.odb

@@ -55,6 +55,20 @@ signoff:
 	@$(call signoff_step,flat-timing,top-final,$(SIGNOFF_MAKE) flat-timing)
 	@$(call signoff_step,check-routed,top-final,$(SIGNOFF_MAKE) check-routed)
 	@$(call signoff_step,check-ir-split,top-final,$(SIGNOFF_MAKE) check-ir-split)
+# LATE CHANGE
+# eco-sector patches a copy of the sources, synthesizes it and patches the frozen partition
+# database. The top then takes the new partition views.
+	@$(call signoff_step,eco-sector,sector-final,$(SIGNOFF_MAKE) eco-sector)
+	@$(call signoff_step,eco-sector-abstract,eco-sector,$(SIGNOFF_MAKE) eco-sector-abstract)
+	@$(call signoff_step,eco-top,eco-sector-abstract top-final,$(SIGNOFF_MAKE) eco-top)
+	@$(call signoff_step,signoff-sector-eco,eco-sector,signoff run signoff/trg_sector_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/trg_sector_eco)
+	@$(call signoff_step,signoff-top-eco,eco-top,signoff run signoff/trg_top_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/trg_top_eco)
+	@$(call signoff_step,scan-sector-eco,eco-sector,$(SIGNOFF_MAKE) scan-shift-sector SCAN_SECTOR_ODB=$(ECO_SECTOR_RESULTS)/6_final.odb)
+	@$(call signoff_step,scan-top-eco,eco-top,$(SIGNOFF_MAKE) scan-shift-top SCAN_SECTOR_ODB=$(ECO_SECTOR_RESULTS)/6_final.odb SCAN_TOP_ODB=$(ECO_TOP_RESULTS)/6_final.odb)
+	@$(call signoff_step,xcheck-eco,eco-sector,$(SIGNOFF_MAKE) xcheck-eco)
+	@$(call signoff_step,flat-timing-eco,eco-top,$(SIGNOFF_MAKE) flat-timing FLAT_TOP_OUT=build/signoff/trg_top_eco FLAT_SECTOR_OUT=build/signoff/trg_sector_eco FLAT_KIT=build/eco/kit FLAT_WORK=build/flat_timing_eco)
+	@$(call signoff_step,check-routed-eco,eco-top,$(SIGNOFF_MAKE) check-routed ROUTED_SECTOR_ODB=$(ECO_SECTOR_RESULTS)/6_final.odb ROUTED_TOP_ODB=$(ECO_TOP_RESULTS)/6_final.odb)
+	@$(call signoff_step,check-ir-split-eco,eco-top,$(SIGNOFF_MAKE) check-ir-split IR_SECTOR_REPORT=$(SIGNOFF_DIR)/trg_sector_eco/report.json IR_TOP_REPORT=$(SIGNOFF_DIR)/trg_top_eco/report.json)
 # SUMMARY
 	@failed=$$(awk 'NR > 1 && $$2 != "PASS"' $(SIGNOFF_SUMMARY) | wc -l); \
 	  if [ $$failed -eq 0 ]; then echo "every step passed"; else echo "$$failed steps did not pass"; fi \
@@ -63,11 +77,33 @@ signoff:
 	  [ $$failed -eq 0 ]
 
 # HAND-OFF VIEWS
-# Both levels from their routed databases as they stand. Nothing here starts a flow stage.
+# Both levels from their routed databases as they stand. Nothing here starts a flow stage. Once the
+# top after the late change is built, the hand-off is of that design at both levels, with its own
+# sign-off runs. HANDOFF_DESIGN=frozen hands off the frozen design instead.
+HANDOFF_DESIGN ?= $(if $(wildcard $(CURDIR)/build/eco/trg_top/results/6_final.odb),eco,frozen)
+ifeq ($(HANDOFF_DESIGN),eco)
+  HANDOFF_SECTOR_RESULTS ?= $(CURDIR)/build/eco/trg_sector/results
+  HANDOFF_TOP_RESULTS ?= $(CURDIR)/build/eco/trg_top/results
+  HANDOFF_KIT ?= $(CURDIR)/build/eco/kit
+  HANDOFF_SECTOR_SIGNOFF ?= $(SIGNOFF_DIR)/trg_sector_eco
+  HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_DIR)/trg_top_eco
+else
+  HANDOFF_SECTOR_RESULTS ?= $(SECTOR_RESULTS)
+  HANDOFF_TOP_RESULTS ?= $(TOP_WORK)/results
+  HANDOFF_KIT ?= $(TOP_KIT)
+  HANDOFF_SECTOR_SIGNOFF ?= $(SIGNOFF_DIR)/trg_sector
+  HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_DIR)/trg_top
+endif
+
+# A results folder of links for a view session: the final database, its parasitics and its
+# constraints. A partition that its ECO finished can have the fill stage's constraints alone.
+# Arguments: results folder, folder of links.
+final_links = mkdir -p $(2) && ln -sf $(1)/6_final.odb $(2)/6_final.odb \
+  && { [ ! -f $(1)/6_final.spef ] || ln -sf $(1)/6_final.spef $(2)/6_final.spef; } \
+  && sdc=$(1)/6_final.sdc && { [ -f $$sdc ] || sdc=$(1)/6_1_fill.sdc; } && ln -sf $$sdc $(2)/6_final.sdc
+
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_SECTOR_SIGNOFF ?= $(SIGNOFF_DIR)/trg_sector
-HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_DIR)/trg_top
 
 # The netlist and the parasitics of each corner come from sign-off's run where it is newer than
 # the routed database, else from the flow. Sign-off's netlist keeps the antenna diodes, which both
@@ -89,23 +125,24 @@ handoff_extraction = fresh=1; \
   fi
 
 handoff: handoff-sector handoff-top
+	@echo "hand-off of the $(HANDOFF_DESIGN) design in $(HANDOFF_DIR)"
 
 # The sessions run in a work folder of the hand-off, with the partition's results linked in, so
 # that nothing is written into the partition's build while the top's flow reads it.
 HANDOFF_SECTOR = $(HANDOFF_DIR)/trg_sector.new
 HANDOFF_SECTOR_WORK = $(HANDOFF_DIR)/work/trg_sector
 
-handoff-sector: $(addprefix $(SECTOR_RESULTS)/6_final.,odb gds v spef)
+handoff-sector: $(addprefix $(HANDOFF_SECTOR_RESULTS)/6_final.,odb gds v spef)
 	rm -rf $(HANDOFF_SECTOR) $(HANDOFF_SECTOR_WORK)
 	mkdir -p $(HANDOFF_SECTOR) $(HANDOFF_SECTOR_WORK)/objects
-	ln -s $(SECTOR_RESULTS) $(HANDOFF_SECTOR_WORK)/results
+	$(call final_links,$(HANDOFF_SECTOR_RESULTS),$(HANDOFF_SECTOR_WORK)/results)
 	cd $(HANDOFF_SECTOR_WORK) && for corner in $(HANDOFF_CORNERS); do \
 	  SECTOR_CORNER=$$corner SECTOR_ABSTRACT=$(HANDOFF_SECTOR) SECTOR_ABSTRACT_SOURCE=6_final FLOW_HOME=$(FLOW_HOME) \
 	    $(SECTOR_OPENROAD) $(CURDIR)/$(SECTOR_FLOW)/abstract.tcl > views_$$corner.log 2>&1 \
 	    || { cat views_$$corner.log; exit 1; }; \
 	done
-	cp $(SECTOR_RESULTS)/6_final.gds $(HANDOFF_SECTOR)/trg_sector.gds
-	$(call handoff_extraction,trg_sector,$(HANDOFF_SECTOR_SIGNOFF),$(SECTOR_RESULTS),$(HANDOFF_SECTOR))
+	cp $(HANDOFF_SECTOR_RESULTS)/6_final.gds $(HANDOFF_SECTOR)/trg_sector.gds
+	$(call handoff_extraction,trg_sector,$(HANDOFF_SECTOR_SIGNOFF),$(HANDOFF_SECTOR_RESULTS),$(HANDOFF_SECTOR))
 	cp constraints/trg_sector_func.sdc constraints/trg_sector_shift.sdc $(HANDOFF_SECTOR)
 	rm -rf $(HANDOFF_DIR)/trg_sector
 	mv $(HANDOFF_SECTOR) $(HANDOFF_DIR)/trg_sector
@@ -114,16 +151,16 @@ handoff-sector: $(addprefix $(SECTOR_RESULTS)/6_final.,odb gds v spef)
 HANDOFF_TOP = $(HANDOFF_DIR)/trg_top.new
 HANDOFF_TOP_WORK = $(HANDOFF_DIR)/work/trg_top
 
-handoff-top: handoff-sector $(addprefix $(TOP_WORK)/results/6_final.,odb sdc gds v spef)
+handoff-top: handoff-sector $(addprefix $(HANDOFF_TOP_RESULTS)/6_final.,odb sdc gds v spef)
 	rm -rf $(HANDOFF_TOP) $(HANDOFF_TOP_WORK)
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_TOP_WORK)
-	cp $(TOP_WORK)/results/6_final.gds $(HANDOFF_TOP)/trg_top.gds
-	$(call handoff_extraction,trg_top,$(HANDOFF_TOP_SIGNOFF),$(TOP_WORK)/results,$(HANDOFF_TOP))
+	cp $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF_TOP)/trg_top.gds
+	$(call handoff_extraction,trg_top,$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_TOP_RESULTS),$(HANDOFF_TOP))
 	for corner in $(HANDOFF_CORNERS); do \
 	  spef=$(HANDOFF_TOP)/trg_top_$$corner.spef; \
 	  [ -f $$spef ] || spef=$(HANDOFF_TOP)/trg_top.spef; \
-	  VIEWS_CORNER=$$corner VIEWS_ODB=$(TOP_WORK)/results/6_final.odb VIEWS_SDC=$(TOP_WORK)/results/6_final.sdc \
-	  VIEWS_SPEF=$$spef KIT_VIEWS=$(TOP_KIT) SECTOR_VIEWS=$(HANDOFF_DIR)/trg_sector VIEWS_WORK=$(HANDOFF_TOP_WORK) \
+	  VIEWS_CORNER=$$corner VIEWS_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb VIEWS_SDC=$(HANDOFF_TOP_RESULTS)/6_final.sdc \
+	  VIEWS_SPEF=$$spef KIT_VIEWS=$(HANDOFF_KIT) SECTOR_VIEWS=$(HANDOFF_DIR)/trg_sector VIEWS_WORK=$(HANDOFF_TOP_WORK) \
 	  VIEWS_OUT=$(HANDOFF_TOP) FLOW_HOME=$(FLOW_HOME) \
 	    openroad -no_init -no_splash -threads $(TOP_CORES) -exit $(TOP_FLOW)/views.tcl \
 	    > $(HANDOFF_TOP_WORK)/views_$$corner.log 2>&1 \

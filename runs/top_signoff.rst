@@ -315,3 +315,21 @@ strip's registers ended 0.9 ns after the top's mean, which fails port skew and
 gives the one hold miss. The fixes of the next run: the tree's roots get one
 buffer in front of them, each trunk branch a buffer halfway, and the output
 registers one scan run of their own after the chain that ends in ``u_sector3``.
+
+Runs ``top-route-6`` and ``top-route-7`` (commits 273f008 and 8b30456 to
+001ef21) reached detailed routing with 0 violations and 0 antenna nets, and
+their estimated timing had no slew or capacitance miss (setup +0.24 ns, hold
++0.10 ns on ``top-route-6``). Both stopped in the flow's final report:
+
+.. code-block:: text
+
+   [WARNING PSM-0039] Unconnected instance wire7403/VPWR at location (1016.597um, 628.625um).
+   [WARNING PSM-0039] Unconnected instance wire7404/VPWR at location (1044.197um, 661.265um).
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The first such stop (a buffer in a gap between the map SRAMs) looked like an
+unpowered row, and the gaps lost their rows. The cause was the slew repair
+before detailed routing: that stage loads no list of cells to avoid, and repair
+chose ``sky130_fd_sc_hd__probec_p_8``, a buffer with a met5 probe pad that no
+strap reaches. The hook now sets the platform's list first (commit bd56ba6). A
+first try with ``global_connect`` after the repair (001ef21) changed nothing.

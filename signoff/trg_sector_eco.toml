@@ -2,18 +2,23 @@ include = "signoff/trg_sector.limits.toml"
 design = "build/eco/src/designs/trg_sector_eco.json"
 patience = 2
 
-# Written by the ECO stage: the patched netlist from make eco-synth, then the frozen routed database
-# with the changed cones copied in. None of them is built yet.
+# Written by the ECO stage (make eco-sector): the patched netlist from make eco-synth, then the frozen
+# routed database with the changed cones copied in and routed. A rehearsal on another copy sets
+# both variables (-D eco_work=... -D frozen=...).
+[vars]
+eco_work = "build/eco/trg_sector"
+frozen = "build/trg_sector/results/6_final.odb"
+
 [files]
-synth = "build/eco/trg_sector/results/1_synth.v"
-odb = "build/eco/trg_sector/results/6_final.odb"
-gds = "build/eco/trg_sector/results/6_final.gds"
+synth = "$eco_work/results/1_synth.v"
+odb = "$eco_work/results/6_final.odb"
+gds = "$eco_work/results/6_final.gds"
 
 # The four copies are placed at the top as before, so the routed partition keeps its outline, its pins
-# and their order on each edge, and gains no port.
+# and their order on each edge, and gains no port. The ECO moves no cell of the start database.
 [frozen]
-start = "build/trg_sector/results/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline"]
+start = "$frozen"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 [power]
 workload = "test=workload"

@@ -2,21 +2,49 @@ include = "signoff/trg_top.limits.toml"
 design = "build/eco/src/designs/trg_top_eco.json"
 patience = 4
 
-# Views of the partition after the ECO, written by the ECO stage. None of them is built yet.
+# Views of the partition after the ECO, written by make eco-sector-abstract from its ECO database,
+# and the top's kit with the partition's LEF annotated with antenna areas.
 [vars]
 sector_views = "build/eco/trg_sector/abstract"
+kit = "build/eco/kit"
 
-# Written when the four copies of the changed partition are reassembled in the top. None of them is
-# built yet.
+# Written by make eco-top, which reassembles the four copies of the changed partition in the closed
+# top. The top's own netlist before layout is the frozen one.
 [files]
 synth = "build/eco/trg_top/results/1_synth.v"
 odb = "build/eco/trg_top/results/6_final.odb"
 gds = "build/eco/trg_top/results/6_final.gds"
 
-# The top's own logic does not change, and its die and pins stay where they are.
+# The top's own logic does not change, and its die, pins and clock tree stay as they are. The start
+# is the closed top's DEF, which its final report writes from the same database. Where nothing needs
+# repair, the ECO's database is byte for byte the closed one, and the check refuses a start odb
+# that is the final layout itself.
 [frozen]
-start = "build/trg_top/results/6_final.odb"
-keep = ["ports", "logic", "pins", "pin_order", "outline"]
+start = "build/trg_top/results/6_final.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "netlist, placement and base_layers are not kept because the stage repairs the paths that the new partition views leave below the target. Hold repair adds buffers and setup repair resizes cells and swaps their pins, a resized cell is legalized to a nearby site, and the nets of every changed cell are routed again. Registers and the clock network are not touched and no start cell is removed. The goals bound the change. Where nothing needs repair, the stage writes the start database unchanged."
+
+# ECO GOALS
+# The bounds allow a repair of a few dozen boundary paths and remove nothing.
+[[goal]]
+figure = "cells_added"
+max = 50
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 25
+
+[[goal]]
+figure = "cells_moved"
+max = 25
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100
 
 [power]
 workload = "test=workload"
@@ -33,17 +61,17 @@ sdc = ["constraints/trg_top_shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-lef = "build/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lef = "$kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "trg_sector"
-lef = "$sector_views/trg_sector.lef"
+lef = "$kit/trg_sector.lef"
 gds = "build/eco/trg_sector/results/6_final.gds"
 lib = { slow = "$sector_views/trg_sector_slow.lib", typical = "$sector_views/trg_sector_typical.lib", fast = "$sector_views/trg_sector_fast.lib" }
 report = "build/signoff/trg_sector_eco/report.json"

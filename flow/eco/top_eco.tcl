@@ -1,0 +1,253 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(ECO_FLOW)/top_procs.tcl
+set start_time [clock seconds]
+
+# CLOSED TOP
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START_ODB)
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+file mkdir $::env(ECO_WORK)
+set summary [open $::env(ECO_WORK)/eco_summary.txt w]
+puts $summary "start_database $::env(ECO_START_ODB)"
+file copy -force [file rootname $::env(ECO_START_ODB)].sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# PARTITION VIEWS
+# The partition keeps its outline and pins through its ECO, so the four copies stand as they are
+# only if the new LEF matches the master that the top was routed with. Antenna areas can change
+# behind the pins, and the database keeps the old ones, so changed pins are listed.
+lassign [::lef_macro $::env(ECO_SECTOR_LEF) $units] lef_size lef_shapes lef_antenna
+lassign [::db_macro [[ord::get_db] findMaster trg_sector]] db_size db_shapes
+if {$lef_size ne $db_size} {
+  utl::error FLW 972 "The new partition LEF is $lef_size, the closed top's master $db_size database units."
+}
+set pins_differ {}
+foreach pin [lsort -unique [concat [dict keys $lef_shapes] [dict keys $db_shapes]]] {
+  if {![dict exists $lef_shapes $pin] || ![dict exists $db_shapes $pin]
+      || [dict get $lef_shapes $pin] ne [dict get $db_shapes $pin]} {
+    lappend pins_differ $pin
+  }
+}
+if {[llength $pins_differ]} {
+  utl::error FLW 973 "[llength $pins_differ] partition pins differ from the closed top's master,\
+    first [lrange $pins_differ 0 4]."
+}
+utl::info FLW 974 "Partition LEF matches the closed top's master: [dict size $db_shapes] pins."
+
+set antenna_changes {}
+if {[info exists ::env(ECO_FROZEN_SECTOR_LEF)] && [file exists $::env(ECO_FROZEN_SECTOR_LEF)]} {
+  lassign [::lef_macro $::env(ECO_FROZEN_SECTOR_LEF) $units] - - frozen_antenna
+  foreach pin [dict keys $lef_shapes] {
+    set new [expr {[dict exists $lef_antenna $pin] ? [dict get $lef_antenna $pin] : {}}]
+    set old [expr {[dict exists $frozen_antenna $pin] ? [dict get $frozen_antenna $pin] : {}}]
+    if {$new ne $old} {
+      lappend antenna_changes "$pin {$old} {$new}"
+    }
+  }
+  set channel [open $::env(ECO_WORK)/antenna_changes.txt w]
+  puts $channel [join $antenna_changes \n]
+  close $channel
+  if {[llength $antenna_changes]} {
+    utl::warn FLW 975 "Antenna areas changed on [llength $antenna_changes] partition pins, see antenna_changes.txt."
+  }
+}
+puts $summary "partition_pins [dict size $db_shapes]"
+puts $summary "partition_pins_new_antenna [llength $antenna_changes]"
+
+# ENDPOINTS TO REPAIR
+# The checks of both modes list every endpoint below its target with the new views. Names are
+# split, not read as lists, to keep their escaped brackets.
+set endpoints [dict create setup {} hold {}]
+foreach path [glob -nocomplain $::env(ECO_CHECK_DIR)/start_*.endpoints] {
+  foreach line [::read_lines $path] {
+    lassign [split $line " "] check pin slack
+    if {$pin ne ""} {
+      dict set endpoints $check $pin 1
+    }
+  }
+}
+set setup_count [dict size [dict get $endpoints setup]]
+set hold_count [dict size [dict get $endpoints hold]]
+puts $summary "setup_endpoints $setup_count"
+puts $summary "hold_endpoints $hold_count"
+
+proc finish_unchanged {summary reason} {
+  utl::info FLW 976 "$reason The database is written as it was read."
+  file copy -force $::env(ECO_START_ODB) $::env(RESULTS_DIR)/6_1_fill.odb
+  puts $summary "changed 0"
+  puts $summary "minutes [expr {([clock seconds] - $::start_time) / 60}]"
+  close $summary
+  puts [exec cat $::env(ECO_WORK)/eco_summary.txt]
+  exit
+}
+
+if {$setup_count + $hold_count == 0} {
+  finish_unchanged $summary "Every endpoint meets its target with the new partition views."
+}
+
+# CONSTRAINTS AND PARASITICS
+# The flow's constraints leave the test controls free, so that repair sees the shift paths too.
+# Each corner takes the parasitics that its check extracted.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+utl::info FLW 977 [format "Flow constraints before repair: setup %.3f ns, hold %.3f ns." $setup_before $hold_before]
+
+# CELLS FREE TO CHANGE
+# Only the cells and nets on the worst path to each listed endpoint may change. Every other cell
+# and net is marked do not touch for the repair, and the marks are taken off afterwards.
+set free_cells {}
+set free_nets {}
+foreach pin [dict keys [dict get $endpoints setup]] {
+  ::path_objects max $pin free_cells free_nets
+}
+foreach pin [dict keys [dict get $endpoints hold]] {
+  ::path_objects min $pin free_cells free_nets
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} continue
+  if {![dict exists $free_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+utl::info FLW 978 "[dict size $free_cells] cells and [dict size $free_nets] nets free for repair."
+puts $summary "cells_free [dict size $free_cells]"
+
+# REPAIR
+# Setup repair only sizes cells and swaps pins. Its buffering moves reconnect loads off the listed
+# paths, and stopped with ODB-0373 on such a net marked do not touch. No buffer is removed, so every
+# cell of the start stays in the result.
+set before [::snapshot $block]
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set setup_margin [expr {max($::env(ECO_SETUP_TARGET), $::env(SETUP_SLACK_MARGIN))}]
+set hold_margin [expr {max($::env(ECO_HOLD_TARGET), $::env(HOLD_SLACK_MARGIN))}]
+if {$setup_count} {
+  repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -skip_buffer_removal -verbose
+}
+if {$hold_count} {
+  repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+}
+foreach object $held {
+  $object setDoNotTouch 0
+}
+utl::info FLW 979 [format "Flow constraints after repair: setup %.3f ns, hold %.3f ns." \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# PLACEMENT
+# Cells that kept their master keep their site, so the legalizer moves only new and resized ones.
+set repaired [::changes $before [::snapshot $block]]
+set changed_cells [concat [dict get $repaired added] [dict get $repaired resized]]
+set status {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $changed_cells [$inst getName]] < 0} {
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+dict for {name old} $status {
+  [$block findInst $name] setPlacementStatus $old
+}
+check_placement -verbose
+
+set change [::changes $before [::snapshot $block]]
+set changed_count 0
+foreach kind {added removed resized moved rewired} {
+  incr changed_count [llength [dict get $change $kind]]
+}
+if {$changed_count == 0} {
+  finish_unchanged $summary "Repair changed no cell."
+}
+
+# ROUTING
+# Only the nets of changed cells lose their wires and are routed again, new nets with them.
+set routed {}
+foreach name [dict get $change nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  lappend routed $name
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+append_env_var route_arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append_env_var route_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route {*}$route_arguments
+
+# ANTENNAS
+# Rerouted long nets can break the ratio again, so repair and routing repeat while one of them
+# does. A net that broke it before the ECO is left alone otherwise, because the repair inserts
+# diodes on every net over the ratio.
+proc ::antenna_nets {names} {
+  set over {}
+  foreach name $names {
+    if {[check_antennas -net $name]} {
+      lappend over $name
+    }
+  }
+  return $over
+}
+set rounds 0
+while {[llength [::antenna_nets $routed]] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_arguments
+  incr rounds
+}
+set antenna_over [::antenna_nets $routed]
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {[llength $antenna_over]} {
+  utl::warn FLW 980 "[llength $antenna_over] rerouted nets stay over the antenna ratio, first [lrange $antenna_over 0 4]."
+}
+set violations 0
+if {[file exists $::env(REPORTS_DIR)/eco_route_drc.rpt]} {
+  set violations [llength [lsearch -all [::read_lines $::env(REPORTS_DIR)/eco_route_drc.rpt] "*violation type*"]]
+}
+
+# CHANGES
+set change [::changes $before [::snapshot $block]]
+set channel [open $::env(ECO_WORK)/changed_cells.txt w]
+foreach kind {added removed resized moved rewired} {
+  puts $summary "cells_$kind [llength [dict get $change $kind]]"
+  foreach name [dict get $change $kind] {
+    puts $channel "$kind $name"
+  }
+}
+close $channel
+puts $summary "nets_rerouted [llength $routed]"
+puts $summary "antenna_rounds $rounds"
+puts $summary "rerouted_nets_over_antenna_ratio [llength $antenna_over]"
+puts $summary "route_violations $violations"
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# RESULTS
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts $summary "changed 1"
+puts $summary "minutes [expr {([clock seconds] - $start_time) / 60}]"
+close $summary
+puts [exec cat $::env(ECO_WORK)/eco_summary.txt]

@@ -1,0 +1,154 @@
+proc ::read_lines {path} {
+  set channel [open $path r]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  return $lines
+}
+
+# PARTITION LEF
+# Size, pin shapes and antenna areas of the one macro in a LEF, in database units.
+proc ::lef_macro {path units} {
+  set size ""
+  set shapes {}
+  set antenna {}
+  set pin ""
+  set layer ""
+  foreach line [::read_lines $path] {
+    if {[regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $line -> width height]} {
+      set size [list [expr {round($width * $units)}] [expr {round($height * $units)}]]
+    } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      dict set shapes $pin {}
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    } elseif {$pin ne "" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      continue
+    } elseif {$pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+      dict lappend shapes $pin [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}]]
+    } elseif {$pin ne "" && [regexp {^\s*(ANTENNA\S+AREA)\s+([0-9.]+)} $line -> kind area]} {
+      dict lappend antenna $pin [list $kind $area]
+    }
+  }
+  return [list $size [dict map {pin boxes} $shapes {lsort $boxes}] $antenna]
+}
+
+# Size and pin shapes of a master in the database, in the same form.
+proc ::db_macro {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set shapes [$mterm getName] [lsort $boxes]
+  }
+  return [list [list [$master getWidth] [$master getHeight]] $shapes]
+}
+
+# SNAPSHOT
+# Master, place and nets of every cell but fill, to find what a repair changed.
+proc ::snapshot {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend nets [$net getName]
+      }
+    }
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $cells
+}
+
+# Cells added, removed, resized, moved or only rewired between two snapshots, and the nets that
+# they touch. A resized cell can have moved as well.
+proc ::changes {before after} {
+  set added {}
+  set removed {}
+  set resized {}
+  set moved {}
+  set rewired {}
+  set nets {}
+  dict for {name state} $after {
+    lassign $state master location orient cell_nets
+    if {![dict exists $before $name]} {
+      lappend added $name
+    } else {
+      lassign [dict get $before $name] old_master old_location old_orient old_nets
+      set same 1
+      if {$master ne $old_master} {
+        lappend resized $name
+        set same 0
+      }
+      if {$location ne $old_location || $orient ne $old_orient} {
+        lappend moved $name
+        set same 0
+      }
+      if {$same && $cell_nets ne $old_nets} {
+        lappend rewired $name
+        set same 0
+      }
+      if {$same} continue
+      foreach net $old_nets {
+        dict set nets $net 1
+      }
+    }
+    foreach net $cell_nets {
+      dict set nets $net 1
+    }
+  }
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      lappend removed $name
+      foreach net [lindex $state 3] {
+        dict set nets $net 1
+      }
+    }
+  }
+  return [dict create added $added removed $removed resized $resized moved $moved rewired $rewired \
+    nets [dict keys $nets]]
+}
+
+# PATHS TO REPAIR
+# Database names of the cells on the worst path to an endpoint, and of every net that they or the
+# path touch, since a resized cell or a swap of its pins changes them all. Macros stay out, since
+# only the top's own cells can change, and so do registers and the clock network, so that the
+# clock tree and its sinks stay as they are.
+proc ::path_objects {delay pin_name cells_name nets_name} {
+  upvar $cells_name cells
+  upvar $nets_name nets
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $pin_name]
+  }
+  if {$pin eq ""} {
+    utl::warn FLW 971 "Endpoint $pin_name is not in the database."
+    return
+  }
+  foreach path_end [find_timing_paths -path_delay $delay -to $pin -group_path_count 1 -endpoint_path_count 1] {
+    foreach path_pin [[$path_end path] pins] {
+      if {[sta::is_clock $path_pin]} continue
+      set net [$path_pin net]
+      if {$net ne "NULL" && $net ne ""} {
+        dict set nets [[sta::sta_to_db_net $net] getName] 1
+      }
+      if {[$path_pin is_top_level_port]} continue
+      set inst [$path_pin instance]
+      if {[regexp {^(trg_sector|sky130_sram|sky130_fd_sc_hd__(s?e?df|dl[xr]|s?dlclkp))} [get_property $inst ref_name]]} {
+        continue
+      }
+      set db_inst [sta::sta_to_db_inst $inst]
+      dict set cells [$db_inst getName] 1
+      foreach iterm [$db_inst getITerms] {
+        set db_net [$iterm getNet]
+        if {$db_net ne "NULL" && [$db_net getSigType] eq "SIGNAL"} {
+          dict set nets [$db_net getName] 1
+        }
+      }
+    }
+  }
+}

@@ -9,44 +9,52 @@ hits. Two SRAMs keep the last 1,024 trigger words, frozen on an accepted word an
 
 ![trg_top after routing](runs/trg_top_routed.png)
 
-The routed partition is in `runs/trg_sector_routed.png`.
+The routed partition is in `runs/trg_sector_routed.png`, the global-route congestion map of the top in
+`runs/trg_top_congestion.png`.
 
-The design is **not signed off**. The partition passes `signoff` (SIGNOFF PASS, run `signoff-sector-3`).
-The top is routed to GDS with timing, DRC, LVS, IR drop and flat timing across both levels met. Its
-`signoff` run fails on antenna (one net) and electrical (slew on the long nets over the partition
-array), as listed in `signoff/pending` (run `signoff-top-4`). `make signoff` rebuilt both levels to GDS
-from a clean checkout of an earlier commit (run `make-signoff-1`). The RTL is frozen at commit 00d3703.
-One change was made under the freeze, for revision 2 of the plan: `fab_rst_n` now reaches the fabric flops
-directly instead of through a reset synchronizer, because a transfer in the first cycles after the bus reset
-was lost. The late change (ECO) has not started.
+The design is **not signed off**. `make signoff` on a clean checkout of commit bd56ba6 (run `make-signoff-2`)
+built both levels to GDS. The partition passes `signoff` there (SIGNOFF PASS, 29 checks, the same figures as
+run `signoff-sector-4`). Its top-facing pins now sit on the north half of its west edge, and its routed
+database from that commit is the frozen database of the late change. The top is rebuilt on the floorplan of
+revision 2 of the plan: every net between band B and a partition runs through placed repeater stations in
+the side strips, no net crosses the partition array, and antenna, DRC, LVS and IR drop pass. Its `signoff`
+run (`signoff-top-6`) fails setup at the link clock gate, port skew and slew on one clock net, all from the
+delay chain that brings the top's tree to the partitions' insertion delay; the items stand in
+`signoff/pending`. The RTL is frozen at commit 00d3703, with one change under the freeze for revision 2 of
+the plan: `fab_rst_n` reaches the fabric flops directly, because a transfer in the first cycles after the
+bus reset was lost. The late change (ECO) is written as patches in `eco/` and passes bench, coverage and
+mutants on the patched copy. Its physical stages (`flow/eco/`) are written but have not yet produced a
+signed-off ECO database.
 
 ## Targets and results
 
-Top figures rest on the SRAMs' typical view with a 10% derate, so they are estimates.
+Top figures rest on the SRAMs' typical view with a 10% derate, so they are estimates. Runs and commits are
+those of `runs/index.rst`.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| trigger clock | 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.35 ns | partition +0.020 ns; top +0.118 ns; flat +0.242 ns | `signoff-sector-3`, 97a5030; `signoff-top-4`, 9f4940b; `flat-2`, 9f4940b |
-| hold | at ff, 0.05 ns | partition +0.034 ns; top +0.078 ns; flat +0.084 ns | same |
-| fabric clock | 50 MHz, asynchronous | met in both modes at every corner, crossings pass | `signoff-top-4` |
-| throughput | 8 hits and 1 word a clock | 8 hits, 1 word a clock | bench `test=workload`, both sign-off runs |
+| trigger clock | 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.35 ns | partition +0.108 ns; top -0.893 ns (6 endpoints at the link clock gate; +0.136 ns in `signoff-top-5`) | `make-signoff-2`, bd56ba6; `signoff-top-5`, 653dc94 |
+| hold | at ff, 0.05 ns | partition +0.039 ns; top +0.064 ns | `make-signoff-2`, bd56ba6 |
+| fabric clock | 50 MHz, asynchronous | met in both modes at every corner, crossings pass | `signoff-top-6` |
+| throughput | 8 hits and 1 word a clock | 8 hits, 1 word a clock | bench `test=workload`, both levels |
 | latency | at most 18 clocks | 17 clocks | bench `test=workload` |
-| testbench | all runs pass, coverage 90% | 12 of 12 runs; top 100% lines, 99.2% branches; partition 100% and 100% | `signoff-top-4`, `signoff-sector-3` |
-| partition outline | 1.25:1, 52% starting utilization | 1.2501:1, 52.0% (737.84 x 590.24 um), 60.9% routed | `sector-route-4`, 97a5030 |
-| partition routing | met1 to met4, clean | 0 violations, DRC and LVS clean, antennas clean | `signoff-sector-3` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff-sector-3`, 97a5030 |
-| top routing | met1 to met5, power on met4 and met5 | 0 violations, DRC and LVS clean; 1 antenna net | `signoff-top-4` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; antenna (1 net), electrical (104 slew pins up to 2.78 ns, 1 capacitance pin) | `signoff-top-4`, 9f4940b |
-| channels | at most 40 um | 39.56 um and 38.08 um, no cell | `check-routed` on `top-route-4` |
-| keep-out | 150 x 150 um at 40% from east, 35% from south | 1197.91 to 1347.91 by 758.95 to 908.95 um on a 2121.52 x 2382.72 um die, no cell, no met1 to met4 shape | `check-routed` on `top-route-4` |
-| scan | mux-D, chains shift at both levels | partition 4 chains of 879; top chains of 2,637, 1,945 (four), 2,637, 1,941 and 109 flops, all shift | `scan-shift-top` on `top-route-4` |
-| clock skew across levels | balanced against the partitions' insertion delay | partitions 0.059 ns apart, 0.122 ns ahead of the top's registers at ss (5.02 ns insertion) | `flat-2` |
-| static IR drop | 3% per rail (1.5% top, 1.5% partition) | VSS: top 0.045% plus partition 0.038% = 0.083%; VDD 0.072% | `check-ir-split`, `signoff-top-4`, `signoff-sector-3` |
-| flat timing | both levels with extracted parasitics | PASS in both modes at ss and ff | `flat-2`, 9f4940b |
-| cells | 82,000 estimated | 4 x 29,219 + 9,119 = 125,995 after synthesis, window depth 6 | `signoff-top-4` |
+| testbench | all runs pass, coverage 90% | top 16 of 16 runs, 100% lines, 99.2% branches; partition 15 of 15 | `make-signoff-2` |
+| partition outline | 1.25:1, 52% starting utilization, 433,300 to 437,700 um2 | 737.84 x 590.24 um (435,503 um2, 1.2501:1), 52.0%, 60.5% routed | `sector-route-5`, e3c55d3 |
+| partition pins | top-facing groups on the north half of the W edge | 126 pins from 5 um above the middle of the W edge, checked in CI | `check-floorplan-sector` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `make-signoff-2`, bd56ba6 |
+| top routing | met1 to met5, power on met4 and met5 | 0 violations, DRC and LVS clean, 0 antenna nets | `signoff-top-6` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks (port skew 2.03 ns), electrical (2 slew pins on one clock net, 1 capacitance pin) | `signoff-top-6`, bd56ba6 |
+| long nets | buffered in the side strips and band B | 260 nets and 1 scan exit through 1,621 repeaters; no wire over the array but the ring and polar exchange | `top-route-8` |
+| band B | channels sized from the net count and global route | 110 um channels; 369 and 265 nets at the cuts; no overflow | `top-route-8`, `runs/trg_top_congestion.png` |
+| channels | at most 40 um | 39.56 um and 38.08 um, no cell | `check-floorplan-top` |
+| keep-out | 150 x 150 um at 40% from east, 35% from south | 1197.91 to 1347.91 by 781.80 to 931.80 um on a 2121.52 x 2448.00 um die | `check-floorplan-top` |
+| scan | mux-D, chains shift at both levels | partition 4 chains of 879; top chains of 7 partition chains and 1,040 top flops | `make-signoff-2` |
+| static IR drop | 3% per rail (1.5% top, 1.5% partition) | VDD: top 0.041% plus partition 0.030%; VSS: 0.048% plus 0.052% | `make-signoff-2`, bd56ba6 |
+| flat timing | both levels with extracted parasitics | see `runs/make_signoff.rst` | `make-signoff-2` |
+| cells | 82,000 estimated | 4 x 29,219 + 9,183 = 126,059 after synthesis, window depth 6 | `make-signoff-2` |
 
 The IR figures feed each supply at every top-level strap, because the chip's bump plan is not given. The
-power figure of the workload is 178.6 mW at typical with 6 mW for each SRAM (`signoff-top-4`).
+power figure of the workload is 177.0 mW at typical with 6 mW for each SRAM (`make-signoff-2`).
 
 ## Layout of the repository
 
