@@ -300,6 +300,17 @@ threads, the count that the Makefile fixes. The earlier runs used 6 to 8, and
      - 0
      - 0
      - 134,020 um2 of cells
+   * - ``make-signoff-2`` (``top-route-8``, ``signoff-top-6``)
+     - bd56ba6
+     - 8
+     - both
+     - sign-off, partition PASS, top FAIL
+     - +0.108 / -0.893
+     - n/a
+     - +0.039 / +0.064
+     - 0
+     - 0
+     - 134,730 um2 of top cells
 
 Records:
 
@@ -309,7 +320,7 @@ Records:
 * ``sector-route-2``: sector_routing.rst
 * ``signoff-sector-1``, ``sector-route-3``, ``signoff-sector-2``, ``sector-route-4``, ``signoff-sector-3``, ``sector-route-5``, ``signoff-sector-4``: sector_signoff.rst
 * ``top-cts-1`` to ``top-cts-5``: top_clock_tree.rst
-* ``top-route-1`` to ``top-route-5``, ``signoff-top-1`` to ``signoff-top-5``, ``top-strip-1``, ``top-strip-2``, ``top-place-6`` to ``top-place-8``: top_signoff.rst
+* ``top-route-1`` to ``top-route-5``, ``signoff-top-1`` to ``signoff-top-5``, ``top-route-6``, ``top-route-7``, ``top-strip-1``, ``top-strip-2``, ``top-place-6`` to ``top-place-8``: top_signoff.rst
 * ``flat-1``, ``flat-2``: flat_timing.rst
-* ``make-signoff-1``: make_signoff.rst
+* ``make-signoff-1``, ``make-signoff-2``: make_signoff.rst
 * ``mutants-top-1``, ``mutants-top-2``: top_mutants.rst

@@ -50,7 +50,7 @@ those of `runs/index.rst`.
 | keep-out | 150 x 150 um at 40% from east, 35% from south | 1197.91 to 1347.91 by 781.80 to 931.80 um on a 2121.52 x 2448.00 um die | `check-floorplan-top` |
 | scan | mux-D, chains shift at both levels | partition 4 chains of 879; top chains of 7 partition chains and 1,040 top flops | `make-signoff-2` |
 | static IR drop | 3% per rail (1.5% top, 1.5% partition) | VDD: top 0.041% plus partition 0.030%; VSS: 0.048% plus 0.052% | `make-signoff-2`, bd56ba6 |
-| flat timing | both levels with extracted parasitics | see `runs/make_signoff.rst` | `make-signoff-2` |
+| flat timing | both levels with extracted parasitics | FAIL: setup -0.221 ns, hold -0.982 ns inside the top at ss; across the boundary +0.288 and +0.487 ns | `make-signoff-2`, bd56ba6 |
 | cells | 82,000 estimated | 4 x 29,219 + 9,183 = 126,059 after synthesis, window depth 6 | `make-signoff-2` |
 
 The IR figures feed each supply at every top-level strap, because the chip's bump plan is not given. The
