@@ -83,7 +83,8 @@ must fail on bad inputs.
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff` on each, and then the
 project's own checks: scan shift through every chain of both levels, the four-state check, the floorplan
 and routed-layout checks, flat timing (`make flat-timing`) and the IR split (`make check-ir-split`). It
-prints a table of every step and fails unless all pass. `make handoff` collects GDS, LEF, Liberty at three
+prints a table of every step and fails unless all pass. It needs `HOME` set, because Magic in the LVS
+check of `signoff` crashes at start-up without it. `make handoff` collects GDS, LEF, Liberty at three
 corners, netlist, SPEF and SDC of both levels under `build/handoff`. The flow also runs by stage:
 `make sector-synth` to `make sector-final`, `make sector-abstract`, then `make top-synth` to `make top-final`.
 
