@@ -40,10 +40,11 @@ eco-synth: eco-sources
 	cp $(ECO_SECTOR_WORK)/results/1_2_yosys.v $(ECO_SECTOR_WORK)/results/1_synth.v
 
 # ECO LAYOUT
-# The changed cones are copied into the frozen routed database and only their nets are routed
-# again. The result is written as the fill stage of its own work folder, where the flow's final
-# report and GDS merge finish it like any partition. A rehearsal sets ECO_FROZEN_ODB and
-# ECO_LAYOUT_WORK to a copy elsewhere.
+# The changed cones are copied into the frozen routed database and only their nets, with the old
+# nets over the new cells, are routed again (ECO_REROUTE=all routes every signal net again). The
+# result is written as the fill stage of its own work folder, where the flow's final report and
+# GDS merge finish it like any partition. A rehearsal sets ECO_FROZEN_ODB and ECO_LAYOUT_WORK to a
+# copy elsewhere.
 ECO_THREADS := 4
 ECO_FROZEN_ODB ?= $(CURDIR)/build/trg_sector/results/6_final.odb
 ECO_LAYOUT_WORK ?= $(ECO_SECTOR_WORK)
@@ -71,7 +72,8 @@ eco-sector-layout: $(ECO_FROZEN_ODB) $(ECO_SYNTH_NETLIST)
 	  || cp $(ECO_SYNTH_NETLIST) $(ECO_LAYOUT_WORK)/results/1_synth.v
 	rm -f $(ECO_LAYOUT_WORK)/results/6_*
 	ECO_FROZEN_ODB=$(ECO_FROZEN_ODB) ECO_SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) \
-	  ECO_FLOW=$(CURDIR)/flow/eco ECO_WORK=$(ECO_LAYOUT_WORK)/eco ECO_REROUTE=$(ECO_REROUTE) ECO_DENSITY=$(ECO_DENSITY) \
+	  ECO_FLOW=$(CURDIR)/flow/eco ECO_WORK=$(ECO_LAYOUT_WORK)/eco \
+	  ECO_REROUTE=$(ECO_REROUTE) ECO_DENSITY=$(ECO_DENSITY) \
 	  $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco/sector_eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -f $(ECO_LAYOUT_WORK)/results/6_1_fill.odb
 

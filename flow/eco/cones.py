@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Fan-in cones of the new and changed registers of a patched netlist, as a Tcl patch."""
 
 import argparse
 import json
