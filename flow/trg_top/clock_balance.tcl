@@ -1,6 +1,7 @@
 source $::env(TOP_FLOW_DIR)/clock_procs.tcl
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 
 # CLOCK ROOTS
@@ -24,9 +25,14 @@ set tree_roots [lmap iterm [[[$root_inst findITerm X] getNet] getITerms] {
   }
   set iterm
 }]
+# The centre often falls on a partition or an SRAM, and the delay cells that balancing puts ahead
+# of this buffer start at its place, so it goes to the nearest spot where cells may stand. Left on a
+# macro, the chain was spread by legalization and its last cell drove 106 fF with 1.9 ns of slew.
 if {[llength $tree_roots] > 1} {
-  lassign [centre $tree_roots] x y
+  lassign [free_spot {*}[centre $tree_roots]] x y
   add_clock_cell tree $::env(TOP_TRUNK_BUFFER) $x $y [[$root_inst findITerm X] getNet] $tree_roots
+  puts [format "clock: tree root buffer at %.1f %.1f um for %d roots" \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $tree_roots]]
 }
 
 # TRUNK
@@ -43,7 +49,6 @@ update_parasitics
 # the die. The sinks of such a net are grouped by place, and each group gets a leaf buffer of its
 # own at its centre, on the same net, so that every sink of the net keeps the same number of
 # stages.
-set dbu [$block getDbUnitsPerMicron]
 set slow_nets {}
 foreach pin [concat [all_registers -clock_pins] [get_pins -hierarchical */clk*]] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -68,7 +73,7 @@ foreach net_name [dict keys $slow_nets] {
     set iterm
   }]
   foreach group [split_by_place $sinks $::env(TOP_CLOCK_GROUP)] {
-    lassign [centre $group] x y
+    lassign [free_spot {*}[centre $group]] x y
     add_clock_cell leaf $::env(TOP_LEAF_BUFFER) $x $y $net $group
     incr leaf_count
   }

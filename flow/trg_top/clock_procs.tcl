@@ -188,6 +188,65 @@ proc split_by_place {iterms diameter} {
   return [lmap group $groups {lindex $group 2}]
 }
 
+# FREE SPOT
+# The nearest point, in database units, on a row and clear of the hard blockages (channels and
+# keep-out) and the trigger word's box, a few sites in from either end of the row. Rows are cut
+# round the macros and stop short of the gaps between the map SRAMs.
+proc free_spot {x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inset [expr {round(5.0 * $dbu)}]
+  set boxes {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [expr {[$box xMin] - $inset}] [$box yMin] [expr {[$box xMax] + $inset}] [$box yMax]]
+  }
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [expr {[$box xMin] - $inset}] [$box yMin] [expr {[$box xMax] + $inset}] [$box yMax]]
+    }
+  }
+
+  set best ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set row_x0 [expr {[$row_box xMin] + $inset}]
+    set row_x1 [expr {[$row_box xMax] - $inset}]
+    set row_y [$row_box yMin]
+    if {$row_x1 <= $row_x0} {
+      continue
+    }
+    set candidates [list [expr {min(max($x, $row_x0), $row_x1)}]]
+    foreach box $boxes {
+      lassign $box box_x0 box_y0 box_x1 box_y1
+      if {$row_y >= $box_y0 && $row_y < $box_y1} {
+        lappend candidates $box_x0 $box_x1
+      }
+    }
+    foreach candidate $candidates {
+      if {$candidate < $row_x0 || $candidate > $row_x1} {
+        continue
+      }
+      set blocked 0
+      foreach box $boxes {
+        lassign $box box_x0 box_y0 box_x1 box_y1
+        if {$row_y >= $box_y0 && $row_y < $box_y1 && $candidate > $box_x0 && $candidate < $box_x1} {
+          set blocked 1
+          break
+        }
+      }
+      set distance [expr {abs($candidate - $x) + abs($row_y - $y)}]
+      if {!$blocked && ($best eq "" || $distance < [lindex $best 2])} {
+        set best [list $candidate $row_y $distance]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free spot near [expr {$x / $dbu}] [expr {$y / $dbu}]"
+  }
+  return [lrange $best 0 1]
+}
+
 proc centre {iterms} {
   set sum_x 0
   set sum_y 0
@@ -255,4 +314,43 @@ proc pad_early_leaves {clock} {
     }
   }
   puts [format "clock: %d early leaves of %s padded" $padded $clock]
+}
+
+# Wire spans of the added clock cells after legalization, longest first.
+proc report_clock_wires {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {![string match clock_* [$inst getName]] && ![string match sector_clock_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    lappend spans [list $span [$inst getName] [[$inst getMaster] getName]]
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 0 $spans] 0 7] {
+    lassign $entry span name master
+    puts [format "clock: %-28s %-36s drives %7.1f um" $name $master $span]
+  }
+
+  # A delay cell has a weak output, and one left far from its load by legalization put 1.9 ns of slew
+  # on the tree's root, so such a placement stops the flow here.
+  foreach entry $spans {
+    lassign $entry span name master
+    if {[string match clock_delay_* $name] && $span > 100.0} {
+      error [format "%s (%s) drives %.1f um after legalization" $name $master $span]
+    }
+  }
 }
