@@ -56,6 +56,13 @@ set_output_delay {*}$fab_edge -max 10.0 $fab_outputs
 set_output_delay {*}$fab_edge -min 0.0 $fab_outputs
 set_input_delay {*}$fab_edge -max 6.25 [get_ports {scan_in[7]}]
 set_input_delay {*}$fab_edge -min 0.0 [get_ports {scan_in[7]}]
+
+# With scan_en held low no flop captures scan_in, so its setup is not checked in functional mode.
+# Shift mode times these paths, and the hold check stays. The scan input check shows on the routed
+# netlists that scan_in reaches only scan data pins whose enable is scan_en.
+if {$signoff} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}
 set_output_delay {*}$fab_edge -max 6.25 [get_ports {scan_out[7]}]
 set_output_delay {*}$fab_edge -min 0.0 [get_ports {scan_out[7]}]
 

@@ -51,6 +51,7 @@ signoff:
 	@$(call signoff_step,scan-shift-sector,sector-final,$(SIGNOFF_MAKE) scan-shift-sector SCAN_SECTOR_ODB=$(SECTOR_RESULTS)/6_final.odb)
 	@$(call signoff_step,scan-shift-top,top-final,$(SIGNOFF_MAKE) scan-shift-top SCAN_SECTOR_ODB=$(SECTOR_RESULTS)/6_final.odb SCAN_TOP_ODB=$(TOP_WORK)/results/6_final.odb)
 	@$(call signoff_step,xcheck,,$(SIGNOFF_MAKE) xcheck)
+	@$(call signoff_step,check-scan-inputs,top-final,$(SIGNOFF_MAKE) check-scan-inputs SCAN_SECTOR_ODB=$(SECTOR_RESULTS)/6_final.odb SCAN_TOP_ODB=$(TOP_WORK)/results/6_final.odb)
 	@$(call signoff_step,check-floorplan,top-place,$(SIGNOFF_MAKE) check-floorplan)
 	@$(call signoff_step,flat-timing,top-final,$(SIGNOFF_MAKE) flat-timing)
 	@$(call signoff_step,check-routed,top-final,$(SIGNOFF_MAKE) check-routed)

@@ -18,3 +18,11 @@ scan-shift-top: $(SCAN_SECTOR_ODB) $(SCAN_TOP_ODB)
 # netlist or a compile error, fails this target too.
 scan-shift-swap: $(SCAN_SECTOR_ODB)
 	SCAN_SECTOR_ODB=$(SCAN_SECTOR_ODB) $(SCAN_SHIFT) sector --swap; test $$? -eq 1
+
+# SCAN INPUTS
+# The functional constraints drop setup from scan_in, which holds only while every scan input
+# reaches scan data pins alone, each enabled by scan_en. Both levels are checked on their databases.
+.PHONY: check-scan-inputs
+check-scan-inputs: $(SCAN_SECTOR_ODB) $(SCAN_TOP_ODB)
+	CHECK_ODB=$(SCAN_SECTOR_ODB) openroad -no_splash -exit $(SCAN_PROJECT)/scripts/check_scan_inputs.tcl
+	CHECK_ODB=$(SCAN_TOP_ODB) openroad -no_splash -exit $(SCAN_PROJECT)/scripts/check_scan_inputs.tcl

@@ -22,16 +22,16 @@ trg_top,bench_latency_clocks,17
 trg_top,bench_words_per_clock,1
 trg_top,bench_workload_end_ns,66234.4
 trg_top,bench_workload_start_ns,47468.8
-trg_top,cell_area_um2,136594
-trg_top,core_area_um2,4.96104e+06
-trg_top,die_area_um2,5.05499e+06
+trg_top,cell_area_um2,131984
+trg_top,core_area_um2,5.09821e+06
+trg_top,die_area_um2,5.19348e+06
 trg_top,excepted_endpoints,1094
-trg_top,exceptions,22
-trg_top,hold_slack_ns,0.078262
+trg_top,exceptions,23
+trg_top,hold_slack_ns,0.080013
 trg_top,max_delays_ns,10
 trg_top,period_ns,12.5
-trg_top,power_mw,178.564
-trg_top,setup_slack_ns,0.1181
-trg_top,synth_cells,9119
-trg_top,timed_endpoints,6905
-trg_top,wire_length_um,1.46139e+06
+trg_top,power_mw,176.907
+trg_top,setup_slack_ns,0.515872
+trg_top,synth_cells,9183
+trg_top,timed_endpoints,6901
+trg_top,wire_length_um,1.40563e+06

@@ -68,6 +68,13 @@ placement_group() {
   check scan_shift_sector make scan-shift-sector SCAN_SECTOR_ODB=$PWD/build/trg_sector/results/3_3_place_gp.odb
   check scan_shift_top make scan-shift-top SCAN_SECTOR_ODB=$PWD/build/trg_sector/results/3_3_place_gp.odb
   check scan_shift_swap make scan-shift-swap SCAN_SECTOR_ODB=$PWD/build/trg_sector/results/3_3_place_gp.odb
+  check scan_inputs make check-scan-inputs SCAN_SECTOR_ODB=$PWD/build/trg_sector/results/3_3_place_gp.odb
+  check scan_input_to_data bash -c 'set -e
+    CASE_ODB=build/trg_sector/results/3_3_place_gp.odb CASE_OUT=build/ci/scan_input_to_data.odb \
+      openroad -no_splash -exit tests/cases/scan_input_to_data.tcl
+    ! CHECK_ODB=build/ci/scan_input_to_data.odb openroad -no_splash -exit scripts/check_scan_inputs.tcl \
+      > build/ci/scan_input_to_data.log 2>&1
+    grep "^FAIL scan_in\[0\] reaches .*/D " build/ci/scan_input_to_data.log'
   wait
 }
 
