@@ -73,8 +73,8 @@ placement_group() {
     CASE_ODB=build/trg_sector/results/3_3_place_gp.odb CASE_OUT=build/ci/scan_input_to_data.odb \
       openroad -no_splash -exit tests/cases/scan_input_to_data.tcl
     ! CHECK_ODB=build/ci/scan_input_to_data.odb openroad -no_splash -exit scripts/check_scan_inputs.tcl \
-      > build/ci/scan_input_to_data.log 2>&1
-    grep "^FAIL scan_in\[0\] reaches .*/D " build/ci/scan_input_to_data.log'
+      > build/ci/scan_input_to_data.out 2>&1
+    grep "^FAIL scan_in\[0\] reaches .*/D " build/ci/scan_input_to_data.out'
   wait
 }
 
