@@ -66,6 +66,36 @@ Clocks and resets
   description derives both.
 * Port budgets count from the mean clock arrival at the port registers. Inputs
   assume a ``sky130_fd_sc_hd__buf_4`` driver and outputs a 10 fF load.
+* ``scan_in`` has its setup budget in ``shift`` mode only. In ``func`` mode
+  ``scan_en`` is low and no flop captures it, so sign-off drops its setup there
+  and keeps its hold check. ``make check-scan-inputs`` shows on both routed
+  databases that every scan input reaches only scan data pins enabled by
+  ``scan_en``.
+
+The ``trig_clk`` tree has a placed trunk to the four partition clock pins and
+delay cells ahead of the top's own tree, so that the top's registers meet the
+partitions' internal insertion delay. Flat timing of ``make-signoff-3`` gave
+these arrivals at the registers, in ns. They rest on the SRAMs' typical view,
+so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - top registers, mean (min to max)
+     - SRAM clock pins, mean
+     - partitions, mean (min to max)
+     - skew between partition means
+   * - ss 1.60 V 100 C
+     - 5.126 (4.698 to 5.337)
+     - 4.031
+     - 5.287 (5.108 to 5.468)
+     - 0.209
+   * - ff 1.95 V -40 C
+     - 1.976 (1.769 to 2.065)
+     - 1.551
+     - 2.015 (1.926 to 2.083)
+     - 0.073
 
 Flat timing
 ===========

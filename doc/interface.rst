@@ -102,13 +102,13 @@ period.
      - 7, 7
      - ``trig_clk``
      - E
-     - 6.25 ns
+     - 6.25 ns (inputs in ``shift`` only)
    * - ``scan_in[7]``, ``scan_out[7]``
      - in, out
      - 1, 1
      - ``fab_clk``
      - E
-     - 6.25 ns
+     - 6.25 ns (input in ``shift`` only)
 
 Hit links
 ---------

@@ -97,6 +97,90 @@ side instead: fewer trunk stages, the top's tree rooted later with stronger
 delay buffers placed next to the buffer they drive, and the link gate balanced
 after routing parasitics are known.
 
+Run ``make-signoff-3``: ``make signoff`` in a fresh clone of commit 0146306,
+with an empty ``build/`` and 8 threads on every level, on a machine whose
+cache had been emptied. Steps that followed the checks below (the late change)
+are left out here.
+
+.. code-block:: text
+
+   step                 status   minutes
+   sector-synth         PASS           0
+   sector-floorplan     PASS           0
+   sector-place         PASS           4
+   sector-cts           PASS           1
+   sector-route         PASS          61
+   sector-final         PASS           1
+   sector-abstract      PASS           0
+   top-synth            PASS           0
+   top-floorplan        PASS           0
+   top-place            PASS           3
+   top-cts              PASS           1
+   top-route            PASS          29
+   top-final            PASS           1
+   signoff-sector       PASS           8
+   signoff-top          FAIL          13
+   scan-shift-sector    PASS           0
+   scan-shift-top       PASS           2
+   xcheck               PASS           0
+   check-floorplan      PASS           0
+   flat-timing          FAIL           6
+   check-routed         PASS           0
+   check-ir-split       PASS           0
+
+The partition repeated ``signoff-sector-4`` exactly (SIGNOFF PASS, setup
++0.108 ns, hold +0.039 ns). With the delay chain kept in one piece
+(``top-cts-6``), the top's clock and electrical checks passed, and only their
+stale pending rows failed. One setup path was left:
+
+.. code-block:: text
+
+   fail setup/func/ss_100C_1v60: -0.02651 ns (at least 0), scan_in[5] to u_sector3/scan_in[0]; 1 of 3213 endpoints miss
+
+Flat timing failed on the same port, 0.32 ns short inside the partition:
+
+.. code-block:: text
+
+   mode   corner           setup     hold  setup across  hold across  unannotated      skew  result
+   func   ss_100C_1v60    -0.324    0.284        -0.324        1.717            0     0.209  FAIL
+   setup  top to partition  -0.324  scan_in[5] -> u_sector3/u_window/count_history[408]$_DFF_P_/SCD
+
+The path takes the port's half-period budget, 4.1 ns of repeaters across the die
+to the north-west partition, and 2 ns inside it to the first flop of its chain.
+While ``scan_en`` is low no flop captures ``scan_in``, so the path cannot fail
+in functional operation, and shift mode times it at 20 MHz.
+
+We first tried a repair on the routed top inside the route stage: extract,
+time in functional mode, and size the cells of paths under 0.15 ns. The
+extracted timing agreed with sign-off within 66 ps once the SPEF was read back
+(extraction alone left the timer without wires, and it read +1.49 ns). But
+``detailed_route`` on the routed top stopped on 66 nets with non-orthogonal
+wires (DRT-1010), and without the incremental global route it crashed. That
+stage was dropped.
+
+Commit 3a1d365 drops setup from ``scan_in`` in functional sign-off instead, and
+keeps its hold check. The flow's constraints are unchanged, so the layout is
+the same. ``check-scan-inputs`` shows on both databases that every scan input
+reaches only scan data pins enabled by ``scan_en``, and fails on a flop's data
+pin hung on ``scan_in[0]``. On the layout of 0146306 with the new constraints:
+
+.. code-block:: text
+
+   signoff --only slack,sdc,exceptions,constrained,clocks,electrical,record
+   PASS  exceptions   3 of 3 items passed
+   figures: setup_slack_ns=0.51587 hold_slack_ns=0.080013 exceptions=23
+
+   mode   corner           setup     hold  setup across  hold across  unannotated      skew  result
+   func   ss_100C_1v60     0.401    0.284         0.495        1.717            0     0.209  PASS
+   func   ff_n40C_1v95     4.053    0.086         4.053        0.502            0     0.073  PASS
+   shift  ss_100C_1v60     1.407    0.284         1.407        1.717            0     0.209  PASS
+   shift  ff_n40C_1v95     6.985    0.086         6.985        0.502            0     0.073  PASS
+   FLAT TIMING PASS
+
+The slack, clocks and electrical items then failed only on their pending rows,
+and record on the old figures. Both were updated in 3a1d365.
+
+
 Hand-off views
 ==============
 

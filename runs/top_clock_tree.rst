@@ -90,3 +90,52 @@ Open: the insertion delay at ss is about 4.9 ns, mostly the trunk's long wires
 and the delay cells that hold the top's registers back to the partitions. The
 worst setup path is the link gate's enable (``u_chan_gate/GATE``), whose clock
 arrives through the trunk well ahead of the registers.
+
+Delay chain at the tree root
+============================
+
+In ``make-signoff-2`` the buffer ahead of the tree builder's two roots stood at
+their centre, which fell on a map SRAM where no row runs. The partitions were
+1.85 ns later than the top's registers, so balancing put about 1.8 ns of delay
+cells ahead of that buffer, all at the same spot. Legalization then pulled the
+chain 450 um apart, and the last ``clkdlybuf4s15_1`` drove the buffer over a
+long wire. The placement estimate, taken before legalization, saw no wire at
+all, so the routed tree came out 1.6 ns late.
+
+Run ``top-cts-6`` (commit 0146306) moves the buffer and every leaf buffer to
+the nearest spot on a row, clear of the blockages. The chain then starts there
+and stays in one piece. After legalization the partitions are balanced once
+more, and a delay cell that drives more than 100 um stops the stage. The
+figures below are from the tree stage of ``make-signoff-3``, placement
+parasitics, slow corner.
+
+.. code-block:: text
+
+   clock: tree root buffer at 1044.0 533.1 um for 2 roots
+   clock: top registers 3.349 ns, partition registers 5.115 ns
+   clock: legal places, trig_clk registers 5.196 ns, partition registers 5.106 ns
+
+.. list-table:: Delay chain before and after, sign-off at ss
+   :header-rows: 1
+
+   * - figure
+     - ``signoff-top-6`` (bd56ba6)
+     - ``make-signoff-3`` (0146306)
+   * - slew at the tree root buffer
+     - 1.94 ns
+     - 0.17 ns
+   * - load of the last delay cell
+     - 105.7 fF
+     - 8.2 fF
+   * - ``trig_clk`` port skew
+     - 2.03 ns
+     - within 0.5 ns, check passed
+   * - setup at the link clock gate
+     - -0.893 ns
+     - +0.56 ns
+
+The partitions now sit 0.09 ns before the top's registers, since the smallest
+delay cell (0.25 ns) would overshoot. With routed parasitics flat timing reads
+the west partitions 0.21 ns later than the east ones, because the west tap also
+drives the 790 um branch to the north strip. Placement parasitics show only
+0.03 ns there. Every path across the boundary still meets its target.
