@@ -178,7 +178,10 @@ if {$changed_count == 0} {
 }
 
 # ROUTING
-# Only the nets of changed cells lose their wires and are routed again, new nets with them.
+# The nets of changed cells get new guides. The router then starts again from the guides of every
+# net, because on the routed top it stopped on 66 old wires that it read back as non-orthogonal
+# (DRT-1010), and crashed once the incremental global route was left out. Routed from the guides,
+# a one-cell repair of the top came back clean in 25 minutes at 4 threads.
 set routed {}
 foreach name [dict get $change nets] {
   set net [$block findNet $name]
@@ -189,6 +192,11 @@ foreach name [dict get $change nets] {
   }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 append_env_var route_arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
@@ -197,28 +205,16 @@ append_env_var route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 detailed_route {*}$route_arguments
 
 # ANTENNAS
-# Rerouted long nets can break the ratio again, so repair and routing repeat while one of them
-# does. A net that broke it before the ECO is left alone otherwise, because the repair inserts
-# diodes on every net over the ratio.
-proc ::antenna_nets {names} {
-  set over {}
-  foreach name $names {
-    if {[check_antennas -net $name]} {
-      lappend over $name
-    }
-  }
-  return $over
-}
+# Every net is routed again, so repair and routing repeat while any net breaks the ratio.
 set rounds 0
-while {[llength [::antenna_nets $routed]] && $rounds < 3} {
+while {[check_antennas] && $rounds < 3} {
   repair_antennas
   detailed_route {*}$route_arguments
   incr rounds
 }
-set antenna_over [::antenna_nets $routed]
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {[llength $antenna_over]} {
-  utl::warn FLW 980 "[llength $antenna_over] rerouted nets stay over the antenna ratio, first [lrange $antenna_over 0 4]."
+set antenna_over [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+if {$antenna_over} {
+  utl::warn FLW 980 "Nets stay over the antenna ratio after $rounds rounds, see eco_antennas.log."
 }
 set violations 0
 if {[file exists $::env(REPORTS_DIR)/eco_route_drc.rpt]} {
@@ -237,7 +233,7 @@ foreach kind {added removed resized moved rewired} {
 close $channel
 puts $summary "nets_rerouted [llength $routed]"
 puts $summary "antenna_rounds $rounds"
-puts $summary "rerouted_nets_over_antenna_ratio [llength $antenna_over]"
+puts $summary "antenna_check_failed $antenna_over"
 puts $summary "route_violations $violations"
 
 # FILL
