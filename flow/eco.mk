@@ -40,11 +40,10 @@ eco-synth: eco-sources
 	cp $(ECO_SECTOR_WORK)/results/1_2_yosys.v $(ECO_SECTOR_WORK)/results/1_synth.v
 
 # ECO LAYOUT
-# The changed cones are copied into the frozen routed database and only their nets, with the old
-# nets over the new cells, are routed again (ECO_REROUTE=all routes every signal net again). The
-# result is written as the fill stage of its own work folder, where the flow's final report and
-# GDS merge finish it like any partition. A rehearsal sets ECO_FROZEN_ODB and ECO_LAYOUT_WORK to a
-# copy elsewhere.
+# The changed cones are copied into the frozen routed database and only the nets whose pins changed
+# are routed again (ECO_REROUTE=all routes every signal net again). The result is written as the
+# fill stage of its own work folder, where the flow's final report and GDS merge finish it like any
+# partition. A rehearsal sets ECO_FROZEN_ODB and ECO_LAYOUT_WORK to a copy elsewhere.
 ECO_THREADS := 4
 ECO_FROZEN_ODB ?= $(CURDIR)/build/trg_sector/results/6_final.odb
 ECO_LAYOUT_WORK ?= $(ECO_SECTOR_WORK)

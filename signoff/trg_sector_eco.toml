@@ -18,9 +18,9 @@ gds = "$eco_work/results/6_final.gds"
 # and their order on each edge, and gains no port. The ECO moves no cell of the start database, and
 # its clock tree keeps its buffers and places. The exceptions are the old seed tally gates with the
 # repair buffers and antenna diodes on their nets, which the ECO removes once they drive nothing
-# (413 on the rehearsal), and the 48 new `supported` flops, which are new sinks of old clock leaves.
-# Metal is not kept: the changed nets are routed again, with the old nets whose wiring lay over a new
-# cell.
+# (378 on the rehearsal), and the 48 new `supported` flops, which are new sinks of old clock leaves.
+# Metal is not kept: the nets whose pins changed are routed again, and the detailed router moves old
+# wires where a new pin needs the track.
 [frozen]
 start = "$frozen"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -28,9 +28,9 @@ except = ["u_classify/_*_", "ANTENNA_*", "place*", "u_neighbor/supported*"]
 reason = "dead gates of the old seed tallies are removed, and the new supported flops join old clock leaves"
 
 # ECO BOUNDS
-# The change adds 1,126 gates for the new cones (13 of them on spares) and 48 flops, and removes the
-# 413 gates, buffers and diodes of the old seed tallies. The bounds leave room for the antenna diodes
-# that the rerouted nets may need. No old cell moves or changes size.
+# The change adds 1,126 gates for the new cones (8 of them on spares), 20 slew repair buffers and 48
+# flops, and removes the 378 gates, buffers and diodes of the old seed tallies. The bounds leave room
+# for the antenna diodes that the rerouted nets may need. No old cell moves or changes size.
 [[goal]]
 figure = "cells_added"
 max = 1250

@@ -286,63 +286,3 @@ proc ::eco_slack {min_max} {
     }
     return $worst
 }
-
-# NETS OVER THE NEW CELLS
-# Old wiring on li1 and met1, and the vias that land on them, can lie where a new cell now stands.
-# The router then reports a short for each such piece and took 26 minutes for its first pass, so
-# those nets are routed again as well.
-proc ::nets_over {block insts} {
-    set bin [expr {10 * [$block getDbUnitsPerMicron]}]
-    set boxes {}
-    foreach inst $insts {
-        set box [$inst getBBox]
-        for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-            for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
-                dict lappend boxes "$x,$y" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-
-    set low_layers {li1 met1 mcon via}
-    set iterator [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    set found {}
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {$wire eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-        $iterator begin $wire
-        set hit 0
-        while {!$hit && [$iterator getNextPath $path]} {
-            while {!$hit && [$iterator getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                if {[$shape isVia]} {
-                    set layer [[[$shape getTechVia] getBottomLayer] getName]
-                } else {
-                    set layer [[$shape getTechLayer] getName]
-                }
-                if {$layer ni $low_layers} continue
-                set x_min [$shape xMin]
-                set y_min [$shape yMin]
-                set x_max [$shape xMax]
-                set y_max [$shape yMax]
-                for {set x [expr {$x_min / $bin}]} {!$hit && $x <= $x_max / $bin} {incr x} {
-                    for {set y [expr {$y_min / $bin}]} {!$hit && $y <= $y_max / $bin} {incr y} {
-                        if {![dict exists $boxes "$x,$y"]} continue
-                        foreach box [dict get $boxes "$x,$y"] {
-                            lassign $box left bottom right top
-                            if {$x_min < $right && $x_max > $left && $y_min < $top && $y_max > $bottom} {
-                                set hit 1
-                                break
-                            }
-                        }
-                    }
-                }
-            }
-        }
-        if {$hit} {
-            lappend found $net
-        }
-    }
-    return $found
-}

@@ -10,27 +10,32 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Hold buffers of the shift paths sit between some flops, so the walk passes through a lone buffer
-# or delay cell. A new flop is inserted where the chain reaches the next flop's scan data pin.
+# Hold buffers of the shift paths sit between some flops, and a flop's output can feed its own
+# logic as well as such a buffer, so the walk searches the buffers behind a net for the one scan
+# data pin that it reaches. A new flop is inserted where the chain reaches that pin.
 proc ::chain_step {net pins_name} {
     upvar $pins_name pins
-    while {![dict exists $pins [$net getName]]} {
-        set loads {}
+    set queue [list $net]
+    set found {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $pins [$net getName]]} {
+            lappend found $net
+            continue
+        }
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && ![::is_diode [$iterm getInst]]} {
-                lappend loads $iterm
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm X] getNet]
             }
         }
-        if {[llength $loads] != 1} {
-            return ""
-        }
-        set inst [[lindex $loads 0] getInst]
-        if {![regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]} {
-            return ""
-        }
-        set net [[$inst findITerm X] getNet]
     }
-    return $net
+    if {[llength $found] > 1} {
+        utl::error FLW 975 "Scan path from [[lindex $found 0] getName] reaches [llength $found] scan data pins."
+    }
+    return [lindex $found 0]
 }
 
 set chain_count 0

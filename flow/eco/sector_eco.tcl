@@ -49,6 +49,64 @@ exec python3 $::env(ECO_FLOW)/cones.py \
     --out $::env(ECO_WORK)/patch.tcl >@ stdout 2>@ stderr
 source $::env(ECO_WORK)/patch.tcl
 
+# CHANGED REGISTERS
+# Each changed register will read its new cone, so its data pin leaves the old net here and the
+# old cone is swept back from it, as far as gates drive nothing else. Cells and nets are destroyed
+# before the incremental route starts, because its update stopped on a destroyed net
+# (segmentation fault in updateDirtyRoutes).
+set old_nets {}
+foreach entry $eco_changed_registers {
+    set name [lindex $entry 0]
+    set inst [$block findInst [::escaped $name]]
+    if {$inst eq "NULL"} {
+        utl::error FLW 951 "Changed register $name is not in the frozen database."
+    }
+    set data [$inst findITerm D]
+    lappend old_nets [$data getNet]
+    ::touch [$data getNet]
+    $data disconnect
+}
+set removed [::sweep $block $old_nets]
+set report [open $::env(ECO_WORK)/removed_cells.txt w]
+puts $report [join $removed \n]
+close $report
+
+# OLD NETS WITH NEW LOADS
+# Register outputs and ports that the cones read gain a load. Their wires, and those of the nets
+# that lost a load above, go before the incremental route starts, so that it counts their tracks
+# as free. Nets that only lost a load keep their guides, which still cover every pin.
+set new_names {}
+foreach entry $eco_new_registers {
+    dict set new_names [lindex $entry 0] 1
+}
+foreach entry [concat $eco_cells $eco_new_registers] {
+    foreach {pin ref} [lindex $entry 2] {
+        if {[regexp {^reg:(.*):[A-Z_]+$} $ref -> name] && ![dict exists $new_names $name]
+            || [string match port:* $ref]} {
+            ::touch [::resolve $block $ref]
+        }
+    }
+}
+foreach name [dict keys $::touched_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+# ROUTING SETTINGS
+# The incremental route starts before the new cells exist, so that every new connection marks its
+# net for global routing. It reads the frozen wires as used tracks, where the changed nets
+# overflowed, and its congestion loop then ripped up 3,000 to 4,700 untouched nets and destroyed
+# their wires. -allow_congestion skips that loop, so only the changed nets get new guides and the
+# detailed router sorts out their overflow.
+set_global_routing_layer_adjustment met1 0.55
+set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
+set_routing_layers -signal met1-met4 -clock met3-met4
+global_route -start_incremental -allow_congestion
+
 # NEW REGISTERS
 set scan_enable [$block findNet scan_en]
 set new_registers {}
@@ -81,27 +139,12 @@ foreach entry $eco_new_registers inst $new_registers {
         [$inst findITerm $pin] connect [::resolve $block $ref]
     }
 }
-
-# CHANGED REGISTERS
-# Each changed register reads its new cone. The old cone is swept back from its data pin, as far
-# as gates drive nothing else.
-set old_nets {}
 foreach entry $eco_changed_registers {
     lassign $entry name ref
-    set inst [$block findInst [::escaped $name]]
-    if {$inst eq "NULL"} {
-        utl::error FLW 951 "Changed register $name is not in the frozen database."
-    }
-    set data [$inst findITerm D]
-    lappend old_nets [$data getNet]
-    $data disconnect
+    set data [[$block findInst [::escaped $name]] findITerm D]
     $data connect [::resolve $block $ref]
     ::touch [$data getNet]
 }
-set removed [::sweep $block $old_nets]
-set report [open $::env(ECO_WORK)/removed_cells.txt w]
-puts $report [join $removed \n]
-close $report
 utl::info FLW 952 "Cones: [llength $new_registers] registers and [llength $new_cells] gates added,\
     [llength $eco_changed_registers] registers rewired, [llength $removed] dead gates removed."
 
@@ -117,17 +160,39 @@ foreach inst [concat $new_cells $new_registers] {
 }
 global_placement -incremental -density $::env(ECO_DENSITY)
 
-# ROUTING SETTINGS
-# The partition's own layer limits and adjustments, so that the incremental global route sees the
-# capacity that routed the frozen database. The netlist edits that destroy cells and nets are made
-# before the incremental route starts, because its update stopped on a destroyed net (segmentation
-# fault in updateDirtyRoutes); only the legalization, clock and scan edits fall inside it.
-set_global_routing_layer_adjustment met1 0.55
-set_global_routing_layer_adjustment met2 0.25
-set_global_routing_layer_adjustment met3 0.0
-set_global_routing_layer_adjustment met4 0.0
-set_routing_layers -signal met1-met4 -clock met3-met4
-global_route -start_incremental
+# ELECTRICAL REPAIR
+# The cones are mapped for area without buffers, and some new gates drove 2.1 ns of slew at ss,
+# over the Liberty limit of 1.5 ns. Old cells, and every net with an old cell on it, are held as
+# do not touch, so that only nets among new cells are buffered and only new cells resized. The
+# resizer stops with an error (RSZ-3006) where it would buffer in front of a held pin.
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $frozen_status [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set old [expr {![dict exists $::touched_nets [$net getName]] || [$net getBTermCount] > 0}]
+    foreach iterm [$net getITerms] {
+        if {$old} break
+        set old [dict exists $frozen_status [[$iterm getInst] getName]]
+    }
+    if {$old} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+foreach object $held {
+    $object setDoNotTouch 0
+}
+set repair_buffers [expr {[::cell_count $block] - $cells_before + [llength $removed]
+    - [llength $new_cells] - [llength $new_registers]}]
+utl::info FLW 955 "Electrical repair: $repair_buffers buffers added."
 
 # LEGALIZATION
 # New cells get their supplies before routing. Without them the router took each rail over a new
@@ -159,21 +224,17 @@ foreach inst $new_registers {
 source $::env(ECO_FLOW)/scan_insert.tcl
 
 # ROUTING
-# The changed nets and the old nets with wiring over a new cell are routed again. ECO_REROUTE=all
-# destroys every signal wire after the incremental global route instead, and the detailed router
-# then starts again from the guides, as the first route did.
-set covered [::nets_over $block [concat $new_cells $new_registers]]
-foreach net $covered {
-    ::touch $net
-}
-utl::info FLW 957 "Nets with wiring over the new cells: [llength $covered]."
+# Only nets whose pins changed are routed again, and the detailed router moves old wires where a
+# new pin needs the track. Destroying every old net with wiring over a new cell as well (1,658
+# nets and 262 mm, a quarter of the partition's wiring) left it 49,578 violations after a first
+# pass of 28 minutes.
 foreach name [dict keys $::touched_nets] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # The other wires go only after the incremental route, which otherwise routes every net again and
 # stops on congestion (GRT-0232).
@@ -211,11 +272,19 @@ while {[check_antennas] && $rounds < 3} {
     detailed_route {*}$route_arguments
     incr rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+set violations [regexp -all -line {^violation type:} [exec cat $::env(REPORTS_DIR)/eco_route_drc.rpt]]
+utl::info FLW 958 "Detailed route: $violations violations, $antenna_nets antenna nets, $rounds antenna rounds."
 
 # EXTRACTED TIMING
+# The timer takes extracted wires only from a SPEF: without it, it timed the routed top with no
+# wires at all, 1.5 ns better than sign-off.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_WORK)/eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_WORK)/eco.spef
+}
 set setup_slack [::eco_slack max]
 set hold_slack [::eco_slack min]
 report_checks -through [get_nets eco_*] -path_delay max -format full_clock_expanded
@@ -244,12 +313,15 @@ puts $report "frozen_database $::env(ECO_FROZEN_ODB)"
 puts $report "registers_added [llength $new_registers]"
 puts $report "registers_rewired [llength $eco_changed_registers]"
 puts $report "gates_added [llength $new_cells]"
+puts $report "repair_buffers_added $repair_buffers"
 puts $report "spares_used [llength $spares_used]"
 puts $report "gates_removed [llength $removed]"
 puts $report "cells_before $cells_before"
 puts $report "cells_after [::cell_count $block]"
 puts $report "nets_touched [dict size $::touched_nets]"
 puts $report "antenna_rounds $rounds"
+puts $report "route_violations $violations"
+puts $report "antenna_nets $antenna_nets"
 puts $report "scan_chains $chain_lengths"
 puts $report [format "eco_setup_slack_ns %.3f" $setup_slack]
 puts $report [format "eco_hold_slack_ns %.3f" $hold_slack]
@@ -258,3 +330,7 @@ puts $report [format "worst_hold_slack_ns %.3f" [sta::worst_slack -min]]
 puts $report "minutes [expr {([clock seconds] - $start_time) / 60}]"
 close $report
 puts [exec cat $::env(ECO_WORK)/eco_summary.txt]
+
+if {$violations > 0 || $antenna_nets > 0} {
+    utl::error FLW 959 "The change is not routed clean: $violations violations, $antenna_nets antenna nets."
+}
