@@ -47,6 +47,12 @@ stage = "layout"
 reason = "scan flops are swapped in and chained by the flow after synthesis"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "functional mode holds scan_en low, so no flop captures scan_in and its setup is not timed there; shift mode times it against its clock, and make check-scan-inputs shows that every scan input reaches only scan data pins enabled by scan_en"
+
+[[crossing]]
 scheme = "reset"
 from = ["trig_rst_n"]
 modes = ["func"]
