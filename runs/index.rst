@@ -311,6 +311,61 @@ threads, the count that the Makefile fixes. The earlier runs used 6 to 8, and
      - 0
      - 0
      - 134,730 um2 of top cells
+   * - ``top-cts-6``
+     - 0146306 (working copy)
+     - 4
+     - trg_top
+     - routed, not signed off, on the partition's tree-stage views
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 after 27 passes
+     - n/a
+   * - ``make-signoff-3``
+     - 0146306
+     - 8
+     - both
+     - sign-off, partition PASS, top FAIL
+     - +0.108 / -0.027
+     - n/a
+     - +0.039 / +0.080
+     - 0
+     - 0
+     - 131,984 um2 of top cells
+   * - ``route-repair-1``
+     - 3a1d365 (working copy)
+     - 4
+     - trg_top
+     - sizing on the routed top, DRT-1010, then routed again from the guides
+     - +0.584 (flow)
+     - n/a
+     - +0.058 (flow)
+     - n/a
+     - 0
+     - n/a
+   * - ``make-signoff-4``
+     - 3a1d365
+     - 8
+     - both
+     - sign-off, partition PASS, top FAIL on crossings alone
+     - +0.108 / +0.516
+     - n/a
+     - +0.039 / +0.080
+     - 0
+     - 0
+     - 131,984 um2 of top cells
+   * - ``eco-sector-1``
+     - 0674dbf
+     - 4
+     - trg_sector ECO
+     - detailed route of the changed nets
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - see make_signoff.rst
+     - n/a
 
 Records:
 
@@ -322,5 +377,6 @@ Records:
 * ``top-cts-1`` to ``top-cts-5``: top_clock_tree.rst
 * ``top-route-1`` to ``top-route-5``, ``signoff-top-1`` to ``signoff-top-5``, ``top-route-6``, ``top-route-7``, ``top-strip-1``, ``top-strip-2``, ``top-place-6`` to ``top-place-8``: top_signoff.rst
 * ``flat-1``, ``flat-2``: flat_timing.rst
-* ``make-signoff-1``, ``make-signoff-2``: make_signoff.rst
+* ``make-signoff-1`` to ``make-signoff-4``, ``route-repair-1``, ``eco-sector-1``: make_signoff.rst
+* ``top-cts-6``: top_clock_tree.rst
 * ``mutants-top-1``, ``mutants-top-2``: top_mutants.rst

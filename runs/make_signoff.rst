@@ -181,6 +181,75 @@ The slack, clocks and electrical items then failed only on their pending rows,
 and record on the old figures. Both were updated in 3a1d365.
 
 
+Run ``make-signoff-4``: ``make signoff`` in a fresh clone of commit 3a1d365,
+with an empty ``build/`` and 8 threads on every level.
+
+.. code-block:: text
+
+   step                 status   minutes
+   sector-synth         PASS           0
+   sector-floorplan     PASS           0
+   sector-place         PASS           4
+   sector-cts           PASS           1
+   sector-route         PASS          47
+   sector-final         PASS           1
+   sector-abstract      PASS           0
+   top-synth            PASS           0
+   top-floorplan        PASS           0
+   top-place            PASS           2
+   top-cts              PASS           1
+   top-route            PASS          23
+   top-final            PASS           1
+   signoff-sector       PASS           7
+   signoff-top          FAIL          12
+   scan-shift-sector    PASS           0
+   scan-shift-top       PASS           2
+   xcheck               PASS           0
+   check-scan-inputs    PASS           0
+   check-floorplan      PASS           0
+   flat-timing          PASS           6
+   check-routed         PASS           0
+   check-ir-split       PASS           0
+   eco-sector           FAIL           1
+
+The partition passed with the figures of ``signoff-sector-4`` again. The top
+repeated the layout of ``make-signoff-3`` exactly (same areas, wire length and
+slack), so the new constraints left the flow alone. Its sign-off passed 30
+checks and failed one:
+
+.. code-block:: text
+
+   fail unlisted/func: 7 crossings with no [[crossing]] entry: scan_in[6] (asynchronous) to u_sector3.scan_in[2] (trig_clk)
+   figures: setup_slack_ns=0.51587 hold_slack_ns=0.080013 power_mw=176.91 cell_area_um2=1.3198e+05 wire_length_um=1.4056e+06
+   SIGNOFF FAIL trg_top (not signed off): 30 passed; failed: crossings
+
+With its setup dropped in functional mode, the crossings check takes
+``scan_in`` for an asynchronous input. Commit 39eed10 lists it as a
+functional-mode crossing with its reason, and ``signoff run --only crossings``
+on the databases of this run then passed. A clean ``make signoff`` at that
+commit has not been run yet. Flat timing passed in both modes at both corners:
+
+.. code-block:: text
+
+   mode   corner           setup     hold  setup across  hold across  unannotated      skew  result
+   func   ss_100C_1v60     0.401    0.284         0.495        1.717            0     0.209  PASS
+   func   ff_n40C_1v95     4.053    0.086         4.053        0.502            0     0.073  PASS
+   shift  ss_100C_1v60     1.407    0.284         1.407        1.717            0     0.209  PASS
+   shift  ff_n40C_1v95     6.985    0.086         6.985        0.502            0     0.073  PASS
+
+The worst paths at the top, from its sign-off reports:
+
+.. code-block:: text
+
+   setup func ss   +0.516 ns  u_sector0 -> scan_out[0]
+   setup func ss   +0.560 ns  hit_valid[6] -> u_link_in.u_chan_gate.u_gate/GATE
+   hold  func ff   +0.080 ns  hit_chan[55] -> u_link_in.lane_chan[55]$_DFF_P_
+
+The late change stopped in its first step, because the ECO scripts of 3a1d365
+could not place 35 of the 48 new flops in a scan chain (FLW-0972). The stage was
+reworked in 0674dbf.
+
+
 Hand-off views
 ==============
 

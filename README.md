@@ -12,19 +12,21 @@ hits. Two SRAMs keep the last 1,024 trigger words, frozen on an accepted word an
 The routed partition is in `runs/trg_sector_routed.png`, the global-route congestion map of the top in
 `runs/trg_top_congestion.png`.
 
-The design is **not signed off**. `make signoff` on a clean checkout of commit bd56ba6 (run `make-signoff-2`)
-built both levels to GDS. The partition passes `signoff` there (SIGNOFF PASS, 29 checks, the same figures as
-run `signoff-sector-4`). Its top-facing pins now sit on the north half of its west edge, and its routed
-database from that commit is the frozen database of the late change. The top is rebuilt on the floorplan of
-revision 2 of the plan: every net between band B and a partition runs through placed repeater stations in
-the side strips, no net crosses the partition array, and antenna, DRC, LVS and IR drop pass. Its `signoff`
-run (`signoff-top-6`) fails setup at the link clock gate, port skew and slew on one clock net, all from the
-delay chain that brings the top's tree to the partitions' insertion delay; the items stand in
-`signoff/pending`. The RTL is frozen at commit 00d3703, with one change under the freeze for revision 2 of
+The design is **not signed off**. `make signoff` on a clean checkout of commit 3a1d365 (run `make-signoff-4`)
+built both levels to GDS and ran every check of the frozen design. The partition passes `signoff` (SIGNOFF
+PASS, 29 checks). The top passes 30 of its 31 checks, and every own script passes: scan shift of every
+chain, the four-state check, the scan input check, the floorplan and routed-layout checks, flat timing in
+both modes at ss and ff, and the IR split. The one failure is the crossings check, which took `scan_in` for
+an asynchronous input once its setup was dropped in functional mode. Commit 39eed10 lists that crossing
+with its reason, and `signoff run --only crossings` on the databases of `make-signoff-4` then passes. A
+clean `make signoff` of that commit has not been run yet, so `signoff/pending` is empty but no run has
+given SIGNOFF PASS at the top. The partition's routed database from that build is the frozen database of
+the late change. The RTL is frozen at commit 00d3703, with one change under the freeze for revision 2 of
 the plan: `fab_rst_n` reaches the fabric flops directly, because a transfer in the first cycles after the
 bus reset was lost. The late change (ECO) is written as patches in `eco/` and passes bench, coverage and
-mutants on the patched copy. Its physical stages (`flow/eco/`) are written but have not yet produced a
-signed-off ECO database.
+mutants on the patched copy. Its partition stage now routes only the changed nets, and its rehearsal
+converges but has not yet routed clean, so the ECO levels, the hand-off of the ECO'd design and release
+1.0 are still open.
 
 ## Targets and results
 
@@ -33,28 +35,28 @@ those of `runs/index.rst`.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| trigger clock | 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.35 ns | partition +0.108 ns; top -0.893 ns (6 endpoints at the link clock gate; +0.136 ns in `signoff-top-5`) | `make-signoff-2`, bd56ba6; `signoff-top-5`, 653dc94 |
-| hold | at ff, 0.05 ns | partition +0.039 ns; top +0.064 ns | `make-signoff-2`, bd56ba6 |
+| trigger clock | 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.35 ns | partition +0.108 ns; top +0.516 ns | `make-signoff-4`, 3a1d365 |
+| hold | at ff, 0.05 ns | partition +0.039 ns; top +0.080 ns | `make-signoff-4`, 3a1d365 |
 | fabric clock | 50 MHz, asynchronous | met in both modes at every corner, crossings pass | `signoff-top-6` |
 | throughput | 8 hits and 1 word a clock | 8 hits, 1 word a clock | bench `test=workload`, both levels |
 | latency | at most 18 clocks | 17 clocks | bench `test=workload` |
-| testbench | all runs pass, coverage 90% | top 16 of 16 runs, 100% lines, 99.2% branches; partition 15 of 15 | `make-signoff-2` |
+| testbench | all runs pass, coverage 90% | top 16 of 16 runs, 100% lines, 99.2% branches; partition 15 of 15 | `make-signoff-4` |
 | partition outline | 1.25:1, 52% starting utilization, 433,300 to 437,700 um2 | 737.84 x 590.24 um (435,503 um2, 1.2501:1), 52.0%, 60.5% routed | `sector-route-5`, e3c55d3 |
 | partition pins | top-facing groups on the north half of the W edge | 126 pins from 5 um above the middle of the W edge, checked in CI | `check-floorplan-sector` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `make-signoff-2`, bd56ba6 |
-| top routing | met1 to met5, power on met4 and met5 | 0 violations, DRC and LVS clean, 0 antenna nets | `signoff-top-6` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks (port skew 2.03 ns), electrical (2 slew pins on one clock net, 1 capacitance pin) | `signoff-top-6`, bd56ba6 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `make-signoff-4`, 3a1d365 |
+| top routing | met1 to met5, power on met4 and met5 | 0 violations, DRC and LVS clean, 0 antenna nets | `make-signoff-4` |
+| top sign-off | SIGNOFF PASS | 30 of 31 checks pass; crossings failed on `scan_in`, listed in 39eed10 and passing with `--only crossings` on the same databases | `make-signoff-4`, 3a1d365 |
 | long nets | buffered in the side strips and band B | 260 nets and 1 scan exit through 1,621 repeaters; no wire over the array but the ring and polar exchange | `top-route-8` |
 | band B | channels sized from the net count and global route | 110 um channels; 369 and 265 nets at the cuts; no overflow | `top-route-8`, `runs/trg_top_congestion.png` |
 | channels | at most 40 um | 39.56 um and 38.08 um, no cell | `check-floorplan-top` |
 | keep-out | 150 x 150 um at 40% from east, 35% from south | 1197.91 to 1347.91 by 781.80 to 931.80 um on a 2121.52 x 2448.00 um die | `check-floorplan-top` |
-| scan | mux-D, chains shift at both levels | partition 4 chains of 879; top chains of 7 partition chains and 1,040 top flops | `make-signoff-2` |
-| static IR drop | 3% per rail (1.5% top, 1.5% partition) | VDD: top 0.041% plus partition 0.030%; VSS: 0.048% plus 0.052% | `make-signoff-2`, bd56ba6 |
-| flat timing | both levels with extracted parasitics | FAIL: setup -0.221 ns, hold -0.982 ns inside the top at ss; across the boundary +0.288 and +0.487 ns | `make-signoff-2`, bd56ba6 |
-| cells | 82,000 estimated | 4 x 29,219 + 9,183 = 126,059 after synthesis, window depth 6 | `make-signoff-2` |
+| scan | mux-D, chains shift at both levels | partition 4 chains of 879; top chains of 7 partition chains and 1,040 top flops; every scan input reaches only scan data pins | `make-signoff-4` |
+| static IR drop | 3% per rail (1.5% top, 1.5% partition) | VDD: top 0.044% plus partition 0.030%; VSS: 0.048% plus 0.052% | `make-signoff-4`, 3a1d365 |
+| flat timing | both levels with extracted parasitics | PASS: setup +0.401 ns, hold +0.086 ns; across the boundary +0.495 and +0.502 ns; partitions 0.209 ns apart at ss | `make-signoff-4`, 3a1d365 |
+| cells | 82,000 estimated | 4 x 29,219 + 9,183 = 126,059 after synthesis, window depth 6 | `make-signoff-4` |
 
 The IR figures feed each supply at every top-level strap, because the chip's bump plan is not given. The
-power figure of the workload is 177.0 mW at typical with 6 mW for each SRAM (`make-signoff-2`).
+power figure of the workload is 176.9 mW at typical with 6 mW for each SRAM (`make-signoff-4`).
 
 ## Layout of the repository
 
@@ -81,7 +83,8 @@ netlist with `signoff run --early`, the four-state check, the scan shift of both
 must fail on bad inputs.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff` on each, and then the
-project's own checks: scan shift through every chain of both levels, the four-state check, the floorplan
+project's own checks: scan shift through every chain of both levels, the four-state check, the scan input
+check (`make check-scan-inputs`), the floorplan
 and routed-layout checks, flat timing (`make flat-timing`) and the IR split (`make check-ir-split`). It
 prints a table of every step and fails unless all pass. It needs `HOME` set, because Magic in the LVS
 check of `signoff` crashes at start-up without it. `make handoff` collects GDS, LEF, Liberty at three
