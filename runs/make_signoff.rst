@@ -250,6 +250,35 @@ could not place 35 of the 48 new flops in a scan chain (FLW-0972). The stage was
 reworked in 0674dbf.
 
 
+Partition ECO rehearsal
+=======================
+
+Run ``eco-sector-1``: ``make eco-sector`` at commit 0674dbf on the frozen
+partition database (the build of ``make-signoff-4``'s commits, 4 threads). The
+earlier stage destroyed the wiring of every old net over a new cell (1,658 nets,
+262 mm of the partition's 1,113 mm), and the incremental global route ripped up
+3,000 to 4,700 untouched nets in its congestion loop, so detailed routing began
+at 28,000 to 50,000 violations. Now only nets whose pins change are routed again
+(1,901), the incremental route runs with ``-allow_congestion``, and the new
+cones get their own slew repair.
+
+.. code-block:: text
+
+   Cones: 48 registers and 1126 gates added, 15 registers rewired, 378 dead gates removed.
+   Electrical repair: 20 buffers added.
+   Scan chains: 891 891 891 891 flops.
+   Paths through the change after global routing: setup -0.269 ns, hold 0.473 ns.
+   violations by pass: 16093 7691 7015 4442 3296 2443 1888 ...
+
+A working-copy run of the same script reached 1,025 violations at the tenth pass
+after 58 minutes of detailed routing, and was stopped there. Neither run has
+routed clean yet, so antennas, extracted timing, the GDS and ``signoff`` of the
+ECO level have not been reached. Global-route adjustments of 0 in place of 0.55
+and 0.25 on met1 and met2 cut the overflow from 1,698 to 642 in global-route-only
+trials, and have not been tried in a detailed route. Setup through the change
+reads -0.27 ns at global route, at ``supported[24]`` and ``seed_tally[8]``.
+
+
 Hand-off views
 ==============
 
