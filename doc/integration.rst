@@ -45,6 +45,34 @@ The SRAMs have a typical Liberty view only. Sign-off derates them by 10%, and
 all timing and power figures that rest on them, the Liberty views of the top
 included, are estimates.
 
+Ports
+=====
+
+The top's ports, their edges and their budgets are listed in the interface
+description, section Top ports. They are the budgets of
+``constraints/trg_top_func.sdc`` and ``constraints/trg_top_shift.sdc``, which
+are also the SDC of the views.
+
+* Port budgets count from the mean clock arrival at the port registers. Inputs
+  assume a ``sky130_fd_sc_hd__buf_4`` driver and outputs a 10 fF load.
+* ``trig_rst_n`` has no port delay. Its path from the port to the reset
+  synchronizers is bounded at 10 ns in both modes and has no hold check,
+  because a late release only costs the synchronizer one more cycle.
+* ``scan_in`` has its setup budget in ``shift`` mode only. In ``func`` mode
+  ``scan_en`` is low and no flop captures it, so sign-off drops its setup there
+  and keeps its hold check. ``make check-scan-inputs`` shows on both routed
+  databases that every scan input reaches only scan data pins enabled by
+  ``scan_en``.
+
+The partition's ports are inside the block. Their budgets are set by
+``constraints/trg_sector_func.sdc`` and ``constraints/trg_sector_shift.sdc``,
+which go with the partition's views, and are listed with each port in the
+interface description, section Partition ports. The specification, section
+Partition port budgets, derives them from the split of the 12.5 ns cycle
+between the top's band B and side strips and the partition, and from the hold
+split of the exchange between partitions. Flat timing of both levels times the
+real paths across the boundary.
+
 Clocks and resets
 =================
 
@@ -64,17 +92,10 @@ Clocks and resets
 * ``trig_rst_n`` must last at least 32 ``trig_clk`` cycles and ``fab_rst_n``
   at least 8 ``fab_clk`` cycles, with both clocks running. The interface
   description derives both.
-* Port budgets count from the mean clock arrival at the port registers. Inputs
-  assume a ``sky130_fd_sc_hd__buf_4`` driver and outputs a 10 fF load.
-* ``scan_in`` has its setup budget in ``shift`` mode only. In ``func`` mode
-  ``scan_en`` is low and no flop captures it, so sign-off drops its setup there
-  and keeps its hold check. ``make check-scan-inputs`` shows on both routed
-  databases that every scan input reaches only scan data pins enabled by
-  ``scan_en``.
 
 The ``trig_clk`` tree has a placed trunk to the four partition clock pins and
 delay cells ahead of the top's own tree, so that the top's registers meet the
-partitions' internal insertion delay. Flat timing of ``make-signoff-3`` gave
+partitions' internal insertion delay. Flat timing of ``make-signoff-4`` gave
 these arrivals at the registers, in ns. They rest on the SRAMs' typical view,
 so they are estimates.
 
@@ -135,11 +156,19 @@ position follows from the final die size by the rule above.
 Power
 =====
 
-The block's power pins are the met5 straps of its grid. Static IR drop is
-limited to 3% per rail inside the block, shared as 1.5% from the top's pins to
-the partition pins and SRAM rings, and 1.5% inside the partitions. The
-analysis takes 6 mW for each SRAM. The chip grid's own drop up to the block's
-pins comes on top of that 3%.
+The block has one supply, the nets ``VDD`` and ``VSS``, at 1.80 V nominal. It
+is signed off at ss 1.60 V and ff 1.95 V. The SRAMs' supply pins
+(``vccd1``, ``vssd1``) are joined to these nets inside the block. The block's
+power pins are the met5 straps of its grid.
+
+Static IR drop is limited to 3% per rail inside the block, shared as 1.5% from
+the top's pins to the partition pins and SRAM rings, and 1.5% inside the
+partitions. The analysis takes 6 mW for each SRAM and feeds each rail at every
+top-level strap, because the chip's bump plan is not given. In run
+``make-signoff-4`` the drop was 0.044% in the top plus 0.030% in the
+partitions on ``VDD``, and 0.048% plus 0.052% on ``VSS``. The workload drew
+176.9 mW at typical. The chip grid's own drop up to the block's pins comes on
+top of the 3%.
 
 Scan
 ====
@@ -153,3 +182,27 @@ fabric flops directly in every mode. Both reset ports therefore control the
 flops in scan and must be held high during shift and capture. Synchronizer
 flops are not on any chain. The chain lengths are given in the scan report of
 the top.
+
+
+What the chip must provide
+==========================
+
+* ``trig_clk`` at 12.5 ns (80 MHz) on the south edge and ``fab_clk`` at 20 ns
+  (50 MHz) on the west edge, asynchronous to each other, both at 50 ns
+  (20 MHz) in scan shift.
+* ``trig_rst_n`` low for at least 32 ``trig_clk`` cycles, asserted and released
+  at any time.
+* ``fab_rst_n`` low for at least 8 ``fab_clk`` cycles, released on the
+  ``fab_clk`` edge that releases the AHB manager and reaching the port within
+  10 ns of that edge.
+* Both clocks running during either reset.
+* One supply at 1.80 V nominal, joined to every met5 strap of ``VDD`` and
+  ``VSS``. The drop of the chip's grid up to those straps is the chip's own
+  budget.
+* ``scan_en`` and ``test_mode`` tied or driven low in functional use. For scan
+  both are 1, and both reset ports are held high during shift and capture.
+* The process monitor in the keep-out, which the block leaves free of cells
+  and of shapes on met1 to met4. Only the block's met5 crosses it.
+* Inputs driven as by a ``sky130_fd_sc_hd__buf_4`` and outputs loaded with
+  10 fF, which the budgets assume, and port timing within the budgets of the
+  interface description.

@@ -17,7 +17,7 @@ Budgets are input and output delays against the named clock, counted from the
 mean clock arrival at the port registers. The minimum delays are 0 ns. Inputs
 are timed with a ``sky130_fd_sc_hd__buf_4`` driver and outputs with a 10 fF
 load. In ``shift`` the ports that are not held constant have 20 ns of the 50 ns
-period.
+period, except ``trig_rst_n``, which keeps the bound of the table.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,8 @@ period.
      - 1
      - ``trig_clk``, asserts asynchronously
      - S
-     - input 6.25 ns
+     - no input delay. At most 10 ns from the port to the reset synchronizers,
+       no hold check.
    * - ``hit_valid[7:0]``
      - in
      - 8
@@ -102,13 +103,15 @@ period.
      - 7, 7
      - ``trig_clk``
      - E
-     - 6.25 ns (inputs in ``shift`` only)
+     - input and output 6.25 ns. Setup of the inputs is timed in ``shift``
+       only.
    * - ``scan_in[7]``, ``scan_out[7]``
      - in, out
      - 1, 1
      - ``fab_clk``
      - E
-     - 6.25 ns (input in ``shift`` only)
+     - input and output 6.25 ns. Setup of the input is timed in ``shift``
+       only.
 
 Hit links
 ---------
@@ -528,10 +531,15 @@ Partition ports
 
 The partition ``trg_sector`` is hardened, and its ports are timed against
 ``trig_clk`` from the mean clock arrival at its registers. The edges are those
-of the base orientation R0. Budgets are maximum and minimum delays outside the
-partition. In ``shift`` the functional ports have 20 ns and 0 ns, and the scan
-ports keep the minimum delays of the table. These are the first budgets, set
-before the first partition run, and the figures of that run replace them.
+of the base orientation R0. Every port that faces the top sits on the north
+half of the W edge, in the order given in the specification, section
+Floorplan. Budgets are maximum and minimum delays outside the partition, as
+``constraints/trg_sector_func.sdc`` and ``constraints/trg_sector_shift.sdc`` set
+them, with a ``sky130_fd_sc_hd__buf_4`` driver on the inputs and a 10 fF load on
+the outputs. In ``shift`` the period is 50 ns, and every other port has 20 ns
+of it and 0 ns minimum, except ``scan_in`` and ``scan_out``, which keep the
+minimum delays of the table. The specification, section Partition port
+budgets, derives them.
 
 .. list-table::
    :header-rows: 1
@@ -545,37 +553,37 @@ before the first partition run, and the figures of that run replace them.
    * - ``trig_clk``
      - in
      - 1
-     - S
+     - W, north half
      - clock, 12.5 ns
    * - ``trig_rst_n``
      - in
      - 1
-     - S
+     - W, north half
      - input 7.5 ns, 0 ns (from the top's synchronizer)
    * - ``sector_id[1:0]``
      - in
      - 2
-     - S
-     - input 7.5 ns, 0 ns (tied at the top)
+     - W, north half
+     - input 2.0 ns, 0 ns (tied at the top)
    * - ``patch_valid[7:0]``
      - in
      - 8
-     - S
-     - input 7.5 ns, 0 ns
+     - W, north half
+     - input 7.0 ns, 0 ns
    * - ``patch_code[63:0]``
      - in
      - 64
-     - S
-     - input 7.5 ns, 0 ns (lane n in bits [8n+7:8n])
+     - W, north half
+     - input 7.0 ns, 0 ns (lane n in bits [8n+7:8n])
    * - ``hot_threshold[6:0]``
      - in
      - 7
-     - S
-     - input 7.5 ns, 0 ns
+     - W, north half
+     - input 7.0 ns, 0 ns
    * - ``report_seeds[5:0]``, ``report_hot[5:0]``, ``report_face[20:0]``
      - out
      - 6, 6, 21
-     - S
+     - W, north half
      - output 7.5 ns, 0 ns
    * - ``ringh_out[59:0]``, ``ringh_in[59:0]``
      - out, in
@@ -590,22 +598,23 @@ before the first partition run, and the figures of that run replace them.
    * - ``polar_out[13:0]``, ``polar_in[13:0]``
      - out, in
      - 14, 14
-     - E and N, within 60 um of the NE corner
+     - E (out) and N (in), within 60 um of the NE corner
      - output 7.0 ns, -0.2 ns, input 7.0 ns, -0.1 ns
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
-     - S
-     - held at 0 (1 in ``shift``)
+     - W, north half
+     - held at 0 (1 in ``shift``). The flow times them as inputs at 7.5 ns,
+       0 ns.
    * - ``scan_in[3:0]``
      - in
      - 4
-     - S
+     - W, north half
      - input 7.5 ns, -0.1 ns
    * - ``scan_out[3:0]``
      - out
      - 4
-     - S
+     - W, north half
      - output 7.5 ns, -0.2 ns
 
 The contents of the ring and polar buses and the port swap by ``sector_id[0]``

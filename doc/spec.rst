@@ -985,14 +985,26 @@ Partition port budgets
 ======================
 
 All budgets count from the mean arrival of ``trig_clk`` at the partition's
-registers. Of the 12.5 ns cycle, 0.35 ns go to setup uncertainty.
+registers. Of the 12.5 ns cycle, 0.35 ns go to setup uncertainty, and a port
+with a 7.0 ns budget outside leaves 5.15 ns inside the partition. The port
+table of the interface description gives every budget, and
+``constraints/trg_sector_func.sdc`` and ``trg_sector_shift.sdc`` set them.
 
-* Hit bus, ``hot_threshold``, ``sector_id``, ``trig_rst_n`` and the report.
-  These paths run between a register in band B and a register at the partition
-  pins, and for the northern partitions they climb the side strips. The top
-  keeps 7.5 ns of the cycle, against an estimated 6 ns for the longest hit bus,
-  and the partition keeps the rest for a pin buffer and its input or output
-  register.
+* Hit bus and ``hot_threshold``. The hit bus is launched by the router register
+  in band B, branches in the middle of band B and reaches each partition through
+  the side strip of its side, with repeaters. The northern partitions' buses
+  climb the strips, about 6 ns, so the top keeps 7.0 ns. Inside, the valid bits
+  feed the enable of the code register's clock gate, whose check comes 1.3 ns
+  early because the gate sits near the root of the tree. ``hot_threshold``
+  comes from a trigger-domain register of the top by the same way and fans out
+  to the 48 threshold compares. It was the worst setup path of the partition's
+  sign-off before the late change (+0.108 ns at ss).
+* Report and ``trig_rst_n``. The report runs to the top's report input
+  registers and the reset comes from the top's synchronizer, along the same
+  strips. They keep 7.5 ns at the top.
+* ``sector_id``. It is tied at the top and never switches. A nominal 2.0 ns
+  keeps its paths timed without an exception and leaves the sector select and
+  the ring port swap their cycle.
 * Ring and polar exchange. Register to register in one cycle, split as 5.5 ns
   in the sender, 1.5 ns for the channel and the skew between partitions, and
   5.5 ns in the receiver. For hold, the sender keeps its outputs steady for
@@ -1001,10 +1013,15 @@ registers. Of the 12.5 ns cycle, 0.35 ns go to setup uncertainty.
 * Scan ports. They take 7.5 ns in ``func`` and 20 ns of the 50 ns period in
   ``shift``. Partition chains are joined in series at the top, so
   ``scan_in`` and ``scan_out`` keep the hold margins of the exchange.
+  Sign-off holds ``scan_en`` and ``test_mode`` by case analysis, and the flow
+  times them as 7.5 ns inputs, so that repair also fixes hold on the shift
+  paths.
 
-These are the first budgets, set before the first partition run. The figures
-that the placed partition reaches will replace them, and the port table of the
-interface description gives the current values.
+In ``shift`` the other ports have 20 ns and 0 ns. Flat timing of both levels
+times the real paths across the boundary. In run ``make-signoff-4`` they had
++0.495 ns of setup at ss and +0.502 ns of hold at ff, and the partitions' mean
+clock arrivals lay 0.209 ns apart at ss and 0.073 ns at ff, within the 0.3 ns
+that the hold split covers.
 
 
 Window depth
@@ -1067,15 +1084,21 @@ reach the estimate.
 Late change
 ===========
 
-Once both levels pass, a seed will also need at least two neighbors whose
-window count is not zero, so that one flashing tube cannot make a cluster. All
-the inputs that this needs, the own and mirror window counts, are present at E7,
-so the change stays inside ``trg_neighbor`` (a nonzero flag per neighbor term
-and a test for two or more, registered at E8 beside ``largest``) and
-``trg_classify`` (one more term in the seed). It needs no new port and does not
-change the latency. Section Seed support gives the rule as built.
+The late change adds a third condition to the seed: at least two neighbors
+whose window count is not zero, so that one flashing tube cannot make a
+cluster. Section Seed support gives the rule. Every input that it needs, the
+own and mirror window counts, is present at E7, so the change stays inside
+``trg_neighbor`` (a nonzero flag per neighbor term and a test for two or more,
+registered at E8 beside ``largest``) and ``trg_classify`` (one more term in the
+seed). It adds no port and does not change the latency.
 
-The change is made as an ECO on the frozen partition database, with the outline
-and pins unchanged. It uses the whitespace and spare cells left near those two
-units. The four instances are then reassembled at the top and closed to the same
-limits.
+The change is made as an ECO on the frozen routed partition database
+(``make eco-sector``), with the outline, the pins and their order, the
+placement of the old cells and the clock tree unchanged. The new cones take
+spare cells and the whitespace left near those two units, the 48 ``supported``
+flops join old clock leaves, gates of the old seed tallies that drive nothing
+are removed, and only the nets whose pins change are routed again. The four
+instances then go back into the closed top with views written from the ECO
+database (``make eco-top``), which repairs only the endpoints that the new
+views leave below the target and touches no register and no clock net. Both
+levels are then signed off to the same limits as the frozen design.

@@ -80,3 +80,40 @@ At ss the top's registers average 5.019 ns (4.605 to 5.583) and the
 partitions' 4.896 ns (4.779 to 5.050), so the partitions lie 0.122 ns ahead and
 0.059 ns apart. At ff they lie 0.015 ns behind and 0.007 ns apart. The worst
 hold across a boundary is 0.097 ns at ff.
+
+
+Run of make-signoff-4
+=====================
+
+``make flat-timing`` inside ``make-signoff-4`` (clean clone of commit 3a1d365,
+8 threads, 6 minutes), on the layout with the partition pins on the W edge and
+the placed ``trig_clk`` trunk. Every net was annotated, and the check passed in
+both modes at both corners.
+
+.. code-block:: text
+
+   mode   corner           setup     hold  setup across  hold across  unannotated      skew  result
+   func   ss_100C_1v60     0.401    0.284         0.495        1.717            0     0.209  PASS
+   func   ff_n40C_1v95     4.053    0.086         4.053        0.502            0     0.073  PASS
+   shift  ss_100C_1v60     1.407    0.284         1.407        1.717            0     0.209  PASS
+   shift  ff_n40C_1v95     6.985    0.086         6.985        0.502            0     0.073  PASS
+   FLAT TIMING PASS
+
+``trig_clk`` insertion delay at the registers in ``func``, in ns. The SRAMs have
+a typical view only, so these figures are estimates.
+
+.. code-block:: text
+
+   group        registers   ss mean    min      max    ff mean    min      max
+   top                935    5.126    4.698    5.337    1.976    1.769    2.065
+   sram                10    4.031    3.596    4.246    1.551    1.385    1.637
+   u_sector0         3516    5.390    5.314    5.465    2.051    1.997    2.082
+   u_sector1         3516    5.183    5.108    5.259    1.979    1.926    2.010
+   u_sector2         3516    5.183    5.108    5.259    1.979    1.926    2.010
+   u_sector3         3516    5.393    5.317    5.468    2.052    1.999    2.083
+   partitions       14064    5.287    5.108    5.468    2.015    1.926    2.083
+
+The western partitions (``u_sector0`` and ``u_sector3``) lie 0.209 ns after the
+eastern ones at ss. The trunk was balanced on placement parasitics, and the
+western tap also drives the branch to the north strip. Every path across the
+boundary still meets its target.
