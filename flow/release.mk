@@ -104,6 +104,8 @@ final_links = mkdir -p $(2) && ln -sf $(1)/6_final.odb $(2)/6_final.odb \
   && sdc=$(1)/6_final.sdc && { [ -f $$sdc ] || sdc=$(1)/6_1_fill.sdc; } && ln -sf $$sdc $(2)/6_final.sdc
 
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
+HANDOFF_SLOW_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(wildcard $(HANDOFF_KIT)/*.lib)
 HANDOFF_CORNERS := slow typical fast
 
 # The netlist and the parasitics of each corner come from sign-off's run where it is newer than
@@ -144,7 +146,12 @@ handoff-sector: $(addprefix $(HANDOFF_SECTOR_RESULTS)/6_final.,odb gds v spef)
 	done
 	cp $(HANDOFF_SECTOR_RESULTS)/6_final.gds $(HANDOFF_SECTOR)/trg_sector.gds
 	$(call handoff_extraction,trg_sector,$(HANDOFF_SECTOR_SIGNOFF),$(HANDOFF_SECTOR_RESULTS),$(HANDOFF_SECTOR))
-	cp constraints/trg_sector_func.sdc constraints/trg_sector_shift.sdc $(HANDOFF_SECTOR)
+	for mode in func shift; do \
+	  HANDOFF_LIBS="$(HANDOFF_SLOW_LIBS)" HANDOFF_ODB=$(HANDOFF_SECTOR_RESULTS)/6_final.odb \
+	  HANDOFF_SDC_IN=$(CURDIR)/constraints/trg_sector_$$mode.sdc HANDOFF_SDC_OUT=$(HANDOFF_SECTOR)/trg_sector_$$mode.sdc \
+	    openroad -no_init -no_splash -exit $(CURDIR)/flow/handoff_sdc.tcl > $(HANDOFF_SECTOR_WORK)/sdc_$$mode.log 2>&1 \
+	    || { cat $(HANDOFF_SECTOR_WORK)/sdc_$$mode.log; exit 1; }; \
+	done
 	rm -rf $(HANDOFF_DIR)/trg_sector
 	mv $(HANDOFF_SECTOR) $(HANDOFF_DIR)/trg_sector
 
@@ -167,6 +174,12 @@ handoff-top: handoff-sector $(addprefix $(HANDOFF_TOP_RESULTS)/6_final.,odb sdc 
 	    > $(HANDOFF_TOP_WORK)/views_$$corner.log 2>&1 \
 	    || { cat $(HANDOFF_TOP_WORK)/views_$$corner.log; exit 1; }; \
 	done
-	cp constraints/trg_top_func.sdc constraints/trg_top_shift.sdc $(HANDOFF_TOP)
+	for mode in func shift; do \
+	  HANDOFF_LIBS="$(HANDOFF_SLOW_LIBS) $(HANDOFF_DIR)/trg_sector/trg_sector_slow.lib" \
+	  HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb \
+	  HANDOFF_SDC_IN=$(CURDIR)/constraints/trg_top_$$mode.sdc HANDOFF_SDC_OUT=$(HANDOFF_TOP)/trg_top_$$mode.sdc \
+	    openroad -no_init -no_splash -exit $(CURDIR)/flow/handoff_sdc.tcl > $(HANDOFF_TOP_WORK)/sdc_$$mode.log 2>&1 \
+	    || { cat $(HANDOFF_TOP_WORK)/sdc_$$mode.log; exit 1; }; \
+	done
 	rm -rf $(HANDOFF_DIR)/trg_top
 	mv $(HANDOFF_TOP) $(HANDOFF_DIR)/trg_top
