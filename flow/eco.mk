@@ -40,15 +40,15 @@ eco-synth: eco-sources
 	cp $(ECO_SECTOR_WORK)/results/1_2_yosys.v $(ECO_SECTOR_WORK)/results/1_synth.v
 
 # ECO LAYOUT
-# The changed cones are copied into the frozen routed database and only the nets whose pins changed
-# are routed again (ECO_REROUTE=all routes every signal net again). The result is written as the
-# fill stage of its own work folder, where the flow's final report and GDS merge finish it like any
-# partition. A rehearsal sets ECO_FROZEN_ODB and ECO_LAYOUT_WORK to a copy elsewhere.
+# The changed cones are copied into the frozen routed database, and every signal net is routed
+# again around the locked old cells (ECO_REROUTE=changed routes only the nets whose pins changed).
+# The result is written as the fill stage of its own work folder, where the flow's final report
+# and GDS merge finish it like any partition. A rehearsal sets ECO_FROZEN_ODB and ECO_LAYOUT_WORK to a copy elsewhere.
 ECO_THREADS := 4
 ECO_FROZEN_ODB ?= $(CURDIR)/build/trg_sector/results/6_final.odb
 ECO_LAYOUT_WORK ?= $(ECO_SECTOR_WORK)
 ECO_SYNTH_NETLIST ?= $(ECO_SECTOR_WORK)/results/1_synth.v
-ECO_REROUTE ?= changed
+ECO_REROUTE ?= all
 ECO_DENSITY ?= 0.30
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/trg_sector/config.mk \

@@ -19,8 +19,8 @@ gds = "$eco_work/results/6_final.gds"
 # its clock tree keeps its buffers and places. The exceptions are the old seed tally gates with the
 # repair buffers and antenna diodes on their nets, which the ECO removes once they drive nothing
 # (378 on the rehearsal), and the 48 new `supported` flops, which are new sinks of old clock leaves.
-# Metal is not kept: the nets whose pins changed are routed again, and the detailed router moves old
-# wires where a new pin needs the track.
+# Metal is not kept: every signal and clock net is routed again around the locked old cells, because
+# routing only the changed nets over the frozen wires did not converge.
 [frozen]
 start = "$frozen"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

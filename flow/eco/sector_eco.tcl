@@ -97,15 +97,18 @@ foreach name [dict keys $::touched_nets] {
 # ROUTING SETTINGS
 # The incremental route starts before the new cells exist, so that every new connection marks its
 # net for global routing. It reads the frozen wires as used tracks, where the changed nets
-# overflowed, and its congestion loop then ripped up 3,000 to 4,700 untouched nets and destroyed
-# their wires. -allow_congestion skips that loop, so only the changed nets get new guides and the
-# detailed router sorts out their overflow.
+# overflow. Its congestion loop then rips up untouched nets nearby (4,700 in the rehearsal), and the
+# detailed router ended its first pass at 69,237 violations (eco-sector-2). -allow_congestion skips
+# that loop, so only the changed nets get new guides and the detailed router sorts out their
+# overflow. ECO_REROUTE=all routes every net again from a fresh global route instead.
 set_global_routing_layer_adjustment met1 0.55
 set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
 set_routing_layers -signal met1-met4 -clock met3-met4
-global_route -start_incremental -allow_congestion
+if {$::env(ECO_REROUTE) ne "all"} {
+    global_route -start_incremental -allow_congestion
+}
 
 # NEW REGISTERS
 set scan_enable [$block findNet scan_en]
@@ -187,6 +190,15 @@ foreach net [$block getNets] {
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# TIMING AT PLACEMENT
+# The paths through the change had 3.5 ns of setup slack here and 1.9 ns at global route
+# (eco-sector-2), so the new cones need no setup repair. A setup repair held to the new cells found
+# nothing to do on them and gave up on 3,487 frozen endpoints, whose slack on placement estimates
+# ignores the frozen wires, so it is not run.
+estimate_parasitics -placement
+utl::info FLW 960 [format "Paths through the change after placement: setup %.3f ns, hold %.3f ns." \
+    [::eco_slack max] [::eco_slack min]]
 foreach object $held {
     $object setDoNotTouch 0
 }
@@ -197,8 +209,13 @@ utl::info FLW 955 "Electrical repair: $repair_buffers buffers added."
 # LEGALIZATION
 # New cells get their supplies before routing. Without them the router took each rail over a new
 # cell for a short that it could not repair, and ended its first pass at over 20,000 violations.
+# Met1 shorts were most of the violations of eco-sector-1, where new gates abutted old ones, so
+# every new cell keeps two sites free on either side.
 global_connect
 source $::env(SECTOR_FLOW)/padding.tcl
+set_placement_padding -instances [lmap inst [concat $new_cells $new_registers] {
+    sta::find_instance [$inst getName]
+}] -left 2 -right 2
 detailed_placement
 check_placement -verbose
 
@@ -224,20 +241,13 @@ foreach inst $new_registers {
 source $::env(ECO_FLOW)/scan_insert.tcl
 
 # ROUTING
-# Only nets whose pins changed are routed again, and the detailed router moves old wires where a
-# new pin needs the track. Destroying every old net with wiring over a new cell as well (1,658
-# nets and 262 mm, a quarter of the partition's wiring) left it 49,578 violations after a first
-# pass of 28 minutes.
-foreach name [dict keys $::touched_nets] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental -allow_congestion
-
-# The other wires go only after the incremental route, which otherwise routes every net again and
-# stops on congestion (GRT-0232).
+# Every signal and clock net is routed again from a fresh global route, around the locked old
+# cells and their clock tree. Routing only the changed nets over the frozen wires had not converged
+# after ten passes and an hour (1,025 violations, eco-sector-1), padding the new cells changed
+# little (eco-sector-5), and both letting the incremental route rip up more nets (eco-sector-2)
+# and keeping its guides for a full reroute (eco-sector-3) made the first pass worse. The global
+# route skips antenna repair, which crashed in this session (eco-sector-4); the detailed route's
+# repair below covers it. ECO_REROUTE=changed keeps the incremental method.
 if {$::env(ECO_REROUTE) eq "all"} {
     foreach net [$block getNets] {
         if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
@@ -245,6 +255,16 @@ if {$::env(ECO_REROUTE) eq "all"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+    pin_access
+    global_route -congestion_iterations 30 -allow_congestion -verbose
+} else {
+    foreach name [dict keys $::touched_nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -allow_congestion
 }
 
 # TIMING
@@ -260,6 +280,7 @@ utl::info FLW 954 [format "Paths through the change after global routing: setup 
     $setup_slack $hold_slack]
 
 # DETAILED ROUTE
+write_db $::env(ECO_WORK)/eco_global_route.odb
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_arguments
