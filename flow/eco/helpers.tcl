@@ -286,3 +286,41 @@ proc ::eco_slack {min_max} {
     }
     return $worst
 }
+
+# A diode beside each gate pin that check_antennas reports, on the pin's net. The net loses its
+# wires, and the caller legalizes the diodes and routes the nets again. Returns the nets.
+proc ::add_antenna_diodes {block report} {
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    set net_name ""
+    set pin ""
+    set pins {}
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^Net: (\S+)} $line -> net_name]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+        } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+            dict set pins $pin $net_name
+        }
+    }
+    close $stream
+
+    set nets {}
+    dict for {pin net_name} $pins {
+        set split [string last / $pin]
+        set inst [$block findInst [::escaped [string range $pin 0 [expr {$split - 1}]]]]
+        set net [$block findNet $net_name]
+        if {$inst eq "NULL" || $net eq "NULL"} {
+            utl::error FLW 962 "Antenna report names $pin on $net_name, which is not in the database."
+        }
+        set diode [odb::dbInst_create $block $master "eco_antenna_[incr ::antenna_diode_count]"]
+        $diode setLocation {*}[$inst getLocation]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect $net
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set nets [$net getName] $net
+    }
+    return [dict values $nets]
+}

@@ -285,11 +285,26 @@ set route_arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_arguments
 
+write_db $::env(ECO_WORK)/eco_detailed_route.odb
+
 # ANTENNAS
-# Rerouted long nets can break the ratio again, so the repair runs until the check is clean.
+# repair_antennas crashed on this database, at global route and after it (eco-sector-4), so each
+# reported gate pin gets a diode by script. Only the diodes move in legalization, and their nets
+# are routed again. Rerouted long nets can break the ratio again, so this runs until the check is
+# clean.
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    repair_antennas
+while {[check_antennas -report_file $::env(ECO_WORK)/antennas_$rounds.log] && $rounds < 3} {
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    global_route -start_incremental -allow_congestion
+    set antenna_nets [::add_antenna_diodes $block $::env(ECO_WORK)/antennas_$rounds.log]
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -allow_congestion
+    utl::info FLW 963 "Antenna round $rounds: diodes on [llength $antenna_nets] nets."
     detailed_route {*}$route_arguments
     incr rounds
 }
