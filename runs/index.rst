@@ -355,6 +355,17 @@ threads, the count that the Makefile fixes. The earlier runs used 6 to 8, and
      - 0
      - 0
      - 131,984 um2 of top cells
+   * - ``make-signoff-5``
+     - 051e345
+     - 8
+     - both
+     - sign-off, SIGNOFF PASS at both levels, every own check passes
+     - +0.108 / +0.516
+     - n/a
+     - +0.039 / +0.080
+     - 0
+     - 0
+     - 131,984 um2 of top cells
    * - ``eco-sector-1``
      - 0674dbf
      - 4
@@ -377,6 +388,6 @@ Records:
 * ``top-cts-1`` to ``top-cts-5``: top_clock_tree.rst
 * ``top-route-1`` to ``top-route-5``, ``signoff-top-1`` to ``signoff-top-5``, ``top-route-6``, ``top-route-7``, ``top-strip-1``, ``top-strip-2``, ``top-place-6`` to ``top-place-8``: top_signoff.rst
 * ``flat-1``, ``flat-2``: flat_timing.rst
-* ``make-signoff-1`` to ``make-signoff-4``, ``route-repair-1``, ``eco-sector-1``: make_signoff.rst
+* ``make-signoff-1`` to ``make-signoff-5``, ``route-repair-1``, ``eco-sector-1``: make_signoff.rst
 * ``top-cts-6``: top_clock_tree.rst
 * ``mutants-top-1``, ``mutants-top-2``: top_mutants.rst

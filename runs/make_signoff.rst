@@ -250,6 +250,64 @@ could not place 35 of the 48 new flops in a scan chain (FLW-0972). The stage was
 reworked in 0674dbf.
 
 
+Run ``make-signoff-5``: ``make signoff`` in a fresh clone of commit 051e345,
+with an empty ``build/`` and 8 threads on every level. The frozen levels and
+every own check ran at that commit. Before the late change's steps began, the
+checkout was moved forward to commit ec90873, whose changes touch only the ECO
+scripts, the hand-off and the documents, so the stage hashes of both frozen
+levels were those of 051e345.
+
+.. code-block:: text
+
+   step                 status   minutes
+   sector-synth         PASS           0
+   sector-floorplan     PASS           0
+   sector-place         PASS           2
+   sector-cts           PASS           1
+   sector-route         PASS          49
+   sector-final         PASS           1
+   sector-abstract      PASS           0
+   top-synth            PASS           0
+   top-floorplan        PASS           0
+   top-place            PASS           3
+   top-cts              PASS           1
+   top-route            PASS          30
+   top-final            PASS           1
+   signoff-sector       PASS           9
+   signoff-top          PASS          13
+   scan-shift-sector    PASS           0
+   scan-shift-top       PASS           2
+   xcheck               PASS           0
+   check-scan-inputs    PASS           0
+   check-floorplan      PASS           0
+   flat-timing          PASS           7
+   check-routed         PASS           0
+   check-ir-split       PASS           0
+
+Both levels repeated the layouts of ``make-signoff-4`` exactly (same areas,
+wire length, slack and flat-timing table), and both passed ``signoff``:
+
+.. code-block:: text
+
+   SIGNOFF PASS trg_sector: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS trg_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The worst paths of each level, from the slack check of each run:
+
+.. code-block:: text
+
+   trg_sector  setup func ss  +0.108 ns  hot_threshold[2] -> u_neighbor/hot[3]$_DFF_P_/D
+   trg_sector  hold  func ff  +0.039 ns  u_window/ringh_out[51]$_DFF_P_/Q -> ringh_out[51]
+   trg_sector  hold  func ff  +0.069 ns  u_sector_in/code_q[43]$_DFF_P_/Q -> u_sector_in/hit_patch[33]$_DFF_P_/D
+   trg_top     setup func ss  +0.516 ns  u_sector0/scan_out[2] -> scan_out[0]
+   trg_top     setup func ss  +0.560 ns  hit_valid[6] -> u_link_in.u_chan_gate.u_gate/GATE
+   trg_top     hold  func ff  +0.080 ns  hit_chan[55] -> u_link_in.lane_chan[55]$_DFF_P_/D
+
+The partition's routed database of this run is the frozen database of the late
+change. It is byte for byte the one of ``make-signoff-4`` and of the ECO
+rehearsals below.
+
+
 Partition ECO rehearsal
 =======================
 

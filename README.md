@@ -12,21 +12,19 @@ hits. Two SRAMs keep the last 1,024 trigger words, frozen on an accepted word an
 The routed partition is in `runs/trg_sector_routed.png`, the global-route congestion map of the top in
 `runs/trg_top_congestion.png`.
 
-The design is **not signed off**. `make signoff` on a clean checkout of commit 3a1d365 (run `make-signoff-4`)
-built both levels to GDS and ran every check of the frozen design. The partition passes `signoff` (SIGNOFF
-PASS, 29 checks). The top passes 30 of its 31 checks, and every own script passes: scan shift of every
-chain, the four-state check, the scan input check, the floorplan and routed-layout checks, flat timing in
-both modes at ss and ff, and the IR split. The one failure is the crossings check, which took `scan_in` for
-an asynchronous input once its setup was dropped in functional mode. Commit 39eed10 lists that crossing
-with its reason, and `signoff run --only crossings` on the databases of `make-signoff-4` then passes. A
-clean `make signoff` of that commit has not been run yet, so `signoff/pending` is empty but no run has
-given SIGNOFF PASS at the top. The partition's routed database from that build is the frozen database of
-the late change. The RTL is frozen at commit 00d3703, with one change under the freeze for revision 2 of
-the plan: `fab_rst_n` reaches the fabric flops directly, because a transfer in the first cycles after the
-bus reset was lost. The late change (ECO) is written as patches in `eco/` and passes bench, coverage and
-mutants on the patched copy. Its partition stage now routes only the changed nets, and its rehearsal
-converges but has not yet routed clean, so the ECO levels, the hand-off of the ECO'd design and release
-1.0 are still open.
+The frozen design is signed off at both levels. `make signoff` on a clean clone of commit 051e345 (run
+`make-signoff-5`, 8 threads) built both levels to GDS, and `signoff` gave SIGNOFF PASS for the partition (29
+checks) and for the top (31 checks). Every own script passed in the same run: scan shift of every chain of
+both levels, the four-state check, the scan input check, the floorplan and routed-layout checks, flat timing
+in both modes at ss and ff, and the IR split. `signoff/pending` is empty. The partition's routed database of
+that build is the frozen database of the late change. The RTL is frozen at commit 00d3703, with one change
+under the freeze for revision 2 of the plan: `fab_rst_n` reaches the fabric flops directly, because a
+transfer in the first cycles after the bus reset was lost.
+
+The late change (ECO) is written as patches in `eco/` and passes bench, coverage and mutants on the patched
+copy. Its partition stage routes every net again around the locked old cells, because routing only the
+changed nets did not converge. The ECO levels, the hand-off of the ECO'd design and release 1.0 are still
+open.
 
 ## Targets and results
 
@@ -35,28 +33,28 @@ those of `runs/index.rst`.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| trigger clock | 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.35 ns | partition +0.108 ns; top +0.516 ns | `make-signoff-4`, 3a1d365 |
-| hold | at ff, 0.05 ns | partition +0.039 ns; top +0.080 ns | `make-signoff-4`, 3a1d365 |
+| trigger clock | 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.35 ns | partition +0.108 ns; top +0.516 ns | `make-signoff-5`, 051e345 |
+| hold | at ff, 0.05 ns | partition +0.039 ns; top +0.080 ns | `make-signoff-5`, 051e345 |
 | fabric clock | 50 MHz, asynchronous | met in both modes at every corner, crossings pass | `signoff-top-6` |
 | throughput | 8 hits and 1 word a clock | 8 hits, 1 word a clock | bench `test=workload`, both levels |
 | latency | at most 18 clocks | 17 clocks | bench `test=workload` |
-| testbench | all runs pass, coverage 90% | top 16 of 16 runs, 100% lines, 99.2% branches; partition 15 of 15 | `make-signoff-4` |
+| testbench | all runs pass, coverage 90% | top 16 of 16 runs, 100% lines, 99.2% branches; partition 15 of 15 | `make-signoff-5` |
 | partition outline | 1.25:1, 52% starting utilization, 433,300 to 437,700 um2 | 737.84 x 590.24 um (435,503 um2, 1.2501:1), 52.0%, 60.5% routed | `sector-route-5`, e3c55d3 |
 | partition pins | top-facing groups on the north half of the W edge | 126 pins from 5 um above the middle of the W edge, checked in CI | `check-floorplan-sector` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `make-signoff-4`, 3a1d365 |
-| top routing | met1 to met5, power on met4 and met5 | 0 violations, DRC and LVS clean, 0 antenna nets | `make-signoff-4` |
-| top sign-off | SIGNOFF PASS | 30 of 31 checks pass; crossings failed on `scan_in`, listed in 39eed10 and passing with `--only crossings` on the same databases | `make-signoff-4`, 3a1d365 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `make-signoff-5`, 051e345 |
+| top routing | met1 to met5, power on met4 and met5 | 0 violations, DRC and LVS clean, 0 antenna nets | `make-signoff-5` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | `make-signoff-5`, 051e345 |
 | long nets | buffered in the side strips and band B | 260 nets and 1 scan exit through 1,621 repeaters; no wire over the array but the ring and polar exchange | `top-route-8` |
 | band B | channels sized from the net count and global route | 110 um channels; 369 and 265 nets at the cuts; no overflow | `top-route-8`, `runs/trg_top_congestion.png` |
 | channels | at most 40 um | 39.56 um and 38.08 um, no cell | `check-floorplan-top` |
 | keep-out | 150 x 150 um at 40% from east, 35% from south | 1197.91 to 1347.91 by 781.80 to 931.80 um on a 2121.52 x 2448.00 um die | `check-floorplan-top` |
-| scan | mux-D, chains shift at both levels | partition 4 chains of 879; top chains of 7 partition chains and 1,040 top flops; every scan input reaches only scan data pins | `make-signoff-4` |
-| static IR drop | 3% per rail (1.5% top, 1.5% partition) | VDD: top 0.044% plus partition 0.030%; VSS: 0.048% plus 0.052% | `make-signoff-4`, 3a1d365 |
-| flat timing | both levels with extracted parasitics | PASS: setup +0.401 ns, hold +0.086 ns; across the boundary +0.495 and +0.502 ns; partitions 0.209 ns apart at ss | `make-signoff-4`, 3a1d365 |
-| cells | 82,000 estimated | 4 x 29,219 + 9,183 = 126,059 after synthesis, window depth 6 | `make-signoff-4` |
+| scan | mux-D, chains shift at both levels | partition 4 chains of 879; top chains of 7 partition chains and 1,040 top flops; every scan input reaches only scan data pins | `make-signoff-5` |
+| static IR drop | 3% per rail (1.5% top, 1.5% partition) | VDD: top 0.044% plus partition 0.030%; VSS: 0.048% plus 0.052% | `make-signoff-5`, 051e345 |
+| flat timing | both levels with extracted parasitics | PASS: setup +0.401 ns, hold +0.086 ns; across the boundary +0.495 and +0.502 ns; partitions 0.209 ns apart at ss | `make-signoff-5`, 051e345 |
+| cells | 82,000 estimated | 4 x 29,219 + 9,183 = 126,059 after synthesis, window depth 6 | `make-signoff-5` |
 
 The IR figures feed each supply at every top-level strap, because the chip's bump plan is not given. The
-power figure of the workload is 176.9 mW at typical with 6 mW for each SRAM (`make-signoff-4`).
+power figure of the workload is 176.9 mW at typical with 6 mW for each SRAM (`make-signoff-5`).
 
 ## Layout of the repository
 
