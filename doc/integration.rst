@@ -41,6 +41,10 @@ a session that loads its corner alone.
      - ``func`` and ``shift``
      - ``func`` and ``shift``, with the partition port budgets
 
+The SDC of each mode is written from the routed database of its level. Its
+port budgets count from a register clock pin near the mean clock arrival
+(``-reference_pin``), so the file needs no other script.
+
 The SRAMs have a typical Liberty view only. Sign-off derates them by 10%, and
 all timing and power figures that rest on them, the Liberty views of the top
 included, are estimates.

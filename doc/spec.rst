@@ -815,23 +815,31 @@ scan would start placement near 59% instead, because scan replacement adds
 6.26 um2 per flop. Taps, tree and repair then add 7 to 10 points, which must
 leave the routed partition under about 68%.
 
-The first estimate, to be replaced by the figures that the partition floorplan
-step reports from the first synthesis:
+The first estimate, made before the first synthesis, and the partition as
+built (run ``make-signoff-5``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 30 30
 
    * - figure
      - first estimate
+     - built
    * - flops
      - about 4,400
+     - 3,516
    * - cell area after scan
      - 238,000 um2
-   * - core area at 52%
-     - 457,000 um2
+     - 52.00% of the core
+   * - core area
+     - 457,000 um2 at 52%
+     - 421,079 um2 (726.80 x 579.36 um)
    * - outline at 1.25:1
      - about 756 x 605 um
+     - 737.84 x 590.24 um
+   * - routed utilization
+     - under about 68%
+     - 60.5%
 
 We keep whitespace near ``trg_neighbor`` and ``trg_classify``, and spare cells
 are placed after global placement, for the late change.
