@@ -337,6 +337,62 @@ trials, and have not been tried in a detailed route. Setup through the change
 reads -0.27 ns at global route, at ``supported[24]`` and ``seed_tally[8]``.
 
 
+Partition ECO routing
+=====================
+
+Five more runs of ``make eco-sector-layout`` on the same frozen database tested
+how to route the change. They ran from working copies between commits 051e345
+and 0f96bee, whose stage script was then committed as ``eco-sector-6`` ran.
+``eco-sector-3`` and ``eco-sector-5`` used 3 threads and the others 4. Each began from the same
+placed change: 48 flops and 1,126 gates, 8 of them on spares, 20 slew repair
+buffers, 378 dead gates removed, and chains of 891 flops. The new cells lie all
+over the partition (about 20 to 35 in each eighth of the core), because the
+``supported`` cones read window counts from every part of ``trg_neighbor``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - run
+     - method
+     - detailed route
+   * - ``eco-sector-1``
+     - changed nets only (1,901), incremental global route with
+       ``-allow_congestion``
+     - 16,093, 7,691, 7,015, 4,442 ... 1,025 at the tenth pass after an hour
+   * - ``eco-sector-2``
+     - changed nets, incremental global route with its congestion loop, which
+       ripped up 4,700 more nets and ended with no overflow
+     - 69,237 after the first pass (27 minutes), stopped
+   * - ``eco-sector-3``
+     - as ``eco-sector-2``, then every wire destroyed, guides kept
+     - 49,000 at 80% of the first pass, stopped
+   * - ``eco-sector-5``
+     - as ``eco-sector-1``, new cells padded by two sites
+     - 15,253, 6,782, 6,032, 3,494, 2,611, stopped at the fifth pass
+   * - ``eco-sector-4``
+     - every wire destroyed, fresh global route (overflow 215 on 296,014
+       edges), then the flow's antenna repair
+     - ``repair_antennas`` crashed (signal 11 in ``RepairAntennas::setDiodeLoc``)
+   * - ``eco-sector-6``
+     - as ``eco-sector-4`` without the antenna repair at global route
+     - 24,944, 15,729, 14,447, 7,738, 3,916, 2,811, 1,868, 1,360, 1,091 ...
+
+The frozen partition's own route went 18,266, 10,797, 10,393, 3,654, 1,619,
+596 and reached 0 at the seventeenth pass. Routing the changed nets alone over
+the frozen wires converges, but slowly, and letting more nets move made the
+first pass worse, while a fresh route of every net follows the frozen route's
+pattern at about twice its count. The stage now routes every net again. A
+standalone session on the database of ``eco-sector-5`` repeated the crash of
+``repair_antennas`` after a fresh global route, with and without
+``-diode_only``, so the stage places antenna diodes by script (a diode beside
+each gate pin that ``check_antennas`` reports, legalized with every other cell
+locked, its net routed again). The script was seen to stop on a report that
+names a pin that is not in the database. Setup through the change reads +1.18
+ns at global route after the fresh route, against -0.27 to -0.47 ns with
+``-allow_congestion``, whose detours the incremental route had lengthened.
+
+
 Hand-off views
 ==============
 
