@@ -392,6 +392,30 @@ names a pin that is not in the database. Setup through the change reads +1.18
 ns at global route after the fresh route, against -0.27 to -0.47 ns with
 ``-allow_congestion``, whose detours the incremental route had lengthened.
 
+The fresh global route of ``eco-sector-6`` left all of its overflow in one
+column of the core, x = 368 to 460 um over its whole height, all of it
+horizontal (160 gcells, 1 or 2 tracks over each):
+
+.. code-block:: text
+
+   overflow by eighth of the core (columns west to east, rows north to south)
+      0    0    0    0   12    2    0    0
+      0    0    0    0   14    3    0    0
+      0    0    0    0   20    4    0    0
+      0    0    0    0   22    1    0    0
+      0    0    0    2   22    0    0    0
+      0    0    0    1   33    0    0    0
+      0    0    0    0   36    0    0    0
+      0    0    0    1   33    0    0    0
+
+1,330 signal nets have pins on both sides of x = 420 um, 124 of them new, and
+218 of the 1,166 new cells stand in that column. The frozen route needed extra
+global-route iterations to clear the same column, so the change pushes a cut
+that was already full. The detailed route's later passes slowed to 14 minutes
+each on that column (1,091 to 829 violations). Placing each new cell on the
+side of the cut where most of its pins are, so that fewer new nets cross it, is
+the next step that this points to, and has not been tried.
+
 
 Hand-off views
 ==============
