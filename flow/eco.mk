@@ -44,7 +44,7 @@ eco-synth: eco-sources
 # again around the locked old cells (ECO_REROUTE=changed routes only the nets whose pins changed).
 # The result is written as the fill stage of its own work folder, where the flow's final report
 # and GDS merge finish it like any partition. A rehearsal sets ECO_FROZEN_ODB and ECO_LAYOUT_WORK to a copy elsewhere.
-ECO_THREADS := 4
+ECO_THREADS := $(FLOW_THREADS)
 ECO_FROZEN_ODB ?= $(CURDIR)/build/trg_sector/results/6_final.odb
 ECO_LAYOUT_WORK ?= $(ECO_SECTOR_WORK)
 ECO_SYNTH_NETLIST ?= $(ECO_SECTOR_WORK)/results/1_synth.v
