@@ -283,6 +283,12 @@ levels were those of 051e345.
    flat-timing          PASS           7
    check-routed         PASS           0
    check-ir-split       PASS           0
+   eco-sector           FAIL          38
+
+The late change's first step was stopped by hand in its first detailed-route
+pass, because a full route of the changed partition at 4 threads would have
+run past the end of the session (``eco-sector-6`` below). Its later steps did
+not run, so this run signs off the frozen design only.
 
 Both levels repeated the layouts of ``make-signoff-4`` exactly (same areas,
 wire length, slack and flat-timing table), and both passed ``signoff``:
