@@ -382,7 +382,9 @@ over the partition (about 20 to 35 in each eighth of the core), because the
      - ``repair_antennas`` crashed (signal 11 in ``RepairAntennas::setDiodeLoc``)
    * - ``eco-sector-6``
      - as ``eco-sector-4`` without the antenna repair at global route
-     - 24,944, 15,729, 14,447, 7,738, 3,916, 2,811, 1,868, 1,360, 1,091 ...
+     - 24,944, 15,729, 14,447, 7,738, 3,916, 2,811, 1,868, 1,360, 1,091,
+       829, 412, 239, 172, 89, 31, 21, 21, 21, 20, 20, 20, stopped after
+       two hours
 
 The frozen partition's own route went 18,266, 10,797, 10,393, 3,654, 1,619,
 596 and reached 0 at the seventeenth pass. Routing the changed nets alone over
@@ -417,8 +419,11 @@ horizontal (160 gcells, 1 or 2 tracks over each):
 1,330 signal nets have pins on both sides of x = 420 um, 124 of them new, and
 218 of the 1,166 new cells stand in that column. The frozen route needed extra
 global-route iterations to clear the same column, so the change pushes a cut
-that was already full. The detailed route's later passes slowed to 14 minutes
-each on that column (1,091 to 829 violations). Placing each new cell on the
+that was already full. The detailed route's passes slowed to 14 minutes each at
+1,091 to 829 violations, then sped up again, and from the sixteenth pass on the
+count stayed at 20 or 21. The router's own iterations do not clear those, so the
+stage now stops after 25 passes (``ECO_ROUTE_ITERATIONS``) and reports what is
+left, which a scripted repair on the routed database has to take over. Placing each new cell on the
 side of the cut where most of its pins are, so that fewer new nets cross it, is
 the next step that this points to, and has not been tried.
 

@@ -280,9 +280,12 @@ utl::info FLW 954 [format "Paths through the change after global routing: setup 
     $setup_slack $hold_slack]
 
 # DETAILED ROUTE
+# A full route of the changed partition stood at 20 violations from its fifteenth pass on, with
+# passes of several minutes (eco-sector-6), so the route stops after ECO_ROUTE_ITERATIONS passes
+# and what is left is reported below.
 write_db $::env(ECO_WORK)/eco_global_route.odb
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
 detailed_route {*}$route_arguments
 
 write_db $::env(ECO_WORK)/eco_detailed_route.odb
