@@ -324,3 +324,78 @@ proc ::add_antenna_diodes {block report} {
     }
     return [dict values $nets]
 }
+
+# Violation boxes of a detailed-route report, in database units.
+proc ::violation_boxes {block report} {
+    set units [$block getDbUnitsPerMicron]
+    set boxes {}
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x1 y1 x2 y2]} {
+            lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}]
+        }
+    }
+    close $stream
+    return $boxes
+}
+
+# The cells that the change added within margin of any box. Cells of the start database are
+# named in frozen, a dict, and never returned.
+proc ::new_cells_near {block boxes margin frozen} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $frozen [$inst getName]] || [[$inst getMaster] isFiller]} continue
+        set box [$inst getBBox]
+        foreach violation $boxes {
+            lassign $violation x1 y1 x2 y2
+            if {[$box xMax] >= $x1 - $margin && [$box xMin] <= $x2 + $margin
+                && [$box yMax] >= $y1 - $margin && [$box yMin] <= $y2 + $margin} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# New cells within 5 um of a violation that the router left move one row toward the middle of the
+# core, with three free sites on either side, and their nets are routed again. Every other cell
+# stays locked. Returns the rounds run.
+proc ::fix_last_violations {block report frozen route_arguments} {
+    set violations [regexp -all -line {^violation type:} [exec cat $report]]
+    set rounds 0
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set middle [[$block getCoreArea] yCenter]
+    while {$violations > 0 && $rounds < 3} {
+        set movers [::new_cells_near $block [::violation_boxes $block $report] 5000 $frozen]
+        utl::info FLW 964 "Fix round $rounds: $violations violations, [llength $movers] new cells near them."
+        if {![llength $movers]} break
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        }
+        global_route -start_incremental -allow_congestion
+        foreach inst $movers {
+            lassign [$inst getLocation] x y
+            $inst setLocation $x [expr {$y > $middle ? $y - $row_height : $y + $row_height}]
+            $inst setPlacementStatus PLACED
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+        set_placement_padding -instances [lmap inst $movers {sta::find_instance [$inst getName]}] \
+            -left 3 -right 3
+        detailed_placement
+        check_placement -verbose
+        global_route -end_incremental -allow_congestion
+        detailed_route {*}$route_arguments
+        set violations [regexp -all -line {^violation type:} [exec cat $report]]
+        incr rounds
+    }
+    utl::info FLW 965 "After $rounds fix rounds: $violations violations."
+    return $rounds
+}

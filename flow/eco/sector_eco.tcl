@@ -290,6 +290,10 @@ detailed_route {*}$route_arguments
 
 write_db $::env(ECO_WORK)/eco_detailed_route.odb
 
+# LAST VIOLATIONS
+set fix_rounds [::fix_last_violations $block $::env(REPORTS_DIR)/eco_route_drc.rpt $frozen_status \
+    $route_arguments]
+
 # ANTENNAS
 # repair_antennas crashed on this database, at global route and after it (eco-sector-4), so each
 # reported gate pin gets a diode by script. Only the diodes move in legalization, and their nets
@@ -359,6 +363,7 @@ puts $report "cells_before $cells_before"
 puts $report "cells_after [::cell_count $block]"
 puts $report "nets_touched [dict size $::touched_nets]"
 puts $report "antenna_rounds $rounds"
+puts $report "fix_rounds $fix_rounds"
 puts $report "route_violations $violations"
 puts $report "antenna_nets $antenna_nets"
 puts $report "scan_chains $chain_lengths"
