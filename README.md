@@ -22,9 +22,13 @@ under the freeze for revision 2 of the plan: `fab_rst_n` reaches the fabric flop
 transfer in the first cycles after the bus reset was lost.
 
 The late change (ECO) is written as patches in `eco/` and passes bench, coverage and mutants on the patched
-copy. Its partition stage routes every net again around the locked old cells, because routing only the
-changed nets did not converge. The ECO levels, the hand-off of the ECO'd design and release 1.0 are still
-open.
+copy. It is **not yet signed off**, and release 1.0 is not made. The partition stage copies the changed cones
+into the frozen database and routes every net again around the locked old cells, because routing only the
+changed nets did not converge. That full route came down from 24,944 violations to 20 and stalled there
+from its sixteenth pass (`eco-sector-6`, in `runs/make_signoff.rst`), all of its global-route overflow
+lying in one column of the core that the frozen route had already filled. The stage now stops the router
+after 25 passes and moves the new cells near what is left, a step that has not run yet. The ECO levels'
+sign-off, their hand-off and the release bars are still open.
 
 ## Targets and results
 
@@ -83,10 +87,13 @@ must fail on bad inputs.
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff` on each, and then the
 project's own checks: scan shift through every chain of both levels, the four-state check, the scan input
 check (`make check-scan-inputs`), the floorplan
-and routed-layout checks, flat timing (`make flat-timing`) and the IR split (`make check-ir-split`). It
-prints a table of every step and fails unless all pass. It needs `HOME` set, because Magic in the LVS
-check of `signoff` crashes at start-up without it. `make handoff` collects GDS, LEF, Liberty at three
-corners, netlist, SPEF and SDC of both levels under `build/handoff`. The flow also runs by stage:
+and routed-layout checks, flat timing (`make flat-timing`) and the IR split (`make check-ir-split`). Then it
+makes the late change (`make eco-sector`, `make eco-sector-abstract`, `make eco-top`) and runs `signoff`
+and the same own checks on both ECO levels. It prints a table of every step and fails unless all pass. It
+needs `HOME` set, because Magic in the LVS check of `signoff` crashes at start-up without it. `make handoff`
+collects GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC of each mode of both
+levels under `build/handoff`, from the ECO'd design once it is built and from the frozen one before. The
+SDC files are written by `write_sdc` from the routed databases and stand alone. The flow also runs by stage:
 `make sector-synth` to `make sector-final`, `make sector-abstract`, then `make top-synth` to `make top-final`.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with yosys and
