@@ -309,6 +309,20 @@ The worst paths of each level, from the slack check of each run:
    trg_top     setup func ss  +0.560 ns  hit_valid[6] -> u_link_in.u_chan_gate.u_gate/GATE
    trg_top     hold  func ff  +0.080 ns  hit_chan[55] -> u_link_in.lane_chan[55]$_DFF_P_/D
 
+``signoff run --release`` on the outputs of this run (commit 07e3850, whose
+frozen levels are those of 051e345, 3 jobs) passed both levels, the record of
+figures against ``runs/signoff.csv`` included:
+
+.. code-block:: text
+
+   SIGNOFF PASS trg_sector: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS trg_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make handoff HANDOFF_DESIGN=frozen`` on the same build wrote both levels'
+views, the SDC of each mode now by ``write_sdc`` with 458 ``-reference_pin``
+budgets in the top's functional file and no ``source`` line. The views were not
+read back into another tool.
+
 The partition's routed database of this run is the frozen database of the late
 change. It is byte for byte the one of ``make-signoff-4`` and of the ECO
 rehearsals below.
@@ -423,7 +437,14 @@ that was already full. The detailed route's passes slowed to 14 minutes each at
 1,091 to 829 violations, then sped up again, and from the sixteenth pass on the
 count stayed at 20 or 21. The router's own iterations do not clear those, so the
 stage now stops after 25 passes (``ECO_ROUTE_ITERATIONS``) and reports what is
-left, which a scripted repair on the routed database has to take over. Placing each new cell on the
+left, which a scripted repair on the routed database has to take over.
+
+Run ``eco-sector-7`` repeated ``eco-sector-6`` at 8 threads with the route
+capped at 25 passes (commit 4949456, from 15:15). Its counts matched
+``eco-sector-6`` pass for pass as far as it ran (24,944, 15,729, 14,447, 7,738
+...), and its passes took about as long, so the slow part of this route does not
+gain from more threads. It had not reached the cap when the session ended, and
+the repair of the last violations (commit e011257) has not run. Placing each new cell on the
 side of the cut where most of its pins are, so that fewer new nets cross it, is
 the next step that this points to, and has not been tried.
 
