@@ -443,8 +443,14 @@ Run ``eco-sector-7`` repeated ``eco-sector-6`` at 8 threads with the route
 capped at 25 passes (commit 4949456, from 15:15). Its counts matched
 ``eco-sector-6`` pass for pass as far as it ran (24,944, 15,729, 14,447, 7,738
 ...), and its passes took about as long, so the slow part of this route does not
-gain from more threads. It had not reached the cap when the session ended, and
-the repair of the last violations (commit e011257) has not run. Placing each new cell on the
+gain from more threads. It had not reached the cap when the session ended.
+
+The repair of the last violations was tried on the frozen database with one
+gate (``u_neighbor/_18770_``) counted as new and a made-up violation on it. The
+first try stopped because the gate was locked before it moved (ODB-0359), which
+is fixed. Then the gate moved one row, its nets were routed again, and the
+router came to 0 violations in six passes (50, 41, 43, 10, 10, 0) in about five
+minutes at 6 threads. The repair has not run on the change itself. Placing each new cell on the
 side of the cut where most of its pins are, so that fewer new nets cross it, is
 the next step that this points to, and has not been tried.
 

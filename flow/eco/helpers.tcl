@@ -378,8 +378,8 @@ proc ::fix_last_violations {block report frozen route_arguments} {
         global_route -start_incremental -allow_congestion
         foreach inst $movers {
             lassign [$inst getLocation] x y
-            $inst setLocation $x [expr {$y > $middle ? $y - $row_height : $y + $row_height}]
             $inst setPlacementStatus PLACED
+            $inst setLocation $x [expr {$y > $middle ? $y - $row_height : $y + $row_height}]
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
