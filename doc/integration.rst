@@ -99,7 +99,7 @@ Clocks and resets
 
 The ``trig_clk`` tree has a placed trunk to the four partition clock pins and
 delay cells ahead of the top's own tree, so that the top's registers meet the
-partitions' internal insertion delay. Flat timing of ``make-signoff-4`` gave
+partitions' internal insertion delay. Flat timing of ``make-signoff-5`` gave
 these arrivals at the registers, in ns. They rest on the SRAMs' typical view,
 so they are estimates.
 
@@ -169,7 +169,7 @@ Static IR drop is limited to 3% per rail inside the block, shared as 1.5% from
 the top's pins to the partition pins and SRAM rings, and 1.5% inside the
 partitions. The analysis takes 6 mW for each SRAM and feeds each rail at every
 top-level strap, because the chip's bump plan is not given. In run
-``make-signoff-4`` the drop was 0.044% in the top plus 0.030% in the
+``make-signoff-5`` the drop was 0.044% in the top plus 0.030% in the
 partitions on ``VDD``, and 0.048% plus 0.052% on ``VSS``. The workload drew
 176.9 mW at typical. The chip grid's own drop up to the block's pins comes on
 top of the 3%.

@@ -1026,7 +1026,7 @@ table of the interface description gives every budget, and
   paths.
 
 In ``shift`` the other ports have 20 ns and 0 ns. Flat timing of both levels
-times the real paths across the boundary. In run ``make-signoff-4`` they had
+times the real paths across the boundary. In run ``make-signoff-5`` they had
 +0.495 ns of setup at ss and +0.502 ns of hold at ff, and the partitions' mean
 clock arrivals lay 0.209 ns apart at ss and 0.073 ns at ff, within the 0.3 ns
 that the hold split covers.

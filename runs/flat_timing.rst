@@ -116,4 +116,5 @@ a typical view only, so these figures are estimates.
 The western partitions (``u_sector0`` and ``u_sector3``) lie 0.209 ns after the
 eastern ones at ss. The trunk was balanced on placement parasitics, and the
 western tap also drives the branch to the north strip. Every path across the
-boundary still meets its target.
+boundary still meets its target. ``make-signoff-5`` repeated this table and
+the insertion delays exactly.
