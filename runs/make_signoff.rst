@@ -441,9 +441,11 @@ left, which a scripted repair on the routed database has to take over.
 
 Run ``eco-sector-7`` repeated ``eco-sector-6`` at 8 threads with the route
 capped at 25 passes (commit 4949456, from 15:15). Its counts matched
-``eco-sector-6`` pass for pass as far as it ran (24,944, 15,729, 14,447, 7,738
-...), and its passes took about as long, so the slow part of this route does not
-gain from more threads. It had not reached the cap when the session ended.
+``eco-sector-6`` pass for pass as far as it ran (24,944, 15,729, 14,447, 7,738,
+3,916, 2,811, 1,868, 1,360, 1,091, 829, 412, 239, 172), and its passes took
+about as long, so the slow part of this route does not gain from more threads.
+It was stopped at 17:20, before the cap, so the capped stage has not run to its
+end.
 
 The repair of the last violations was tried on the frozen database with one
 gate (``u_neighbor/_18770_``) counted as new and a made-up violation on it. The
