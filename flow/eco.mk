@@ -26,8 +26,11 @@ eco-sources:
 # figures and the fan-in cones that the ECO copies into the routed database.
 ECO_SECTOR_WORK ?= $(ECO_WORK)/trg_sector
 
-.PHONY: eco-synth
+.PHONY: eco-synth eco-synth-netlist
 eco-synth: eco-sources
+	$(MAKE) --no-print-directory eco-synth-netlist
+
+eco-synth-netlist:
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	  DESIGN_CONFIG=$(ECO_SOURCES)/flow/trg_sector/config.mk \
 	  WORK_HOME=$(ECO_SECTOR_WORK) \
@@ -60,9 +63,27 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   OBJECTS_DIR=$(ECO_LAYOUT_WORK)/objects \
   NUM_CORES=$(ECO_THREADS)
 
+# The partition's change (synthesis, layout and finish) runs again only when the content of its
+# inputs changes: the frozen stages, the patches, the partition's sources and flow, and the ECO
+# scripts and settings. The patched copy of the sources is written every time, since the sign-off
+# configurations and the checks read it.
+ECO_STAMPS := $(ECO_WORK)/stamps
+ECO_SECTOR_INPUTS := $(ECO_PATCHES) $(SECTOR_RTL) designs/trg_sector.json \
+  $(sort $(filter-out %/image.tcl %/ci_check.tcl %/ci_grid.tcl, \
+    $(wildcard constraints/trg_sector_*.sdc $(SECTOR_FLOW)/*))) \
+  $(addprefix flow/eco/,cones.py helpers.tcl scan_insert.tcl sector_eco.tcl)
+ECO_SECTOR_HASH := $(shell (echo $(SECTOR_FINAL_HASH) $(ECO_THREADS) $(ECO_REROUTE) $(ECO_DENSITY) \
+  $(ECO_ROUTE_ITERATIONS); cat $(ECO_SECTOR_INPUTS)) | sha256sum | cut -c1-16)
+
 .PHONY: eco-sector eco-sector-layout eco-sector-final
-eco-sector: eco-synth
-	$(MAKE) --no-print-directory eco-sector-layout eco-sector-final
+eco-sector: eco-sources
+	$(MAKE) --no-print-directory $(ECO_STAMPS)/sector-$(ECO_SECTOR_HASH)
+
+$(ECO_STAMPS)/sector-%:
+	mkdir -p $(ECO_STAMPS)
+	rm -f $(ECO_STAMPS)/*
+	$(MAKE) --no-print-directory eco-synth-netlist eco-sector-layout eco-sector-final
+	touch $@
 
 # The frozen database is a prerequisite without a rule, so a missing one stops make here and no
 # flow is started to build it.

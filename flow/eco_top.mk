@@ -14,7 +14,7 @@ ECO_TOP_SETUP_TARGET ?= 0.0
 ECO_TOP_HOLD_TARGET ?= 0.0
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_TOP_THREADS) -exit
 
-.PHONY: eco-sector-abstract eco-top
+.PHONY: eco-sector-abstract eco-top eco-top-run
 
 # PARTITION VIEWS
 # Liberty of each corner in a session of its own and the abstract, as for the frozen partition,
@@ -71,7 +71,23 @@ eco_top_check = for run in func:slow shift:slow func:fast shift:fast; do \
 # The closed top is copied first, since a flow run may write it again meanwhile.
 ECO_TOP_COPY = $(ECO_TOP_WORK)/objects/start.odb
 
-eco-top: $(ECO_TOP_START) $(dir $(ECO_TOP_START))1_synth.v $(ECO_SECTOR_VIEWS)/trg_sector_slow.lib \
+# The top's ECO runs again only when the content of its inputs changes: the partition's change, the
+# closed top's stages, the top's constraints and flow, the view scripts and the ECO scripts.
+ECO_TOP_INPUTS := $(sort $(filter-out %/image.tcl %/image.py %/congestion_image.tcl %/congestion_view.tcl, \
+  $(wildcard constraints/trg_top_*.sdc $(TOP_FLOW)/*))) $(SECTOR_FLOW)/abstract.tcl \
+  $(addprefix flow/eco/,helpers.tcl top_check.tcl top_eco.tcl top_procs.tcl)
+ECO_TOP_HASH := $(shell (echo $(ECO_SECTOR_HASH) $(TOP_FINAL_HASH) $(ECO_TOP_THREADS) $(ECO_TOP_SETUP_TARGET) \
+  $(ECO_TOP_HOLD_TARGET); cat $(ECO_TOP_INPUTS)) | sha256sum | cut -c1-16)
+
+eco-top: $(ECO_STAMPS)/top-$(ECO_TOP_HASH)
+
+$(ECO_STAMPS)/top-%:
+	mkdir -p $(ECO_STAMPS)
+	rm -f $(ECO_STAMPS)/top-*
+	$(MAKE) --no-print-directory eco-top-run
+	touch $@
+
+eco-top-run: $(ECO_TOP_START) $(dir $(ECO_TOP_START))1_synth.v $(ECO_SECTOR_VIEWS)/trg_sector_slow.lib \
   $(ECO_SECTOR_VIEWS)/trg_sector_fast.lib $(ECO_KIT)/trg_sector.lef $(ECO_SECTOR_RESULTS)/6_final.gds
 	rm -rf $(ECO_TOP_WORK)
 	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_WORK)/check $(ECO_TOP_WORK)/logs $(ECO_TOP_WORK)/reports $(ECO_TOP_WORK)/objects
