@@ -63,27 +63,43 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   OBJECTS_DIR=$(ECO_LAYOUT_WORK)/objects \
   NUM_CORES=$(ECO_THREADS)
 
-# The partition's change (synthesis, layout and finish) runs again only when the content of its
-# inputs changes: the frozen stages, the patches, the partition's sources and flow, and the ECO
-# scripts and settings. The patched copy of the sources is written every time, since the sign-off
-# configurations and the checks read it.
+# The partition's change runs again only when the content of its inputs changes: the frozen
+# stages, the patches, the partition's sources and flow, and the ECO scripts and settings. It has two
+# stamped stages. The route (synthesis, cones, placement and the capped detailed route) writes a
+# database that the finish (repair of the last violations, antennas, fill, report and GDS) starts
+# from, so that a change to the finish does not route the partition again. The patched copy of the
+# sources is written every time, since the sign-off configurations and the checks read it.
 ECO_STAMPS := $(ECO_WORK)/stamps
-ECO_SECTOR_INPUTS := $(ECO_PATCHES) $(SECTOR_RTL) designs/trg_sector.json \
+ECO_ROUTE_INPUTS := $(ECO_PATCHES) $(SECTOR_RTL) designs/trg_sector.json \
   $(sort $(filter-out %/image.tcl %/ci_check.tcl %/ci_grid.tcl, \
     $(wildcard constraints/trg_sector_*.sdc $(SECTOR_FLOW)/*))) \
   $(addprefix flow/eco/,cones.py helpers.tcl scan_insert.tcl sector_eco.tcl)
-ECO_SECTOR_HASH := $(shell (echo $(SECTOR_FINAL_HASH) $(ECO_THREADS) $(ECO_REROUTE) $(ECO_DENSITY) \
-  $(ECO_ROUTE_ITERATIONS); cat $(ECO_SECTOR_INPUTS)) | sha256sum | cut -c1-16)
+ECO_ROUTE_HASH := $(shell (echo $(SECTOR_FINAL_HASH) $(ECO_THREADS) $(ECO_REROUTE) $(ECO_DENSITY) \
+  $(ECO_ROUTE_ITERATIONS); cat $(ECO_ROUTE_INPUTS)) | sha256sum | cut -c1-16)
+ECO_SECTOR_HASH := $(shell (echo $(ECO_ROUTE_HASH); cat flow/eco/finish_procs.tcl flow/eco/sector_finish.tcl) \
+  | sha256sum | cut -c1-16)
 
-.PHONY: eco-sector eco-sector-layout eco-sector-final
+.PHONY: eco-sector eco-sector-route eco-sector-layout eco-sector-finish eco-sector-final
 eco-sector: eco-sources
 	$(MAKE) --no-print-directory $(ECO_STAMPS)/sector-$(ECO_SECTOR_HASH)
 
-$(ECO_STAMPS)/sector-%:
+eco-sector-route: eco-sources
+	$(MAKE) --no-print-directory $(ECO_STAMPS)/route-$(ECO_ROUTE_HASH)
+
+$(ECO_STAMPS)/route-%:
 	mkdir -p $(ECO_STAMPS)
 	rm -f $(ECO_STAMPS)/*
-	$(MAKE) --no-print-directory eco-synth-netlist eco-sector-layout eco-sector-final
+	$(MAKE) --no-print-directory eco-synth-netlist eco-sector-layout
 	touch $@
+
+$(ECO_STAMPS)/sector-%: $(ECO_STAMPS)/route-$(ECO_ROUTE_HASH)
+	rm -f $(ECO_STAMPS)/sector-* $(ECO_STAMPS)/top-*
+	$(MAKE) --no-print-directory eco-sector-finish eco-sector-final
+	touch $@
+
+ECO_STAGE_ENV = ECO_FROZEN_ODB=$(ECO_FROZEN_ODB) ECO_SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) \
+  ECO_FLOW=$(CURDIR)/flow/eco ECO_WORK=$(ECO_LAYOUT_WORK)/eco \
+  ECO_REROUTE=$(ECO_REROUTE) ECO_DENSITY=$(ECO_DENSITY) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 
 # The frozen database is a prerequisite without a rule, so a missing one stops make here and no
 # flow is started to build it.
@@ -91,11 +107,13 @@ eco-sector-layout: $(ECO_FROZEN_ODB) $(ECO_SYNTH_NETLIST)
 	mkdir -p $(ECO_LAYOUT_WORK)/results $(ECO_LAYOUT_WORK)/logs $(ECO_LAYOUT_WORK)/reports
 	test $(ECO_SYNTH_NETLIST) -ef $(ECO_LAYOUT_WORK)/results/1_synth.v \
 	  || cp $(ECO_SYNTH_NETLIST) $(ECO_LAYOUT_WORK)/results/1_synth.v
+	rm -f $(ECO_LAYOUT_WORK)/results/6_* $(ECO_LAYOUT_WORK)/eco/eco_detailed_route.odb
+	$(ECO_STAGE_ENV) $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco/sector_eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $(ECO_LAYOUT_WORK)/eco/eco_detailed_route.odb
+
+eco-sector-finish: $(ECO_FROZEN_ODB) $(ECO_LAYOUT_WORK)/eco/eco_detailed_route.odb
 	rm -f $(ECO_LAYOUT_WORK)/results/6_*
-	ECO_FROZEN_ODB=$(ECO_FROZEN_ODB) ECO_SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) \
-	  ECO_FLOW=$(CURDIR)/flow/eco ECO_WORK=$(ECO_LAYOUT_WORK)/eco \
-	  ECO_REROUTE=$(ECO_REROUTE) ECO_DENSITY=$(ECO_DENSITY) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
-	  $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco/sector_eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(ECO_STAGE_ENV) $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco/sector_finish.tcl RUN_LOG_NAME_STEM=6_0_finish run
 	test -f $(ECO_LAYOUT_WORK)/results/6_1_fill.odb
 
 eco-sector-final:

@@ -101,11 +101,7 @@ foreach name [dict keys $::touched_nets] {
 # detailed router ended its first pass at 69,237 violations (eco-sector-2). -allow_congestion skips
 # that loop, so only the changed nets get new guides and the detailed router sorts out their
 # overflow. ECO_REROUTE=all routes every net again from a fresh global route instead.
-set_global_routing_layer_adjustment met1 0.55
-set_global_routing_layer_adjustment met2 0.25
-set_global_routing_layer_adjustment met3 0.0
-set_global_routing_layer_adjustment met4 0.0
-set_routing_layers -signal met1-met4 -clock met3-met4
+::routing_settings
 if {$::env(ECO_REROUTE) ne "all"} {
     global_route -start_incremental -allow_congestion
 }
@@ -281,77 +277,27 @@ utl::info FLW 954 [format "Paths through the change after global routing: setup 
 
 # DETAILED ROUTE
 # A full route of the changed partition stood at 20 violations from its fifteenth pass on, with
-# passes of several minutes (eco-sector-6), so the route stops after ECO_ROUTE_ITERATIONS passes
-# and what is left is reported below.
+# passes of several minutes (eco-sector-6), so the route stops after ECO_ROUTE_ITERATIONS passes.
+# What is left goes to the finishing stage (sector_finish.tcl), a session of its own on the
+# database written here, so that the repair of the last violations can run again without the
+# route.
 write_db $::env(ECO_WORK)/eco_global_route.odb
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
 detailed_route {*}$route_arguments
 
 write_db $::env(ECO_WORK)/eco_detailed_route.odb
+file copy -force $::env(REPORTS_DIR)/eco_route_drc.rpt $::env(ECO_WORK)/route_drc.rpt
 
-# LAST VIOLATIONS
-set fix_rounds [::fix_last_violations $block $::env(REPORTS_DIR)/eco_route_drc.rpt $frozen_status \
-    $route_arguments]
-
-# ANTENNAS
-# repair_antennas crashed on this database, at global route and after it (eco-sector-4), so each
-# reported gate pin gets a diode by script. Only the diodes move in legalization, and their nets
-# are routed again. Rerouted long nets can break the ratio again, so this runs until the check is
-# clean.
-set rounds 0
-while {[check_antennas -report_file $::env(ECO_WORK)/antennas_$rounds.log] && $rounds < 3} {
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    global_route -start_incremental -allow_congestion
-    set antenna_nets [::add_antenna_diodes $block $::env(ECO_WORK)/antennas_$rounds.log]
-    detailed_placement
-    check_placement -verbose
-    global_route -end_incremental -allow_congestion
-    utl::info FLW 963 "Antenna round $rounds: diodes on [llength $antenna_nets] nets."
-    detailed_route {*}$route_arguments
-    incr rounds
+# STATE FOR THE FINISHING STAGE
+# The status of every cell of the start database, which the finishing stage gives back, and the
+# figures of this stage for the summary.
+set report [open $::env(ECO_WORK)/frozen_status.txt w]
+dict for {name status} $frozen_status {
+    puts $report [list $name $status]
 }
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
-set violations [regexp -all -line {^violation type:} [exec cat $::env(REPORTS_DIR)/eco_route_drc.rpt]]
-utl::info FLW 958 "Detailed route: $violations violations, $antenna_nets antenna nets, $rounds antenna rounds."
-
-# EXTRACTED TIMING
-# The timer takes extracted wires only from a SPEF: without it, it timed the routed top with no
-# wires at all, 1.5 ns better than sign-off.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO_WORK)/eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_WORK)/eco.spef
-}
-set setup_slack [::eco_slack max]
-set hold_slack [::eco_slack min]
-report_checks -through [get_nets eco_*] -path_delay max -format full_clock_expanded
-report_checks -through [get_nets eco_*] -path_delay min -format full_clock_expanded
-utl::info FLW 956 [format "Paths through the change after extraction: setup %.3f ns, hold %.3f ns." \
-    $setup_slack $hold_slack]
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-foreach inst [$block getInsts] {
-    if {[dict exists $frozen_status [$inst getName]]} {
-        $inst setPlacementStatus [dict get $frozen_status [$inst getName]]
-    } elseif {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
-
-# RESULTS
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force [file rootname $::env(ECO_FROZEN_ODB)].sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-
-set report [open $::env(ECO_WORK)/eco_summary.txt w]
+close $report
+set report [open $::env(ECO_WORK)/route_summary.txt w]
 puts $report "frozen_database $::env(ECO_FROZEN_ODB)"
 puts $report "registers_added [llength $new_registers]"
 puts $report "registers_rewired [llength $eco_changed_registers]"
@@ -360,21 +306,11 @@ puts $report "repair_buffers_added $repair_buffers"
 puts $report "spares_used [llength $spares_used]"
 puts $report "gates_removed [llength $removed]"
 puts $report "cells_before $cells_before"
-puts $report "cells_after [::cell_count $block]"
 puts $report "nets_touched [dict size $::touched_nets]"
-puts $report "antenna_rounds $rounds"
-puts $report "fix_rounds $fix_rounds"
-puts $report "route_violations $violations"
-puts $report "antenna_nets $antenna_nets"
 puts $report "scan_chains $chain_lengths"
-puts $report [format "eco_setup_slack_ns %.3f" $setup_slack]
-puts $report [format "eco_hold_slack_ns %.3f" $hold_slack]
-puts $report [format "worst_setup_slack_ns %.3f" [sta::worst_slack -max]]
-puts $report [format "worst_hold_slack_ns %.3f" [sta::worst_slack -min]]
-puts $report "minutes [expr {([clock seconds] - $start_time) / 60}]"
+puts $report [format "grt_eco_setup_slack_ns %.3f" $setup_slack]
+puts $report [format "grt_eco_hold_slack_ns %.3f" $hold_slack]
+puts $report "route_violations_first [regexp -all -line {^violation type:} [exec cat $::env(ECO_WORK)/route_drc.rpt]]"
+puts $report "route_minutes [expr {([clock seconds] - $start_time) / 60}]"
 close $report
-puts [exec cat $::env(ECO_WORK)/eco_summary.txt]
-
-if {$violations > 0 || $antenna_nets > 0} {
-    utl::error FLW 959 "The change is not routed clean: $violations violations, $antenna_nets antenna nets."
-}
+puts [exec cat $::env(ECO_WORK)/route_summary.txt]

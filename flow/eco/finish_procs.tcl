@@ -1,0 +1,115 @@
+# Procedures of the finishing stage of the partition's change: antenna diodes and the repair of
+# the last routing violations.
+
+# A diode beside each gate pin that check_antennas reports, on the pin's net. The net loses its
+# wires, and the caller legalizes the diodes and routes the nets again. Returns the nets.
+proc ::add_antenna_diodes {block report} {
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    set net_name ""
+    set pin ""
+    set pins {}
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^Net: (\S+)} $line -> net_name]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+        } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+            dict set pins $pin $net_name
+        }
+    }
+    close $stream
+
+    set nets {}
+    dict for {pin net_name} $pins {
+        set split [string last / $pin]
+        set inst [$block findInst [::escaped [string range $pin 0 [expr {$split - 1}]]]]
+        set net [$block findNet $net_name]
+        if {$inst eq "NULL" || $net eq "NULL"} {
+            utl::error FLW 962 "Antenna report names $pin on $net_name, which is not in the database."
+        }
+        set diode [odb::dbInst_create $block $master "eco_antenna_[incr ::antenna_diode_count]"]
+        $diode setLocation {*}[$inst getLocation]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect $net
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set nets [$net getName] $net
+    }
+    return [dict values $nets]
+}
+
+# Violation boxes of a detailed-route report, in database units.
+proc ::violation_boxes {block report} {
+    set units [$block getDbUnitsPerMicron]
+    set boxes {}
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x1 y1 x2 y2]} {
+            lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}]
+        }
+    }
+    close $stream
+    return $boxes
+}
+
+# The cells that the change added within margin of any box. Cells of the start database are
+# named in frozen, a dict, and never returned.
+proc ::new_cells_near {block boxes margin frozen} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $frozen [$inst getName]] || [[$inst getMaster] isFiller]} continue
+        set box [$inst getBBox]
+        foreach violation $boxes {
+            lassign $violation x1 y1 x2 y2
+            if {[$box xMax] >= $x1 - $margin && [$box xMin] <= $x2 + $margin
+                && [$box yMax] >= $y1 - $margin && [$box yMin] <= $y2 + $margin} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# New cells within 5 um of a violation that the router left move one row toward the middle of the
+# core, with three free sites on either side, and their nets are routed again. Every other cell
+# stays locked. Returns the rounds run.
+proc ::fix_last_violations {block report frozen route_arguments} {
+    set violations [regexp -all -line {^violation type:} [exec cat $report]]
+    set rounds 0
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set middle [[$block getCoreArea] yCenter]
+    while {$violations > 0 && $rounds < 3} {
+        set movers [::new_cells_near $block [::violation_boxes $block $report] 5000 $frozen]
+        utl::info FLW 964 "Fix round $rounds: $violations violations, [llength $movers] new cells near them."
+        if {![llength $movers]} break
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        }
+        global_route -start_incremental -allow_congestion
+        foreach inst $movers {
+            lassign [$inst getLocation] x y
+            $inst setPlacementStatus PLACED
+            $inst setLocation $x [expr {$y > $middle ? $y - $row_height : $y + $row_height}]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+        set_placement_padding -instances [lmap inst $movers {sta::find_instance [$inst getName]}] \
+            -left 3 -right 3
+        detailed_placement
+        check_placement -verbose
+        global_route -end_incremental -allow_congestion
+        detailed_route {*}$route_arguments
+        set violations [regexp -all -line {^violation type:} [exec cat $report]]
+        incr rounds
+    }
+    utl::info FLW 965 "After $rounds fix rounds: $violations violations."
+    return $rounds
+}
