@@ -53,6 +53,32 @@ proc ::violation_boxes {block report} {
     return $boxes
 }
 
+# Signal and clock nets that a detailed-route report names as sources of its violations, as
+# net:NAME, or through a pin, as iterm:INSTANCE/PIN.
+proc ::violation_nets {block report} {
+    set nets {}
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+        if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+        foreach source [split [string trim $sources]] {
+            set net NULL
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                set net [$block findNet $name]
+            } elseif {[regexp {^iterm:(.+)/([^/]+)$} $source -> inst_name pin]} {
+                set inst [$block findInst $inst_name]
+                if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL"} {
+                    set net [[$inst findITerm $pin] getNet]
+                }
+            }
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    close $stream
+    return [dict values $nets]
+}
+
 # The cells that the change added within margin of any box. Cells of the start database are
 # named in frozen, a dict, and never returned.
 proc ::new_cells_near {block boxes margin frozen} {
@@ -73,8 +99,10 @@ proc ::new_cells_near {block boxes margin frozen} {
 }
 
 # New cells within 5 um of a violation that the router left move one row toward the middle of the
-# core, with three free sites on either side, and their nets are routed again. Every other cell
-# stays locked. Returns the rounds run.
+# core, with three free sites on either side, and their nets are routed again. The nets that the
+# report names lose their wires too, old ones included, so that the router lays them again from
+# their guides instead of repairing the same wires. Every other cell stays locked. Returns the
+# rounds run.
 proc ::fix_last_violations {block report frozen route_arguments} {
     set violations [regexp -all -line {^violation type:} [exec cat $report]]
     set rounds 0
@@ -82,8 +110,10 @@ proc ::fix_last_violations {block report frozen route_arguments} {
     set middle [[$block getCoreArea] yCenter]
     while {$violations > 0 && $rounds < 3} {
         set movers [::new_cells_near $block [::violation_boxes $block $report] 5000 $frozen]
-        utl::info FLW 964 "Fix round $rounds: $violations violations, [llength $movers] new cells near them."
-        if {![llength $movers]} break
+        set nets [::violation_nets $block $report]
+        utl::info FLW 964 "Fix round $rounds: $violations violations, [llength $movers] new cells near\
+            them, [llength $nets] nets named."
+        if {![llength $movers] && ![llength $nets]} break
         foreach inst [$block getInsts] {
             if {[$inst getPlacementStatus] eq "PLACED"} {
                 $inst setPlacementStatus LOCKED
@@ -101,8 +131,15 @@ proc ::fix_last_violations {block report frozen route_arguments} {
                 }
             }
         }
-        set_placement_padding -instances [lmap inst $movers {sta::find_instance [$inst getName]}] \
-            -left 3 -right 3
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        if {[llength $movers]} {
+            set_placement_padding -instances [lmap inst $movers {sta::find_instance [$inst getName]}] \
+                -left 3 -right 3
+        }
         detailed_placement
         check_placement -verbose
         global_route -end_incremental -allow_congestion
