@@ -2,7 +2,8 @@
 # the last routing violations.
 
 # A diode beside each gate pin that check_antennas reports, on the pin's net. The net loses its
-# wires, and the caller legalizes the diodes and routes the nets again. Returns the nets.
+# wires, and the caller legalizes the diodes and routes the nets again. Returns the nets. The report
+# gives names as the database keeps them, escaped brackets included (u_window/window\[257\]...).
 proc ::add_antenna_diodes {block report} {
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
     set net_name ""
@@ -22,7 +23,11 @@ proc ::add_antenna_diodes {block report} {
     set nets {}
     dict for {pin net_name} $pins {
         set split [string last / $pin]
-        set inst [$block findInst [::escaped [string range $pin 0 [expr {$split - 1}]]]]
+        set inst_name [string range $pin 0 [expr {$split - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [::escaped $inst_name]]
+        }
         set net [$block findNet $net_name]
         if {$inst eq "NULL" || $net eq "NULL"} {
             utl::error FLW 962 "Antenna report names $pin on $net_name, which is not in the database."
