@@ -30,6 +30,54 @@ file copy -force $::env(ECO_WORK)/route_drc.rpt $::env(REPORTS_DIR)/eco_route_dr
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
 
+# SCAN ENABLE
+# The routing stage hangs the new flops' scan enables on the scan_en port net, ahead of the
+# buffer tree that serves the old flops. In a rehearsal on a one-pass route, those 48 loads across
+# the core gave 4.3 ns of slew at ss at their pins and slowed the tree behind the port. Each new
+# flop takes the scan-enable net of the nearest old flop instead, two new ones at most a net, and
+# the nets whose pins change are routed again before the last violations are repaired.
+set scan_port_net [$block findNet scan_en]
+set scan_pins {}
+set scan_leaves {}
+foreach iterm [$scan_port_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCE" && ![dict exists $frozen_status [[$iterm getInst] getName]]} {
+        lappend scan_pins $iterm
+    }
+}
+if {[llength $scan_pins]} {
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    global_route -start_incremental -allow_congestion
+    foreach iterm $scan_pins {
+        set inst [$iterm getInst]
+        foreach other [::nearest_registers $block $inst 300] {
+            set leaf [[$other findITerm SCE] getNet]
+            if {$leaf eq "NULL" || $leaf eq $scan_port_net} continue
+            if {[dict exists $scan_leaves [$leaf getName]] && [dict get $scan_leaves [$leaf getName]] >= 2} continue
+            dict incr scan_leaves [$leaf getName]
+            $iterm disconnect
+            $iterm connect $leaf
+            if {[$leaf getWire] ne "NULL"} {
+                odb::dbWire_destroy [$leaf getWire]
+            }
+            break
+        }
+        if {[$iterm getNet] eq $scan_port_net} {
+            utl::error FLW 967 "No scan-enable net found for [$inst getName]."
+        }
+    }
+    if {[$scan_port_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$scan_port_net getWire]
+    }
+    global_route -end_incremental -allow_congestion
+    detailed_route {*}$route_arguments
+}
+utl::info FLW 968 "Scan enables: [llength $scan_pins] new flops moved to [dict size $scan_leaves]\
+    nets of the old tree."
+
 # LAST VIOLATIONS
 set fix_rounds [::fix_last_violations $block $::env(REPORTS_DIR)/eco_route_drc.rpt $frozen_status \
     $route_arguments]
@@ -94,6 +142,7 @@ file copy -force [file rootname $::env(ECO_FROZEN_ODB)].sdc $::env(RESULTS_DIR)/
 set report [open $::env(ECO_WORK)/eco_summary.txt w]
 puts $report [exec cat $::env(ECO_WORK)/route_summary.txt]
 puts $report "cells_after [::cell_count $block]"
+puts $report "scan_enable_nets [dict size $scan_leaves]"
 puts $report "antenna_rounds $rounds"
 puts $report "fix_rounds $fix_rounds"
 puts $report "route_violations $violations"
