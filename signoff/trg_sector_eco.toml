@@ -17,14 +17,14 @@ gds = "$eco_work/results/6_final.gds"
 # The four copies are placed at the top as before, so the routed partition keeps its outline, its pins
 # and their order on each edge, and gains no port. The ECO moves no cell of the start database, and
 # its clock tree keeps its buffers and places. The exceptions are the old seed tally gates with the
-# repair buffers and antenna diodes on their nets, which the ECO removes once they drive nothing
-# (378 on the rehearsal), and the 48 new `supported` flops, which are new sinks of old clock leaves.
+# repair buffers on their nets, which the ECO removes once they drive nothing (378), and the 48 new
+# `supported` flops, which are new sinks of old clock leaves. No antenna diode of the start is removed.
 # Metal is not kept: every signal and clock net is routed again around the locked old cells, because
 # routing only the changed nets over the frozen wires did not converge.
 [frozen]
 start = "$frozen"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_classify/_*_", "ANTENNA_*", "place*", "u_neighbor/supported*"]
+except = ["u_classify/_*_", "place*", "u_neighbor/supported*"]
 reason = "dead gates of the old seed tallies are removed, and the new supported flops join old clock leaves"
 
 # ECO BOUNDS
