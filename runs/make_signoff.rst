@@ -457,6 +457,66 @@ side of the cut where most of its pins are, so that fewer new nets cross it, is
 the next step that this points to, and has not been tried.
 
 
+Partition ECO on the rebuilt frozen database
+============================================
+
+The machine was replaced before this run, with an empty cache. A fresh clone of
+commit 838164d, with an empty ``build/``, built the frozen partition with
+``make sector-final`` and then the frozen top with ``make sector-abstract
+top-final``, both at 8 threads. The partition's route reached 0 violations at
+its seventeenth pass with the counts of ``make-signoff-5`` (18,266, 10,797,
+10,393 ...). Commits 77c4615 to b1ca994,
+pulled into the clone before the late change's stages, touch only the ECO
+scripts, so the frozen stage hashes are those of 838164d.
+
+Commit 77c4615 splits the partition's change into two stamped stages. The route
+stage (``sector_eco.tcl``: synthesis of the patched RTL, cones, placement,
+fresh global route and detailed route capped at 25 passes) writes
+``eco_detailed_route.odb``; the finish stage (``sector_finish.tcl``) starts from
+it in a session of its own. A change to the finish, which is where the
+remaining work lies, so no longer routes the partition again.
+
+Run ``eco-sector-8``: ``make eco-sector`` (8 threads), route stage at commit
+42b8ac4. The change placed as before: 48 flops and 1,126 gates (8 on spares),
+20 slew repair buffers, 378 dead gates removed, chains of 891 flops. Its route
+repeated ``eco-sector-6`` and ``eco-sector-7`` pass for pass up to the
+seventeenth, and then, past where those runs were stopped, its 22nd pass went
+from 20 to 2 violations. The stage ended after its 26th pass (iterations 0 to
+25) and 148 minutes with two met1 shorts, both in the crowded column (x = 354.8 and 376.4 um):
+
+.. code-block:: text
+
+   violations by pass: 24944 15729 14447 7738 3916 2811 1868 1360 1091 829 412 239
+                       172 89 31 21 21 21 20 20 20 2 2 2 2 2
+   pass minutes:       10 9 9 11 6 6 5 5 9 15 9 18 10 5 0 0 0 5 0 0 0 7 0 0 0 1
+
+Rehearsal ``eco-rehearsal-8`` ran the same stages in a second clone, at 4
+threads, on a copy of the rebuilt frozen database, with the route cut to one
+pass so that the finish, the views and sign-off could be tried early on a
+routed but unclean layout (13,628 violations). It found three faults, each
+fixed before the record's finish stage ran:
+
+* The antenna step stopped (FLW-0962) on ``u_window/window\[257\]...``:
+  ``check_antennas`` names cells as the database keeps them, escaped brackets
+  included, and the script escaped them a second time (fixed in d2d1159).
+* The route stage hangs the new flops' scan enables on the ``scan_en`` port
+  net, ahead of the buffer tree that serves the old flops. Sign-off of the
+  rehearsal read 4.3 ns of slew at their pins at ss, and 284 pins over the
+  limit behind the port. The finish stage now moves each new flop to the
+  scan-enable net of the nearest old flop, two at most a net, and routes those
+  nets again (b1ca994).
+* The ``[frozen]`` table excepted ``ANTENNA_*``, which matches no removed cell,
+  and the check fails an unused name (5ee7ef0).
+
+A second rehearsal (``eco-rehearsal-8b``) wrote the partition views from the
+frozen database itself and ran ``make eco-top-run`` on the rebuilt top: the
+top's ECO check found no endpoint below target in either mode at ss or ff and
+wrote the start database unchanged. ``signoff run signoff/trg_top_eco.toml`` on
+that result passed every check that did not need the partition's ECO GDS,
+``frozen`` included, and the four that need it stopped on its absence, as they
+should in that set-up.
+
+
 Hand-off views
 ==============
 

@@ -22,13 +22,13 @@ under the freeze for revision 2 of the plan: `fab_rst_n` reaches the fabric flop
 transfer in the first cycles after the bus reset was lost.
 
 The late change (ECO) is written as patches in `eco/` and passes bench, coverage and mutants on the patched
-copy. It is **not yet signed off**, and release 1.0 is not made. The partition stage copies the changed cones
-into the frozen database and routes every net again around the locked old cells, because routing only the
-changed nets did not converge. That full route came down from 24,944 violations to 20 and stalled there
-from its sixteenth pass (`eco-sector-6`, in `runs/make_signoff.rst`), all of its global-route overflow
-lying in one column of the core that the frozen route had already filled. The stage now stops the router
-after 25 passes and moves the new cells near what is left, a step that has not run yet. The ECO levels'
-sign-off, their hand-off and the release bars are still open.
+copy. It is **not yet signed off**, and release 1.0 is not made. The partition's change runs as two stamped
+stages. The route stage copies the changed cones into the frozen database and routes every net again
+around the locked old cells, because routing only the changed nets did not converge; on the rebuilt frozen
+database (`eco-sector-8`, in `runs/make_signoff.rst`) it came down from 24,944 violations to 2 in 26 passes
+and 148 minutes. The finish stage moves the new flops' scan enables onto the old scan-enable tree, repairs
+the last violations, adds antenna diodes and fills. The ECO levels' sign-off, their hand-off and the
+release bars are still open.
 
 ## Targets and results
 
