@@ -28,12 +28,15 @@ except = ["u_classify/_*_", "place*", "u_neighbor/supported*"]
 reason = "dead gates of the old seed tallies are removed, and the new supported flops join old clock leaves"
 
 # ECO BOUNDS
-# The change adds 1,126 gates for the new cones (8 of them on spares), 20 slew repair buffers and 48
-# flops, and removes the 378 gates, buffers and diodes of the old seed tallies. The bounds leave room
-# for the antenna diodes that the rerouted nets may need. No old cell moves or changes size.
+# The change adds 1,118 gates for the new cones (8 more go on spares), 20 slew repair buffers and 48
+# flops, 1,186 cells, and removes the 378 gates and buffers of the old seed tallies. Every rerouted
+# net is checked for antennas again, and the diodes that they need are added cells too: 91 in the
+# first antenna round of eco-sector-8. The bound leaves room for 164 diodes. No old cell moves or
+# changes size. Every signal and clock net is routed again (see the [frozen] table), so the bound on
+# rerouted nets is the count of such nets in the changed partition, 32,040.
 [[goal]]
 figure = "cells_added"
-max = 1250
+max = 1350
 
 [[goal]]
 figure = "cells_removed"
@@ -46,6 +49,10 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 32040
 
 [power]
 workload = "test=workload"
