@@ -377,6 +377,30 @@ threads, the count that the Makefile fixes. The earlier runs used 6 to 8, and
      - n/a
      - see make_signoff.rst
      - n/a
+   * - ``eco-sector-8``
+     - 42b8ac4 (route), b1ca994 (finish)
+     - 8
+     - trg_sector ECO
+     - route stage 26 passes to 2 violations; finish: scan enables rerouted to
+       0, antenna round 0 on 91 nets
+     - +1.181 through the change (global route)
+     - n/a
+     - +0.202 through the change (global route)
+     - n/a
+     - see make_signoff.rst
+     - 1,186 cells added, 378 removed
+   * - ``eco-rehearsal-8``
+     - 42b8ac4 to b1ca994
+     - 4
+     - trg_sector ECO, trg_top ECO
+     - one-pass route, finish, partition sign-off; top ECO on the frozen views
+       and its sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13,628 (one pass, by intent)
+     - n/a
 
 Records:
 
@@ -388,6 +412,6 @@ Records:
 * ``top-cts-1`` to ``top-cts-5``: top_clock_tree.rst
 * ``top-route-1`` to ``top-route-5``, ``signoff-top-1`` to ``signoff-top-5``, ``top-route-6``, ``top-route-7``, ``top-strip-1``, ``top-strip-2``, ``top-place-6`` to ``top-place-8``: top_signoff.rst
 * ``flat-1``, ``flat-2``: flat_timing.rst
-* ``make-signoff-1`` to ``make-signoff-5``, ``route-repair-1``, ``eco-sector-1``: make_signoff.rst
+* ``make-signoff-1`` to ``make-signoff-6``, ``route-repair-1``, ``eco-sector-1`` to ``eco-sector-8``, ``eco-rehearsal-8``: make_signoff.rst
 * ``top-cts-6``: top_clock_tree.rst
 * ``mutants-top-1``, ``mutants-top-2``: top_mutants.rst

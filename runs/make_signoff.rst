@@ -516,6 +516,17 @@ that result passed every check that did not need the partition's ECO GDS,
 ``frozen`` included, and the four that need it stopped on its absence, as they
 should in that set-up.
 
+The finish stage of ``eco-sector-8`` ran at commit b1ca994 (8 threads). Moving
+the 48 scan enables onto 30 nets of the old tree and routing those nets again
+took the router from 1,054 violations to 0 in 13 passes (about 25 minutes), so
+no repair round of the last violations was needed: the two shorts of the
+route stage went with that reroute. ``check_antennas`` then reported 91 nets.
+A diode beside each reported gate pin, with the 91 nets routed again, started
+the router at 7,956 violations, most of them where the new diodes stand under
+old met1 wires, and it came down slowly (7,956, 3,396, 2,709, 1,769, 1,184,
+990, 706, 501, 448, 335, 143 in the first eleven passes, 3 to 8 minutes a
+pass).
+
 
 Hand-off views
 ==============
