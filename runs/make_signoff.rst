@@ -525,7 +525,36 @@ A diode beside each reported gate pin, with the 91 nets routed again, started
 the router at 7,956 violations, most of them where the new diodes stand under
 old met1 wires, and it came down slowly (7,956, 3,396, 2,709, 1,769, 1,184,
 990, 706, 501, 448, 335, 143 in the first eleven passes, 3 to 8 minutes a
-pass).
+pass). It reached 0 at the fifteenth pass, and the second antenna round put
+diodes on 6 more nets, after which the router started again at 679 violations.
+
+Run ``make-signoff-6``: ``make signoff`` in the clone of ``eco-sector-8``, at
+commit 6253cd8, with the frozen stages built there before (8 threads), so
+their stamps held and they were not built again. It began while the finish
+stage of ``eco-sector-8`` was still running, and was held (stopped) when it
+reached the late change's first step, to go on once that stage is stamped.
+The frozen levels and every own check passed, with exactly the figures of
+``make-signoff-5``:
+
+.. code-block:: text
+
+   step                 status   minutes
+   signoff-sector       PASS          12
+   signoff-top          PASS          15
+   scan-shift-sector    PASS           0
+   scan-shift-top       PASS           2
+   xcheck               PASS           0
+   check-scan-inputs    PASS           0
+   check-floorplan      PASS           0
+   flat-timing          PASS           8
+   check-routed         PASS           0
+   check-ir-split       PASS           0
+
+   SIGNOFF PASS trg_sector: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS trg_top: 31 passed; not applicable: frozen, rebuilt, faults
+   trg_sector  setup +0.108 ns, hold +0.039 ns
+   trg_top     setup +0.516 ns, hold +0.080 ns, 176.9 mW
+   flat        func ss setup +0.401 ns, ff hold +0.086 ns, skew 0.209 ns at ss
 
 
 Hand-off views

@@ -16,7 +16,9 @@ The frozen design is signed off at both levels. `make signoff` on a clean clone 
 `make-signoff-5`, 8 threads) built both levels to GDS, and `signoff` gave SIGNOFF PASS for the partition (29
 checks) and for the top (31 checks). Every own script passed in the same run: scan shift of every chain of
 both levels, the four-state check, the scan input check, the floorplan and routed-layout checks, flat timing
-in both modes at ss and ff, and the IR split. `signoff/pending` is empty. The partition's routed database of
+in both modes at ss and ff, and the IR split. `signoff/pending` is empty. On a replaced machine with an empty cache,
+`make-signoff-6` (commit 6253cd8) built both frozen levels again and repeated every one of these verdicts and
+figures exactly. The partition's routed database of
 that build is the frozen database of the late change. The RTL is frozen at commit 00d3703, with one change
 under the freeze for revision 2 of the plan: `fab_rst_n` reaches the fabric flops directly, because a
 transfer in the first cycles after the bus reset was lost.
