@@ -107,22 +107,6 @@ set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.l
 set violations [regexp -all -line {^violation type:} [exec cat $::env(REPORTS_DIR)/eco_route_drc.rpt]]
 utl::info FLW 958 "Detailed route: $violations violations, $antenna_nets antenna nets, $rounds antenna rounds."
 
-# EXTRACTED TIMING
-# The timer takes extracted wires only from a SPEF: without it, it timed the routed top with no
-# wires at all, 1.5 ns better than sign-off.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO_WORK)/eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_WORK)/eco.spef
-}
-set setup_slack [::eco_slack max]
-set hold_slack [::eco_slack min]
-report_checks -through [get_nets eco_*] -path_delay max -format full_clock_expanded
-report_checks -through [get_nets eco_*] -path_delay min -format full_clock_expanded
-utl::info FLW 956 [format "Paths through the change after extraction: setup %.3f ns, hold %.3f ns." \
-    $setup_slack $hold_slack]
-
 # FILL
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -138,6 +122,24 @@ check_placement -verbose
 # RESULTS
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force [file rootname $::env(ECO_FROZEN_ODB)].sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# EXTRACTED TIMING
+# The timer takes extracted wires only from a SPEF: without it, it timed the routed top with no
+# wires at all, 1.5 ns better than sign-off. extract_parasitics drops the router's min-area patches
+# from the wires, so it runs only after the database is written: extracted before the write,
+# eco-sector-8 lost them and sign-off found 953 met3 pads under the minimum area (m3.6).
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_WORK)/eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_WORK)/eco.spef
+}
+set setup_slack [::eco_slack max]
+set hold_slack [::eco_slack min]
+report_checks -through [get_nets eco_*] -path_delay max -format full_clock_expanded
+report_checks -through [get_nets eco_*] -path_delay min -format full_clock_expanded
+utl::info FLW 956 [format "Paths through the change after extraction: setup %.3f ns, hold %.3f ns." \
+    $setup_slack $hold_slack]
 
 set report [open $::env(ECO_WORK)/eco_summary.txt w]
 puts $report [exec cat $::env(ECO_WORK)/route_summary.txt]
