@@ -526,7 +526,49 @@ the router at 7,956 violations, most of them where the new diodes stand under
 old met1 wires, and it came down slowly (7,956, 3,396, 2,709, 1,769, 1,184,
 990, 706, 501, 448, 335, 143 in the first eleven passes, 3 to 8 minutes a
 pass). It reached 0 at the fifteenth pass, and the second antenna round put
-diodes on 6 more nets, after which the router started again at 679 violations.
+diodes on 6 more nets, after which the router went 679, 281, 190, 85, 84, 84,
+0. The third antenna check was clean, and the stage ended after 125 minutes
+(stamped at 23:58):
+
+.. code-block:: text
+
+   cells_before 38511   cells_after 39441   scan_enable_nets 30
+   antenna_rounds 2     fix_rounds 0        route_violations 0   antenna_nets 0
+   eco_setup_slack_ns 0.908   eco_hold_slack_ns 0.199     (paths through the new nets)
+   worst_setup_slack_ns -0.032   worst_hold_slack_ns 0.022 (whole partition, flow SDC)
+
+Run ``signoff-sector-eco-1``: ``signoff run signoff/trg_sector_eco.toml`` on
+this database (``--out`` outside the build, 4 jobs) gave SIGNOFF FAIL with 25 checks passed: function
+(equiv, rtl, bench on the patched RTL, gate simulation, coverage, mutants),
+``frozen`` (outline, pins and their order, placement of every old cell, clock
+tree), the goals (1,186 cells added, 367 removed, 0 moved or resized, 19,209
+nets rerouted), antennas, LVS, IR drop (0.052%), power (25.5 mW) and hold
+(+0.042 ns) passed. Four failed:
+
+.. code-block:: text
+
+   fail drc      m3.6: 953 met3 shapes under 0.24 um2 (via pads of 0.17 um2), all over the core
+   fail routing  Min_Area/met3: 953, the same shapes
+                 note: no wire has a patch: extract_parasitics drops them, so write the
+                 database and the DEF before it
+   fail slack    setup func ss -0.234 ns, hot_threshold[4] to u_neighbor/hot[31]; 6 of 7,129 endpoints
+   fail electrical slew at ss: 152 pins over, worst eco_1125/Y 3.6 ns (limit 1.5);
+                 capacitance at ss: 26 pins, worst u_neighbor/hot[19] Q 177.9 fF (limit 102.5)
+
+Causes, from the reports:
+
+* The finish stage extracted parasitics before it wrote the database, and the
+  extraction removed the router's min-area patches. Commit 3560a8c writes the
+  database first. This needs the finish stage to run again.
+* Every net was routed again, and the wire length grew from 1,113,186 um to
+  1,248,674 um (12%). Old nets that the frozen route kept short now detour, as
+  the threshold bus: ``hot_threshold[4]``'s input buffer drives 286 fF at
+  1.23 ns of slew, against the budgets of the frozen layout, and the comparator
+  path to ``hot[31]`` misses by 0.234 ns. Old register outputs that the new
+  cones read, such as ``hot[19]``, carry more load than the frozen repair
+  sized them for, and some new gates (``eco_1125``) drive longer wires than
+  the placement estimate that their repair used. The stage repairs only new
+  nets, at placement, so nothing repairs these after routing.
 
 Run ``make-signoff-6``: ``make signoff`` in the clone of ``eco-sector-8``, at
 commit 6253cd8, with the frozen stages built there before (8 threads), so

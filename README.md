@@ -28,9 +28,14 @@ copy. It is **not yet signed off**, and release 1.0 is not made. The partition's
 stages. The route stage copies the changed cones into the frozen database and routes every net again
 around the locked old cells, because routing only the changed nets did not converge; on the rebuilt frozen
 database (`eco-sector-8`, in `runs/make_signoff.rst`) it came down from 24,944 violations to 2 in 26 passes
-and 148 minutes. The finish stage moves the new flops' scan enables onto the old scan-enable tree, repairs
-the last violations, adds antenna diodes and fills. The ECO levels' sign-off, their hand-off and the
-release bars are still open.
+and 148 minutes. The finish stage moves the new flops' scan enables onto the old scan-enable tree, adds
+antenna diodes and fills; it ended with 0 router violations and 0 antenna nets. Sign-off of that partition
+(`signoff-sector-eco-1`) passed 25 checks, function, `frozen`, goals, LVS, antennas, IR and hold among
+them, and failed four: 953 met3 shapes under the minimum area, whose patches the stage's extraction had
+dropped (fixed in the stage, not yet run again); setup at ss -0.234 ns on an old threshold path; and slew
+and capacitance on old and new nets that the full reroute made longer (wire length +12%), which the stage
+does not repair after routing. The reassembled top needed no repair with the new views. The ECO levels'
+sign-off, their hand-off and the release bars are still open.
 
 ## Targets and results
 
