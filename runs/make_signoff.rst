@@ -570,6 +570,17 @@ Causes, from the reports:
   the placement estimate that their repair used. The stage repairs only new
   nets, at placement, so nothing repairs these after routing.
 
+A trial repair on a copy of this database (``eco-repair-trial-1``, not part of
+the flow) read the stage's SPEF and ran ``repair_design`` and ``repair_timing
+-setup`` with the old cells free to change size. It resized 46 cells and
+brought setup on the flow's SDC from -0.032 to +0.080 ns before routing, then
+the router stopped at its first pass with DRT-1010 (non-orthogonal wires on
+old nets such as ``ringv_out[0]``), twice, also without any extraction in its
+own session. The database had been written after the extraction, so the
+stage's write order (3560a8c) matters for any later routing on it as well.
+Whether a post-route repair clears the sign-off's setup and slew failures is
+not known yet.
+
 Run ``make-signoff-6``: ``make signoff`` in the clone of ``eco-sector-8``, at
 commit 6253cd8, with the frozen stages built there before (8 threads), so
 their stamps held and they were not built again. It began while the finish
