@@ -576,8 +576,9 @@ the flow) read the stage's SPEF and ran ``repair_design`` and ``repair_timing
 brought setup on the flow's SDC from -0.032 to +0.080 ns before routing, then
 the router stopped at its first pass with DRT-1010 (non-orthogonal wires on
 old nets such as ``ringv_out[0]``), twice, also without any extraction in its
-own session. The database had been written after the extraction, so the
-stage's write order (3560a8c) matters for any later routing on it as well.
+own session. The database had been written after the stage's extraction;
+that this order also caused those wires is likely, since the finish stage's own
+routing read its start database without the error, but it is not proven.
 Whether a post-route repair clears the sign-off's setup and slew failures is
 not known yet.
 
