@@ -123,3 +123,9 @@ eco-sector-final:
 .PHONY: eco-scan-shift
 eco-scan-shift:
 	$(MAKE) --no-print-directory scan-shift-sector SCAN_SECTOR_ODB=$(ECO_LAYOUT_WORK)/results/6_final.odb
+
+# Picture of the changed partition after routing.
+.PHONY: eco-sector-image
+eco-sector-image:
+	ECO_IMAGE_DB=$(ECO_LAYOUT_WORK)/results/6_final.odb ECO_IMAGE=$(CURDIR)/runs/trg_sector_eco_routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 2 -exit $(CURDIR)/flow/eco/image.tcl

@@ -34,7 +34,8 @@ antenna diodes and fills; it ended with 0 router violations and 0 antenna nets. 
 them, and failed four: 953 met3 shapes under the minimum area, whose patches the stage's extraction had
 dropped (fixed in the stage, not yet run again); setup at ss -0.234 ns on an old threshold path; and slew
 and capacitance on old and new nets that the full reroute made longer (wire length +12%), which the stage
-does not repair after routing. The reassembled top needed no repair with the new views. The ECO levels'
+does not repair after routing. The reassembled top needed no repair with the new views. The routed change of
+`eco-sector-8` is drawn in `runs/trg_sector_eco_routed.png` (`make eco-sector-image`). The ECO levels'
 sign-off, their hand-off and the release bars are still open.
 
 ## Targets and results
