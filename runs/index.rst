@@ -423,6 +423,17 @@ threads, the count that the Makefile fixes. The earlier runs used 6 to 8, and
      - n/a
      - n/a
      - 46 cells resized
+   * - ``eco-repair-trial-2``
+     - trial script, not committed
+     - 8
+     - trg_sector ECO
+     - repair of the route stage's database, six router passes
+     - -0.598 (flow SDC)
+     - n/a
+     - n/a
+     - n/a
+     - 31
+     - 154 buffers added, 125 cells resized
 
 Records:
 
@@ -434,6 +445,6 @@ Records:
 * ``top-cts-1`` to ``top-cts-5``: top_clock_tree.rst
 * ``top-route-1`` to ``top-route-5``, ``signoff-top-1`` to ``signoff-top-5``, ``top-route-6``, ``top-route-7``, ``top-strip-1``, ``top-strip-2``, ``top-place-6`` to ``top-place-8``: top_signoff.rst
 * ``flat-1``, ``flat-2``: flat_timing.rst
-* ``make-signoff-1`` to ``make-signoff-6``, ``route-repair-1``, ``eco-sector-1`` to ``eco-sector-8``, ``eco-rehearsal-8``, ``signoff-sector-eco-1``, ``eco-repair-trial-1``: make_signoff.rst
+* ``make-signoff-1`` to ``make-signoff-6``, ``route-repair-1``, ``eco-sector-1`` to ``eco-sector-8``, ``eco-rehearsal-8``, ``signoff-sector-eco-1``, ``eco-repair-trial-1``, ``eco-repair-trial-2``: make_signoff.rst
 * ``top-cts-6``: top_clock_tree.rst
 * ``mutants-top-1``, ``mutants-top-2``: top_mutants.rst

@@ -579,6 +579,14 @@ old nets such as ``ringv_out[0]``), twice, also without any extraction in its
 own session. The database had been written after the stage's extraction;
 that this order also caused those wires is likely, since the finish stage's own
 routing read its start database without the error, but it is not proven.
+A second trial (``eco-repair-trial-2``) ran the same repair on the route
+stage's database, which was written before any extraction, with a SPEF
+extracted in a session of its own. The router took that database without
+DRT-1010 and went 4,417, 847, 674, 178, 34, 31 in six passes. That database
+still had the new scan enables on the port net (setup -2.47 ns on the flow's
+SDC); the repair added 154 buffers and resized 125 cells, and setup after
+routing read -0.598 ns, so the trial shows that routing after a repair works
+from a database written before extraction, not that the repair closes timing.
 Whether a post-route repair clears the sign-off's setup and slew failures is
 not known yet.
 
