@@ -366,6 +366,18 @@ threads, the count that the Makefile fixes. The earlier runs used 6 to 8, and
      - 0
      - 0
      - 131,984 um2 of top cells
+   * - ``make-signoff-6``
+     - 6253cd8
+     - 8
+     - both, and both ECO levels
+     - frozen levels SIGNOFF PASS and every own check; ECO levels SIGNOFF FAIL,
+       ECO flat timing, IR split, scan shift and four-state PASS
+     - +0.108 / +0.516; ECO -0.234 / +0.550
+     - n/a
+     - +0.039 / +0.080; ECO +0.042 / +0.080
+     - 0
+     - frozen 0; ECO 953 met3 minimum area
+     - 131,984 um2 of top cells
    * - ``eco-sector-1``
      - 0674dbf
      - 4

@@ -618,6 +618,65 @@ The frozen levels and every own check passed, with exactly the figures of
    trg_top     setup +0.516 ns, hold +0.080 ns, 176.9 mW
    flat        func ss setup +0.401 ns, ff hold +0.086 ns, skew 0.209 ns at ss
 
+The late change's steps then ran on the stamped stages of ``eco-sector-8``
+(the guard released the run at 23:58, when the finish stage was stamped):
+
+.. code-block:: text
+
+   step                 status   minutes
+   eco-sector           PASS          29
+   eco-sector-abstract  PASS           0
+   eco-top              PASS           3
+   signoff-sector-eco   FAIL          13
+   signoff-top-eco      FAIL          25
+   scan-sector-eco      PASS           0
+   scan-top-eco         PASS           3
+   xcheck-eco           PASS           0
+   flat-timing-eco      PASS          10
+   check-routed-eco     PASS           0
+   check-ir-split-eco   PASS           0
+   2 steps did not pass
+
+``eco-sector`` spent its 29 minutes waiting while held, and did nothing once
+released. The partition's sign-off repeated ``signoff-sector-eco-1``. The top,
+with the four copies of the changed partition and no repair (its ECO check
+found no endpoint below target), gave SIGNOFF FAIL with 27 checks passed:
+setup +0.550 ns, hold +0.080 ns, 179.0 mW, IR 0.048%, and 0 cells added,
+removed, resized or moved. It failed on:
+
+.. code-block:: text
+
+   fail macros   lef/trg_sector: 7 differences from the LEF that the layout was made with:
+                 the obstructions on nwell, pwell, li1, met1, met2 and 2 more
+   fail drc      m3.6: the partition's 953 met3 shapes, seen in each copy
+   error lvs     inside/trg_sector: nothing shows that this macro is clean (its sign-off failed)
+   fail levels   trg_sector: build/signoff/trg_sector_eco/report.json says FAIL
+   error record  runs/signoff.csv has no row for trg_top_eco
+
+The top keeps the frozen partition master in its database, and the stage only
+compares pins and antenna areas with the new LEF; the new obstructions need to
+go into the top's database too. The record row waits for a passing run.
+Flat timing across both levels passed with the changed partitions, and the IR
+split, scan shift of every chain, the four-state check and the routed-layout
+check passed on them:
+
+.. code-block:: text
+
+   mode   corner           setup     hold  setup across  hold across  unannotated      skew  result
+   func   ss_100C_1v60     0.345    0.284         0.586        1.725            0     0.209  PASS
+   func   ff_n40C_1v95     4.080    0.076         4.080        0.506            0     0.073  PASS
+   shift  ss_100C_1v60     1.280    0.284         1.280        1.725            0     0.209  PASS
+   shift  ff_n40C_1v95     6.950    0.076         6.950        0.506            0     0.073  PASS
+   ir_VDD  top 0.0439 % + partition 0.0297 % = 0.0736 %
+   ir_VSS  top 0.0478 % + partition 0.0520 % = 0.0998 %
+   scan    8 chains, 2801 shift cycles, PASS
+
+The flat run times the paths into the partitions from their real drivers in
+the top, not against the port budgets, and its worst setup is +0.345 ns. The
+partition's own sign-off times ``hot_threshold`` against its port budget (the
+input at 7.0 ns of the 12.5 ns cycle), where the threshold path misses by
+0.234 ns; the budget is the one that the partition must meet.
+
 
 Hand-off views
 ==============

@@ -34,7 +34,11 @@ antenna diodes and fills; it ended with 0 router violations and 0 antenna nets. 
 them, and failed four: 953 met3 shapes under the minimum area, whose patches the stage's extraction had
 dropped (fixed in the stage, not yet run again); setup at ss -0.234 ns on an old threshold path; and slew
 and capacitance on old and new nets that the full reroute made longer (wire length +12%), which the stage
-does not repair after routing. The reassembled top needed no repair with the new views. The routed change of
+does not repair after routing. The reassembled top needed no repair with the new views, and its
+sign-off (`make-signoff-6`) passed 27 checks (setup +0.550 ns, hold +0.080 ns, 179.0 mW) and failed on the
+partition's own failures, on a stale partition master whose obstructions differ from the new LEF, and on
+its missing record row; flat timing, the IR split, scan shift and the four-state check passed on the
+changed design. The routed change of
 `eco-sector-8` is drawn in `runs/trg_sector_eco_routed.png` (`make eco-sector-image`). The ECO levels'
 sign-off, their hand-off and the release bars are still open.
 
