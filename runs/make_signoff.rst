@@ -619,7 +619,7 @@ The frozen levels and every own check passed, with exactly the figures of
    flat        func ss setup +0.401 ns, ff hold +0.086 ns, skew 0.209 ns at ss
 
 The late change's steps then ran on the stamped stages of ``eco-sector-8``
-(the guard released the run at 23:58, when the finish stage was stamped):
+(the run was released at 23:58, when the finish stage was stamped):
 
 .. code-block:: text
 
