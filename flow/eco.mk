@@ -76,7 +76,7 @@ ECO_ROUTE_INPUTS := $(ECO_PATCHES) $(SECTOR_RTL) designs/trg_sector.json \
   $(addprefix flow/eco/,cones.py helpers.tcl scan_insert.tcl sector_eco.tcl)
 ECO_ROUTE_HASH := $(shell (echo $(SECTOR_FINAL_HASH) $(ECO_THREADS) $(ECO_REROUTE) $(ECO_DENSITY) \
   $(ECO_ROUTE_ITERATIONS); cat $(ECO_ROUTE_INPUTS)) | sha256sum | cut -c1-16)
-ECO_SECTOR_HASH := $(shell (echo $(ECO_ROUTE_HASH); cat flow/eco/finish_procs.tcl flow/eco/sector_finish.tcl) \
+ECO_SECTOR_HASH := $(shell (echo $(ECO_ROUTE_HASH); cat $(addprefix flow/eco/,extract.tcl finish_procs.tcl sector_finish.tcl)) \
   | sha256sum | cut -c1-16)
 
 .PHONY: eco-sector eco-sector-route eco-sector-layout eco-sector-finish eco-sector-final

@@ -155,3 +155,92 @@ proc ::fix_last_violations {block report frozen route_arguments} {
     utl::info FLW 965 "After $rounds fix rounds: $violations violations."
     return $rounds
 }
+
+# Writes the database as NAME.odb, extracts it at the slow and fast corners in sessions of their
+# own, and annotates this session's timer with the result.
+proc ::extract_corners {name} {
+    set database $::env(ECO_WORK)/$name.odb
+    write_db $database
+    foreach {corner rules} {slow max fast min} {
+        set spef $::env(ECO_WORK)/${name}_$corner.spef
+        set log $::env(ECO_WORK)/${name}_$corner.log
+        if {[catch {exec env ECO_EXTRACT_DB=$database ECO_EXTRACT_SPEF=$spef ECO_EXTRACT_RULES=$rules \
+            $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 1 \
+            $::env(ECO_FLOW)/extract.tcl >& $log}] || ![file exists $spef]} {
+            utl::error FLW 969 "Extraction of $database at $corner failed, see $log."
+        }
+        read_spef -corner $corner $spef
+    }
+}
+
+# Slew, capacitance and setup repair on extracted parasitics, until setup has margin and no pin
+# breaks a limit, two rounds at most. The old cells are held with dont_touch, so that repair only
+# adds buffers and sizes the change's own cells, and the clock nets are left alone. Only the cells
+# that repair adds or sizes move in legalization, and the nets on their pins are routed again.
+# Returns the rounds run.
+proc ::repair_change {block frozen margin route_arguments} {
+    set rounds 0
+    while {1} {
+        ::extract_corners eco_repair_$rounds
+        set setup [sta::worst_slack -max]
+        set slews [sta::max_slew_violation_count]
+        set capacitances [sta::max_capacitance_violation_count]
+        utl::info FLW 970 [format "Repair round %d: setup %.3f ns, %d slew and %d capacitance violations." \
+            $rounds $setup $slews $capacitances]
+        if {($setup >= $margin && !$slews && !$capacitances) || $rounds >= 2} break
+
+        set masters {}
+        foreach inst [$block getInsts] {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+            if {[dict exists $frozen [$inst getName]]} {
+                $inst setDoNotTouch 1
+            }
+        }
+        foreach net [$block getNets] {
+            if {[$net getSigType] eq "CLOCK"} {
+                $net setDoNotTouch 1
+            }
+        }
+        global_route -start_incremental -allow_congestion
+        set_dont_use $::env(DONT_USE_CELLS)
+        repair_design -slew_margin 20 -cap_margin 20
+        repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning
+
+        set nets {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+                continue
+            }
+            $inst setPlacementStatus PLACED
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+        detailed_placement
+        check_placement -verbose
+        foreach net [dict values $nets] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental -allow_congestion
+        utl::info FLW 971 "Repair round $rounds: [dict size $nets] nets routed again."
+        detailed_route {*}$route_arguments
+
+        foreach inst [$block getInsts] {
+            $inst setDoNotTouch 0
+        }
+        foreach net [$block getNets] {
+            $net setDoNotTouch 0
+        }
+        incr rounds
+    }
+    return $rounds
+}

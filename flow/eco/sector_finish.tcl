@@ -1,6 +1,6 @@
 # Finishing stage of the partition's change, on the database that the routing stage
-# (sector_eco.tcl) wrote after its capped detailed route: repair of the last violations, antenna
-# diodes, extracted timing of the change, fill and the summary.
+# (sector_eco.tcl) wrote after its capped detailed route: scan enables, timing repair, the last
+# violations, antenna diodes, fill, extracted timing and the summary.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ECO_FLOW)/helpers.tcl
 source $::env(ECO_FLOW)/finish_procs.tcl
@@ -78,6 +78,13 @@ if {[llength $scan_pins]} {
 utl::info FLW 968 "Scan enables: [llength $scan_pins] new flops moved to [dict size $scan_leaves]\
     nets of the old tree."
 
+# TIMING REPAIR
+# Every net of the change was routed again, and the detours left slew, capacitance and setup
+# misses at ss in the sign-off of eco-sector-8 (-0.234 ns from hot_threshold, whose input buffer
+# drove 286 fF). Repair runs on extracted parasitics with 0.1 ns of setup margin, which covers the
+# gap between the flow's timer and sign-off's.
+set repair_rounds [::repair_change $block $frozen_status 0.1 $route_arguments]
+
 # LAST VIOLATIONS
 set fix_rounds [::fix_last_violations $block $::env(REPORTS_DIR)/eco_route_drc.rpt $frozen_status \
     $route_arguments]
@@ -124,16 +131,7 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force [file rootname $::env(ECO_FROZEN_ODB)].sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # EXTRACTED TIMING
-# The timer takes extracted wires only from a SPEF: without it, it timed the routed top with no
-# wires at all, 1.5 ns better than sign-off. extract_parasitics drops the router's min-area patches
-# from the wires, so it runs only after the database is written: extracted before the write,
-# eco-sector-8 lost them and sign-off found 953 met3 pads under the minimum area (m3.6).
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO_WORK)/eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_WORK)/eco.spef
-}
+::extract_corners 6_1_fill_check
 set setup_slack [::eco_slack max]
 set hold_slack [::eco_slack min]
 report_checks -through [get_nets eco_*] -path_delay max -format full_clock_expanded
@@ -146,6 +144,7 @@ puts $report [exec cat $::env(ECO_WORK)/route_summary.txt]
 puts $report "cells_after [::cell_count $block]"
 puts $report "scan_enable_nets [dict size $scan_leaves]"
 puts $report "antenna_rounds $rounds"
+puts $report "repair_rounds $repair_rounds"
 puts $report "fix_rounds $fix_rounds"
 puts $report "route_violations $violations"
 puts $report "antenna_nets $antenna_nets"
@@ -153,6 +152,8 @@ puts $report [format "eco_setup_slack_ns %.3f" $setup_slack]
 puts $report [format "eco_hold_slack_ns %.3f" $hold_slack]
 puts $report [format "worst_setup_slack_ns %.3f" [sta::worst_slack -max]]
 puts $report [format "worst_hold_slack_ns %.3f" [sta::worst_slack -min]]
+puts $report "slew_violations [sta::max_slew_violation_count]"
+puts $report "capacitance_violations [sta::max_capacitance_violation_count]"
 puts $report "finish_minutes [expr {([clock seconds] - $start_time) / 60}]"
 close $report
 puts [exec cat $::env(ECO_WORK)/eco_summary.txt]
