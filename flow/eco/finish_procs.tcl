@@ -173,19 +173,50 @@ proc ::extract_corners {name} {
     }
 }
 
+# Old cells that repair sized up and that no longer fit at their place, as {name master} pairs. Cells
+# are indexed by row, so only the neighbours in the same row are compared.
+proc ::misfits {block frozen masters} {
+    set rows {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set core [$block getCoreArea]
+    set found {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $frozen $name] || [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+        set box [$inst getBBox]
+        set fits [expr {[$box xMax] <= [$core xMax]}]
+        foreach other [dict get $rows [$box yMin]] {
+            lassign $other x1 x2 neighbour
+            if {$neighbour ne $inst && $x1 < [$box xMax] && $x2 > [$box xMin]} {
+                set fits 0
+                break
+            }
+        }
+        if {!$fits} {
+            lappend found [list $name [dict get $masters $name]]
+        }
+    }
+    return $found
+}
+
 # Slew, capacitance and setup repair on extracted parasitics, until setup has margin and no pin
-# breaks a limit, two rounds at most. The old cells are held with dont_touch, so that repair only
-# adds buffers and sizes the change's own cells, and the clock nets are left alone. Only the cells
-# that repair adds or sizes move in legalization, and the nets on their pins are routed again.
-# Returns the rounds run.
+# breaks a limit, two rounds at most. Old cells stay where they are. Repair may size them, and one
+# that no longer fits at its place gets its master back and is held with dont_touch in later
+# rounds. Holding every old cell stopped repair_design with RSZ-3006 on a net whose only load was
+# held. The clock nets are left alone. Only the cells that repair adds move in legalization, and
+# the nets on the pins of added and sized cells are routed again. Returns the rounds run.
 proc ::repair_change {block frozen margin route_arguments} {
     set rounds 0
+    set held {}
     while {1} {
         ::extract_corners eco_repair_$rounds
         set setup [sta::worst_slack -max]
         set slews [sta::max_slew_violation_count]
         set capacitances [sta::max_capacitance_violation_count]
-        utl::info FLW 970 [format "Repair round %d: setup %.3f ns, %d slew and %d capacitance violations." \
+        utl::info FLW 984 [format "Repair round %d: setup %.3f ns, %d slew and %d capacitance violations." \
             $rounds $setup $slews $capacitances]
         if {($setup >= $margin && !$slews && !$capacitances) || $rounds >= 2} break
 
@@ -195,7 +226,7 @@ proc ::repair_change {block frozen margin route_arguments} {
             if {[$inst getPlacementStatus] eq "PLACED"} {
                 $inst setPlacementStatus LOCKED
             }
-            if {[dict exists $frozen [$inst getName]]} {
+            if {[dict exists $held [$inst getName]]} {
                 $inst setDoNotTouch 1
             }
         }
@@ -209,13 +240,25 @@ proc ::repair_change {block frozen margin route_arguments} {
         repair_design -slew_margin 20 -cap_margin 20
         repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning
 
+        set misfits [::misfits $block $frozen $masters]
+        foreach pair $misfits {
+            lassign $pair name master
+            set inst [$block findInst $name]
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            dict set held $name 1
+        }
         set nets {}
+        set sized 0
         foreach inst [$block getInsts] {
             set name [$inst getName]
             if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
                 continue
             }
-            $inst setPlacementStatus PLACED
+            if {[dict exists $frozen $name]} {
+                incr sized
+            } else {
+                $inst setPlacementStatus PLACED
+            }
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -223,6 +266,8 @@ proc ::repair_change {block frozen margin route_arguments} {
                 }
             }
         }
+        utl::info FLW 985 "Repair round $rounds: $sized old cells sized in place, [llength $misfits] sized\
+            cells did not fit and kept their master."
         detailed_placement
         check_placement -verbose
         foreach net [dict values $nets] {
@@ -231,7 +276,7 @@ proc ::repair_change {block frozen margin route_arguments} {
             }
         }
         global_route -end_incremental -allow_congestion
-        utl::info FLW 971 "Repair round $rounds: [dict size $nets] nets routed again."
+        utl::info FLW 986 "Repair round $rounds: [dict size $nets] nets routed again."
         detailed_route {*}$route_arguments
 
         foreach inst [$block getInsts] {

@@ -152,3 +152,33 @@ proc ::path_objects {delay pin_name cells_name nets_name} {
     }
   }
 }
+
+# Layer and box of every segment and via of a routed wire, in database units. A via gives its box
+# on both of its metal layers.
+proc ::wire_shapes {wire} {
+  set shapes {}
+  set iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  odb::dbWirePathItr_begin $iterator $wire
+  while {[odb::dbWirePathItr_getNextPath $iterator $path]} {
+    while {[odb::dbWirePathItr_getNextShape $iterator $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+          lappend shapes [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  odb::delete_dbWirePathShape $path_shape
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathItr $iterator
+  return $shapes
+}
