@@ -68,14 +68,16 @@ eco_top_check = for run in func:slow shift:slow func:fast shift:fast; do \
     grep -h '^ECO CHECK' $(ECO_TOP_WORK)/check/$$name.rpt | sed 's/^ECO CHECK/$(1)/' | tee -a $(ECO_TOP_WORK)/check/summary.txt; \
   done
 
-# The closed top is copied first, since a flow run may write it again meanwhile.
+# The closed top is copied first, since a flow run may write it again meanwhile. The copy then takes
+# the changed partition's master (top_master.tcl).
 ECO_TOP_COPY = $(ECO_TOP_WORK)/objects/start.odb
+ECO_PLATFORM_LEF = $(FLOW_HOME)/platforms/sky130hd/lef
 
 # The top's ECO runs again only when the content of its inputs changes: the partition's change, the
 # closed top's stages, the top's constraints and flow, the view scripts and the ECO scripts.
 ECO_TOP_INPUTS := $(sort $(filter-out %/image.tcl %/image.py %/congestion_image.tcl %/congestion_view.tcl, \
   $(wildcard constraints/trg_top_*.sdc $(TOP_FLOW)/*))) $(SECTOR_FLOW)/abstract.tcl \
-  $(addprefix flow/eco/,helpers.tcl top_check.tcl top_eco.tcl top_procs.tcl)
+  $(addprefix flow/eco/,helpers.tcl top_check.tcl top_eco.tcl top_master.tcl top_procs.tcl)
 ECO_TOP_HASH := $(shell (echo $(ECO_SECTOR_HASH) $(TOP_FINAL_HASH) $(ECO_TOP_THREADS) $(ECO_TOP_SETUP_TARGET) \
   $(ECO_TOP_HOLD_TARGET); cat $(ECO_TOP_INPUTS)) | sha256sum | cut -c1-16)
 
@@ -94,6 +96,14 @@ eco-top-run: $(ECO_TOP_START) $(dir $(ECO_TOP_START))1_synth.v $(ECO_SECTOR_VIEW
 	cp $(ECO_TOP_START) $(ECO_TOP_COPY)
 	cp $(basename $(ECO_TOP_START)).sdc $(basename $(ECO_TOP_COPY)).sdc
 	cp $(dir $(ECO_TOP_START))1_synth.v $(ECO_TOP_RESULTS)/1_synth.v
+	ECO_FLOW=$(CURDIR)/flow/eco ECO_MASTER_ODB=$(ECO_TOP_COPY) ECO_MASTER_STEP=def \
+	  $(ECO_OPENROAD) $(CURDIR)/flow/eco/top_master.tcl > $(ECO_TOP_WORK)/logs/6_0_master_def.log 2>&1 \
+	  || { tail -30 $(ECO_TOP_WORK)/logs/6_0_master_def.log; exit 1; }
+	ECO_FLOW=$(CURDIR)/flow/eco ECO_MASTER_ODB=$(ECO_TOP_COPY) ECO_MASTER_STEP=db \
+	  TECH_LEF=$(ECO_PLATFORM_LEF)/sky130_fd_sc_hd.tlef SC_LEF=$(ECO_PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef \
+	  ECO_MASTER_LEFS="$(sort $(wildcard $(ECO_KIT)/*.lef))" \
+	  $(ECO_OPENROAD) $(CURDIR)/flow/eco/top_master.tcl > $(ECO_TOP_WORK)/logs/6_0_master_db.log 2>&1 \
+	  || { tail -30 $(ECO_TOP_WORK)/logs/6_0_master_db.log; exit 1; }
 	$(call eco_top_check,start,$(ECO_TOP_COPY))
 	ECO_START_ODB=$(ECO_TOP_COPY) ECO_FLOW=$(CURDIR)/flow/eco ECO_WORK=$(ECO_TOP_WORK)/eco \
 	  ECO_CHECK_DIR=$(ECO_TOP_WORK)/check ECO_SPEF_SLOW=$(ECO_TOP_WORK)/check/start_slow.spef \

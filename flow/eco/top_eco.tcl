@@ -14,12 +14,13 @@ file copy -force [file rootname $::env(ECO_START_ODB)].sdc $::env(RESULTS_DIR)/6
 
 # PARTITION VIEWS
 # The partition keeps its outline and pins through its ECO, so the four copies stand as they are
-# only if the new LEF matches the master that the top was routed with. Antenna areas can change
-# behind the pins, and the database keeps the old ones, so changed pins are listed.
+# only if the new LEF matches the frozen one that the top was routed with. The database already
+# carries the new master (top_master.tcl). Antenna areas can change behind the pins, so changed
+# pins are listed.
 lassign [::lef_macro $::env(ECO_SECTOR_LEF) $units] lef_size lef_shapes lef_antenna
-lassign [::db_macro [[ord::get_db] findMaster trg_sector]] db_size db_shapes
+lassign [::lef_macro $::env(ECO_FROZEN_SECTOR_LEF) $units] db_size db_shapes frozen_antenna
 if {$lef_size ne $db_size} {
-  utl::error FLW 972 "The new partition LEF is $lef_size, the closed top's master $db_size database units."
+  utl::error FLW 972 "The new partition LEF is $lef_size, the frozen one $db_size database units."
 }
 set pins_differ {}
 foreach pin [lsort -unique [concat [dict keys $lef_shapes] [dict keys $db_shapes]]] {
@@ -29,27 +30,24 @@ foreach pin [lsort -unique [concat [dict keys $lef_shapes] [dict keys $db_shapes
   }
 }
 if {[llength $pins_differ]} {
-  utl::error FLW 973 "[llength $pins_differ] partition pins differ from the closed top's master,\
+  utl::error FLW 973 "[llength $pins_differ] partition pins differ from the frozen LEF,\
     first [lrange $pins_differ 0 4]."
 }
-utl::info FLW 974 "Partition LEF matches the closed top's master: [dict size $db_shapes] pins."
+utl::info FLW 974 "Partition LEF matches the frozen one: [dict size $db_shapes] pins."
 
 set antenna_changes {}
-if {[info exists ::env(ECO_FROZEN_SECTOR_LEF)] && [file exists $::env(ECO_FROZEN_SECTOR_LEF)]} {
-  lassign [::lef_macro $::env(ECO_FROZEN_SECTOR_LEF) $units] - - frozen_antenna
-  foreach pin [dict keys $lef_shapes] {
-    set new [expr {[dict exists $lef_antenna $pin] ? [dict get $lef_antenna $pin] : {}}]
-    set old [expr {[dict exists $frozen_antenna $pin] ? [dict get $frozen_antenna $pin] : {}}]
-    if {$new ne $old} {
-      lappend antenna_changes "$pin {$old} {$new}"
-    }
+foreach pin [dict keys $lef_shapes] {
+  set new [expr {[dict exists $lef_antenna $pin] ? [dict get $lef_antenna $pin] : {}}]
+  set old [expr {[dict exists $frozen_antenna $pin] ? [dict get $frozen_antenna $pin] : {}}]
+  if {$new ne $old} {
+    lappend antenna_changes "$pin {$old} {$new}"
   }
-  set channel [open $::env(ECO_WORK)/antenna_changes.txt w]
-  puts $channel [join $antenna_changes \n]
-  close $channel
-  if {[llength $antenna_changes]} {
-    utl::warn FLW 975 "Antenna areas changed on [llength $antenna_changes] partition pins, see antenna_changes.txt."
-  }
+}
+set channel [open $::env(ECO_WORK)/antenna_changes.txt w]
+puts $channel [join $antenna_changes \n]
+close $channel
+if {[llength $antenna_changes]} {
+  utl::warn FLW 975 "Antenna areas changed on [llength $antenna_changes] partition pins, see antenna_changes.txt."
 }
 puts $summary "partition_pins [dict size $db_shapes]"
 puts $summary "partition_pins_new_antenna [llength $antenna_changes]"
@@ -81,7 +79,11 @@ proc finish_unchanged {summary reason} {
   exit
 }
 
-if {$setup_count + $hold_count == 0} {
+# Top nets that cross the new partition obstructions (top_master.tcl) are routed again.
+set crossing_nets [lsearch -all -inline -not [::read_lines [file rootname $::env(ECO_START_ODB)].crossing] {}]
+puts $summary "nets_crossing_partition [llength $crossing_nets]"
+
+if {$setup_count + $hold_count == 0 && ![llength $crossing_nets]} {
   finish_unchanged $summary "Every endpoint meets its target with the new partition views."
 }
 
@@ -173,7 +175,7 @@ set changed_count 0
 foreach kind {added removed resized moved rewired} {
   incr changed_count [llength [dict get $change $kind]]
 }
-if {$changed_count == 0} {
+if {$changed_count == 0 && ![llength $crossing_nets]} {
   finish_unchanged $summary "Repair changed no cell."
 }
 
@@ -183,7 +185,7 @@ if {$changed_count == 0} {
 # (DRT-1010), and crashed once the incremental global route was left out. Routed from the guides,
 # a one-cell repair of the top came back clean in 25 minutes at 4 threads.
 set routed {}
-foreach name [dict get $change nets] {
+foreach name [lsort -unique [concat [dict get $change nets] $crossing_nets]] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
   lappend routed $name

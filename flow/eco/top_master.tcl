@@ -51,13 +51,10 @@ set obstructions {}
 set old_obstructions {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $master} continue
-  set transform [$inst getTransform]
   foreach {boxes list} {new_boxes obstructions old_boxes old_obstructions} {
     foreach pair [set $boxes] {
       lassign $pair layer rect
-      set rect [odb::new_Rect [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-      $transform apply $rect
-      lappend $list [list [$inst getName] $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      lappend $list [list [$inst getName] $layer {*}[::placed_box $inst $rect]]
     }
   }
 }

@@ -31,21 +31,6 @@ proc ::lef_macro {path units} {
   return [list $size [dict map {pin boxes} $shapes {lsort $boxes}] $antenna]
 }
 
-# Size and pin shapes of a master in the database, in the same form.
-proc ::db_macro {master} {
-  set shapes {}
-  foreach mterm [$master getMTerms] {
-    set boxes {}
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    dict set shapes [$mterm getName] [lsort $boxes]
-  }
-  return [list [list [$master getWidth] [$master getHeight]] $shapes]
-}
-
 # SNAPSHOT
 # Master, place and nets of every cell but fill, to find what a repair changed.
 proc ::snapshot {block} {
@@ -181,4 +166,23 @@ proc ::wire_shapes {wire} {
   odb::delete_dbWirePath $path
   odb::delete_dbWirePathItr $iterator
   return $shapes
+}
+
+# A box of a master, as placed with an instance's orientation, in database units.
+proc ::placed_box {inst rect} {
+  set master [$inst getMaster]
+  set place [$inst getBBox]
+  lassign [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] x1 y1 x2 y2
+  switch [$inst getOrient] {
+    R0 {}
+    MX {lassign [list [expr {[$master getHeight] - $y2}] [expr {[$master getHeight] - $y1}]] y1 y2}
+    MY {lassign [list [expr {[$master getWidth] - $x2}] [expr {[$master getWidth] - $x1}]] x1 x2}
+    R180 {
+      lassign [list [expr {[$master getWidth] - $x2}] [expr {[$master getWidth] - $x1}]] x1 x2
+      lassign [list [expr {[$master getHeight] - $y2}] [expr {[$master getHeight] - $y1}]] y1 y2
+    }
+    default {utl::error FLW 987 "[$inst getName] has orientation [$inst getOrient]."}
+  }
+  return [list [expr {[$place xMin] + $x1}] [expr {[$place yMin] + $y1}] \
+    [expr {[$place xMin] + $x2}] [expr {[$place yMin] + $y2}]]
 }
