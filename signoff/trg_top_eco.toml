@@ -16,13 +16,13 @@ odb = "build/eco/trg_top/results/6_final.odb"
 gds = "build/eco/trg_top/results/6_final.gds"
 
 # The top's own logic does not change, and its die, pins and clock tree stay as they are. The start
-# is the closed top's DEF, which its final report writes from the same database. Where nothing needs
-# repair, the ECO's database is byte for byte the closed one, and the check refuses a start odb
-# that is the final layout itself.
+# is the closed top's DEF, which its final report writes from the same database. The ECO's database
+# is built from that DEF with the changed partition's LEF, so the four copies take its obstructions.
+# Where nothing needs repair, placement and wiring are the closed top's.
 [frozen]
 start = "build/trg_top/results/6_final.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-reason = "netlist, placement and base_layers are not kept because the stage repairs the paths that the new partition views leave below the target. Hold repair adds buffers and setup repair resizes cells and swaps their pins, a resized cell is legalized to a nearby site, and the nets of every changed cell are routed again. Registers and the clock network are not touched and no start cell is removed. The goals bound the change. Where nothing needs repair, the stage writes the start database unchanged."
+reason = "netlist, placement and base_layers are not kept because the stage repairs the paths that the new partition views leave below the target. Hold repair adds buffers and setup repair resizes cells and swaps their pins, a resized cell is legalized to a nearby site, and the nets of every changed cell are routed again. Registers and the clock network are not touched and no start cell is removed. The goals bound the change. Where nothing needs repair, the stage keeps the start placement and wiring."
 
 # ECO GOALS
 # The bounds allow a repair of a few dozen boundary paths and remove nothing.

@@ -173,44 +173,82 @@ proc ::extract_corners {name} {
     }
 }
 
-# Old cells that repair sized up and that no longer fit at their place, as {name master} pairs. Cells
-# are indexed by row, so only the neighbours in the same row are compared.
-proc ::misfits {block frozen masters} {
+# Old cells that repair sized keep their place. One that overlaps an old neighbour there takes the
+# largest size of its kind that fits, or its old master. Cells are indexed by row, so only
+# neighbours in the same row are compared, and new cells are left to the legalizer. Returns the
+# names of cells that went back to their old master.
+proc ::size_in_place {block frozen masters} {
+    set kinds {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[regexp {^(.*_)\d+$} [$master getName] -> kind]} {
+                dict lappend kinds $kind [list [$master getWidth] $master]
+            }
+        }
+    }
     set rows {}
     foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+        if {[dict exists $frozen [$inst getName]]} {
+            set box [$inst getBBox]
+            dict lappend rows [$box yMin] [list [$box xMin] $inst]
+        }
     }
-    set core [$block getCoreArea]
-    set found {}
+    set core_right [[$block getCoreArea] xMax]
+    set reverted {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $frozen $name] || [dict get $masters $name] eq [[$inst getMaster] getName]} continue
-        set box [$inst getBBox]
-        set fits [expr {[$box xMax] <= [$core xMax]}]
-        foreach other [dict get $rows [$box yMin]] {
-            lassign $other x1 x2 neighbour
-            if {$neighbour ne $inst && $x1 < [$box xMax] && $x2 > [$box xMin]} {
-                set fits 0
+        set old [[ord::get_db] findMaster [dict get $masters $name]]
+        lassign [$inst getLocation] x y
+        set room [expr {$core_right - $x}]
+        foreach other [dict get $rows $y] {
+            lassign $other left neighbour
+            if {$left > $x && $neighbour ne $inst} {
+                set room [expr {min($room, $left - $x)}]
+            }
+        }
+        set best $old
+        set candidates {}
+        if {[regexp {^(.*_)\d+$} [$old getName] -> kind]} {
+            set candidates [lsort -integer -index 0 -decreasing [dict get $kinds $kind]]
+        }
+        foreach candidate $candidates {
+            lassign $candidate width master
+            if {$width <= $room && $width <= [[$inst getMaster] getWidth] && $width > [$best getWidth]
+                && ![::dont_use $master]} {
+                set best $master
                 break
             }
         }
-        if {!$fits} {
-            lappend found [list $name [dict get $masters $name]]
+        if {[[$inst getMaster] getWidth] > $room} {
+            $inst swapMaster $best
+            if {$best eq $old} {
+                lappend reverted $name
+            }
         }
     }
-    return $found
+    return $reverted
+}
+
+proc ::dont_use {master} {
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern [$master getName]]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Slew, capacitance and setup repair on extracted parasitics, until setup has margin and no pin
-# breaks a limit, two rounds at most. Old cells stay where they are. Repair may size them, and one
-# that no longer fits at its place gets its master back and is held with dont_touch in later
-# rounds. Holding every old cell stopped repair_design with RSZ-3006 on a net whose only load was
-# held. The clock nets are left alone. Only the cells that repair adds move in legalization, and
-# the nets on the pins of added and sized cells are routed again. Returns the rounds run.
+# breaks a limit, two rounds at most. Old cells stay where they are, and repair may size them only
+# as far as their row has room. An old driver that has no room gets a buffer on its output net
+# instead, and is held with dont_touch in setup repair. repair_design cannot run with old cells held:
+# it stopped with RSZ-3006 on a net whose only load was held. The clock nets are left alone. Only
+# the cells that repair adds move in legalization, and the nets on the pins of added and sized
+# cells are routed again. Returns the rounds run.
 proc ::repair_change {block frozen margin route_arguments} {
     set rounds 0
-    set held {}
+    set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
     while {1} {
         ::extract_corners eco_repair_$rounds
         set setup [sta::worst_slack -max]
@@ -226,9 +264,6 @@ proc ::repair_change {block frozen margin route_arguments} {
             if {[$inst getPlacementStatus] eq "PLACED"} {
                 $inst setPlacementStatus LOCKED
             }
-            if {[dict exists $held [$inst getName]]} {
-                $inst setDoNotTouch 1
-            }
         }
         foreach net [$block getNets] {
             if {[$net getSigType] eq "CLOCK"} {
@@ -238,15 +273,26 @@ proc ::repair_change {block frozen margin route_arguments} {
         global_route -start_incremental -allow_congestion
         set_dont_use $::env(DONT_USE_CELLS)
         repair_design -slew_margin 20 -cap_margin 20
-        repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning
 
-        set misfits [::misfits $block $frozen $masters]
-        foreach pair $misfits {
-            lassign $pair name master
+        set held [::size_in_place $block $frozen $masters]
+        foreach name $held {
             set inst [$block findInst $name]
-            $inst swapMaster [[ord::get_db] findMaster $master]
-            dict set held $name 1
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lassign [$inst getLocation] x y
+                    set units [$block getDbUnitsPerMicron]
+                    insert_buffer -buffer_cell [$buffer getName] -net [sta::find_net [[$iterm getNet] getName]] \
+                        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+                        -buffer_name eco_repair_[incr ::repair_buffer_count]
+                }
+            }
+            $inst setDoNotTouch 1
         }
+        if {[catch {repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning} message]} {
+            utl::warn FLW 988 "Setup repair stopped in round $rounds: $message"
+        }
+        set misfits [::size_in_place $block $frozen $masters]
+
         set nets {}
         set sized 0
         foreach inst [$block getInsts] {
@@ -266,8 +312,16 @@ proc ::repair_change {block frozen margin route_arguments} {
                 }
             }
         }
-        utl::info FLW 985 "Repair round $rounds: $sized old cells sized in place, [llength $misfits] sized\
-            cells did not fit and kept their master."
+        foreach name $held {
+            foreach iterm [[$block findInst $name] getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+        utl::info FLW 985 "Repair round $rounds: $sized old cells sized in place, [llength $held] old drivers\
+            buffered, [llength $misfits] old cells kept their master in setup repair."
         detailed_placement
         check_placement -verbose
         foreach net [dict values $nets] {
