@@ -241,11 +241,11 @@ proc ::dont_use {master} {
 
 # Slew, capacitance and setup repair on extracted parasitics, until setup has margin and no pin
 # breaks a limit, two rounds at most. Old cells stay where they are, and repair may size them only
-# as far as their row has room. An old driver that has no room gets a buffer on its output net
-# instead, and is held with dont_touch in setup repair. repair_design cannot run with old cells held:
-# it stopped with RSZ-3006 on a net whose only load was held. The clock nets are left alone. Only
-# the cells that repair adds move in legalization, and the nets on the pins of added and sized
-# cells are routed again. Returns the rounds run.
+# as far as their row has room. An old driver that has no room for the size that repair_design gave
+# it gets a buffer on its output net instead. No old cell is held with dont_touch, since repair
+# stopped with RSZ-3006 on a net whose loads were held. The clock nets are left alone. Only the
+# cells that repair adds move in legalization, and the nets on the pins of added and sized cells
+# are routed again. Returns the rounds run.
 proc ::repair_change {block frozen margin route_arguments} {
     set rounds 0
     set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
@@ -286,7 +286,6 @@ proc ::repair_change {block frozen margin route_arguments} {
                         -buffer_name eco_repair_[incr ::repair_buffer_count]
                 }
             }
-            $inst setDoNotTouch 1
         }
         if {[catch {repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning} message]} {
             utl::warn FLW 988 "Setup repair stopped in round $rounds: $message"
@@ -321,7 +320,7 @@ proc ::repair_change {block frozen margin route_arguments} {
             }
         }
         utl::info FLW 985 "Repair round $rounds: $sized old cells sized in place, [llength $held] old drivers\
-            buffered, [llength $misfits] old cells kept their master in setup repair."
+            buffered, [llength $misfits] old cells kept their master after setup repair."
         detailed_placement
         check_placement -verbose
         foreach net [dict values $nets] {
@@ -333,9 +332,6 @@ proc ::repair_change {block frozen margin route_arguments} {
         utl::info FLW 986 "Repair round $rounds: [dict size $nets] nets routed again."
         detailed_route {*}$route_arguments
 
-        foreach inst [$block getInsts] {
-            $inst setDoNotTouch 0
-        }
         foreach net [$block getNets] {
             $net setDoNotTouch 0
         }
