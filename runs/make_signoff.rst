@@ -678,6 +678,49 @@ input at 7.0 ns of the 12.5 ns cycle), where the threshold path misses by
 0.234 ns; the budget is the one that the partition must meet.
 
 
+Repair after routing, and the changed partition's master at the top
+===================================================================
+
+Two changes followed ``make-signoff-6``.
+
+The finish stage now repairs the partition after the scan-enable move, before
+the antenna step (commits 50eb7fb to 20739f2). Each round writes the database,
+extracts it at ss and ff in sessions of their own (the kit's OpenRCX rules for
+the maximum and minimum corners, cut resistances from the platform), reads both
+SPEF files back, and runs ``repair_design`` with 20% slew and capacitance margins
+and ``repair_timing -setup`` with 0.1 ns of margin. The clock nets are held, and
+the new and added cells are legalized with every old cell locked. Two faults
+shaped this, both seen on trial copies of the route stage's database:
+
+* With every old cell held by ``dont_touch``, ``repair_design`` stopped with
+  RSZ-3006 on ``net1152``, an old buffer driving one old flop: it will not put
+  a buffer in front of a held load. Holding only the old cells that did not
+  fit stopped ``repair_timing`` the same way, at a held scan-enable pin
+  (ODB-1211). No old cell is held now.
+* An old cell that repair sizes up keeps its place, and in the first trial 85
+  of 127 no longer fitted between their old neighbours. Such a cell now takes
+  the largest size of its kind that fits in its row, or its old master, and an
+  old driver that kept its master after ``repair_design`` gets a ``buf_4`` on
+  its output net instead.
+
+Sign-off's ``[frozen]`` check passes a sized old cell that keeps its place: a
+copy of ``eco-sector-8`` with one old buffer and one old flop sized up gave
+``frozen`` PASS and only the goal ``cells_resized`` over its bound.
+
+The top's database kept the frozen partition master, and ``macros`` failed on
+its obstructions. ``top_master.tcl`` now writes the copy of the closed top as
+DEF and reads it back into a database built from the changed partition's LEF,
+so the four copies take its obstructions, and lists every top net whose wires
+reach into the new obstructions beyond the old ones; the ECO stage routes those
+nets again. The new LEF's obstructions start at y = 0.01 um instead of 0.155
+um, and no top net reaches there. With the old obstructions shrunk by 3 um on
+each side, the same step listed 296 nets (the wires onto the partition's pins),
+so it does report a crossing. A rehearsal of ``make eco-top-run`` on the
+database of ``eco-sector-8`` (``eco-top-rehearsal-9``, 4 threads, 7 minutes)
+needed no repair, and ``signoff run --only frozen,macros`` on its result passed
+both checks (6 and 15 items).
+
+
 Hand-off views
 ==============
 

@@ -29,11 +29,11 @@ reason = "dead gates of the old seed tallies are removed, and the new supported 
 
 # ECO BOUNDS
 # The change adds 1,118 gates for the new cones (8 more go on spares), 20 slew repair buffers and 48
-# flops, 1,186 cells, and removes the 378 gates and buffers of the old seed tallies. Every rerouted
-# net is checked for antennas again, and the diodes that they need are added cells too: 91 in the
-# first antenna round of eco-sector-8. The bound leaves room for 164 diodes. No old cell moves or
-# changes size. Every signal and clock net is routed again (see the [frozen] table), so the bound on
-# rerouted nets is the count of such nets in the changed partition, 32,040.
+# flops, 1,186 cells, and removes the 378 gates and buffers of the old seed tallies. Repair after
+# routing adds buffers (37 in eco-sector-9) and sizes old drivers where their row has room (39 in
+# its first round), so the bounds leave room for about three times that. No old cell moves. Every
+# signal and clock net is routed again (see the [frozen] table), so the bound on rerouted nets is
+# the count of such nets in the changed partition, 32,040.
 [[goal]]
 figure = "cells_added"
 max = 1350
@@ -48,7 +48,7 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 120
 
 [[goal]]
 figure = "nets_rerouted"
