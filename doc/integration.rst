@@ -41,6 +41,12 @@ a session that loads its corner alone.
      - ``func`` and ``shift``
      - ``func`` and ``shift``, with the partition port budgets
 
+Once the late change is built, ``make handoff`` takes every view from its
+databases. The changed partition keeps its outline, pins and pin order, and the
+top keeps its die, pins and clock tree, so the block's footprint and ports do
+not change. Only the frozen design is signed off so far, so its views are the
+ones to integrate until the change passes sign-off at both levels.
+
 The SDC of each mode is written from the routed database of its level. Its
 port budgets count from a register clock pin near the mean clock arrival
 (``-reference_pin``), so the file needs no other script.

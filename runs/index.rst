@@ -446,6 +446,42 @@ threads, the count that the Makefile fixes. The earlier runs used 6 to 8, and
      - n/a
      - 31
      - 154 buffers added, 125 cells resized
+   * - ``eco-repair-trial-3``
+     - trial script, not committed
+     - 6
+     - trg_sector ECO
+     - one repair round on the database of ``eco-sector-9``'s round 1, on
+       global-route estimates with 0.3 ns of margin, routed and extracted
+     - +0.031 (flow SDC, extracted)
+     - n/a
+     - +0.034
+     - n/a
+     - 0
+     - 6 cells changed
+   * - ``eco-repair-trial-4``
+     - trial script, not committed
+     - 8
+     - trg_sector ECO
+     - round 0 of ``eco-sector-9`` with the wires of 200 crossed nets destroyed,
+       stopped after five router passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 652 after five passes
+     - n/a
+   * - ``eco-top-rehearsal-9``
+     - 447bcf1
+     - 4
+     - trg_top ECO
+     - ``make eco-top-run`` on ``eco-sector-8``'s views with the new master
+       step; ``signoff --only frozen,macros`` passed
+     - +0.453 (func ss, ECO check)
+     - n/a
+     - +0.049 (func ff, ECO check)
+     - n/a
+     - n/a
+     - 0 cells changed
 
 Records:
 
@@ -457,6 +493,6 @@ Records:
 * ``top-cts-1`` to ``top-cts-5``: top_clock_tree.rst
 * ``top-route-1`` to ``top-route-5``, ``signoff-top-1`` to ``signoff-top-5``, ``top-route-6``, ``top-route-7``, ``top-strip-1``, ``top-strip-2``, ``top-place-6`` to ``top-place-8``: top_signoff.rst
 * ``flat-1``, ``flat-2``: flat_timing.rst
-* ``make-signoff-1`` to ``make-signoff-6``, ``route-repair-1``, ``eco-sector-1`` to ``eco-sector-8``, ``eco-rehearsal-8``, ``signoff-sector-eco-1``, ``eco-repair-trial-1``, ``eco-repair-trial-2``: make_signoff.rst
+* ``make-signoff-1`` to ``make-signoff-6``, ``route-repair-1``, ``eco-sector-1`` to ``eco-sector-8``, ``eco-rehearsal-8``, ``signoff-sector-eco-1``, ``eco-repair-trial-1`` to ``eco-repair-trial-4``, ``eco-sector-9``, ``eco-top-rehearsal-9``: make_signoff.rst
 * ``top-cts-6``: top_clock_tree.rst
 * ``mutants-top-1``, ``mutants-top-2``: top_mutants.rst

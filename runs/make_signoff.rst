@@ -707,6 +707,43 @@ Sign-off's ``[frozen]`` check passes a sized old cell that keeps its place: a
 copy of ``eco-sector-8`` with one old buffer and one old flop sized up gave
 ``frozen`` PASS and only the goal ``cells_resized`` over its bound.
 
+Run ``eco-sector-9``: the finish stage at commit 20739f2 (8 threads) in the
+clone of ``eco-sector-8``, whose route stage stamp held. The scan-enable move
+repeated ``eco-sector-8`` (1,054 violations to 0 in 13 passes, 46 minutes).
+The repair rounds, with the flow's SDC, which leaves ``scan_en`` free:
+
+.. code-block:: text
+
+   round  extracted setup  slew  cap  nets routed  router
+   0      -0.255 ns        132   25   423          8216 3016 2706 ... 10 1 0, 22 passes, 102 min
+   1      -0.230 ns          5    2   7            476 92 115 51 29 29 0, 13 min
+   2      +0.034 ns          2    1   (two rounds run, the loop stops)
+
+In round 0 ``repair_design`` sized 118 cells and added 5 buffers, and
+``repair_timing`` sized 8. Of the old cells, 39 kept their new size in place,
+32 drivers went back to their master and got a ``buf_4``, and 2 went back after
+setup repair. Round 1 sized 4 new cells, and one old cell went back to its master.
+
+Round 0's extracted setup, -0.255 ns, is within 0.02 ns of sign-off's -0.234
+ns on ``eco-sector-8``. Round 0 did not close setup, because
+``repair_timing`` did not see the extracted parasitics: ``repair_design``
+runs first and the timer then falls back on wire-load estimates (EST-0027),
+so ``repair_timing`` started from -0.423 ns and believed it had reached +0.147
+ns. Round 1 started from +0.039 ns on the same estimates and sized two cells on
+the threshold path, which was enough. Two trials on the database of round 1
+(``eco-repair-trial-3``) show the alternatives: ``repair_timing`` alone on the
+SPEF read the true -0.230 ns and then crashed (signal 11); after ``global_route
+-start_incremental``, ``estimate_parasitics -global_routing`` read -0.074 ns,
+and one round with 0.3 ns of margin on those estimates changed 6 cells and
+routed to +0.031 ns setup, +0.034 ns hold and no slew or capacitance pin over
+its limit after extraction. The stage is left as it ran; the next change to the
+finish should estimate from the global route with that margin.
+
+A third trial on a copy of round 0 (``eco-repair-trial-4``) also destroyed the
+wires of the 200 nets whose li1 or met1 wires cross a moved or added cell. The
+router then went 8,658, 2,365, 2,033, 1,037, 652 in its first five passes,
+against 8,216, 3,016, 2,706, 2,002, 1,280, a modest gain; it was stopped there.
+
 The top's database kept the frozen partition master, and ``macros`` failed on
 its obstructions. ``top_master.tcl`` now writes the copy of the closed top as
 DEF and reads it back into a database built from the changed partition's LEF,
