@@ -239,14 +239,17 @@ proc ::dont_use {master} {
     return 0
 }
 
-# Slew, capacitance and setup repair on extracted parasitics, until setup has margin and no pin
-# breaks a limit, two rounds at most. Old cells stay where they are, and repair may size them only
-# as far as their row has room. An old driver that has no room for the size that repair_design gave
-# it gets a buffer on its output net instead. No old cell is held with dont_touch, since repair
-# stopped with RSZ-3006 on a net whose loads were held. The clock nets are left alone. Only the
-# cells that repair adds move in legalization, and the nets on the pins of added and sized cells
-# are routed again. Returns the rounds run.
-proc ::repair_change {block frozen margin route_arguments} {
+# Slew, capacitance and setup repair, until the extracted setup slack reaches the target and no pin
+# breaks a limit, two rounds at most. Each round is judged on extracted parasitics, but repairs on
+# global-route estimates: repair_design drops the SPEF annotation and then falls back on wire-load
+# models (EST-0027), and repair_timing on the SPEF alone crashed. The estimates read the threshold
+# path 0.156 ns better than extraction in a trial, hence the setup margin. Old cells stay where they
+# are, and repair may size them only as far as their row has room. An old driver that has no room
+# for the size that repair_design gave it gets a buffer on its output net instead. No old cell is
+# held with dont_touch, since repair stopped with RSZ-3006 on a net whose loads were held. The clock
+# nets are left alone. Only the cells that repair adds move in legalization, and the nets on the
+# pins of added and sized cells are routed again. Returns the rounds run.
+proc ::repair_change {block frozen target margin route_arguments} {
     set rounds 0
     set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
     while {1} {
@@ -256,7 +259,7 @@ proc ::repair_change {block frozen margin route_arguments} {
         set capacitances [sta::max_capacitance_violation_count]
         utl::info FLW 984 [format "Repair round %d: setup %.3f ns, %d slew and %d capacitance violations." \
             $rounds $setup $slews $capacitances]
-        if {($setup >= $margin && !$slews && !$capacitances) || $rounds >= 2} break
+        if {($setup >= $target && !$slews && !$capacitances) || $rounds >= 2} break
 
         set masters {}
         foreach inst [$block getInsts] {
@@ -271,8 +274,9 @@ proc ::repair_change {block frozen margin route_arguments} {
             }
         }
         global_route -start_incremental -allow_congestion
+        estimate_parasitics -global_routing
         set_dont_use $::env(DONT_USE_CELLS)
-        repair_design -slew_margin 20 -cap_margin 20
+        repair_design -slew_margin 30 -cap_margin 30
 
         set held [::size_in_place $block $frozen $masters]
         foreach name $held {

@@ -81,9 +81,9 @@ utl::info FLW 968 "Scan enables: [llength $scan_pins] new flops moved to [dict s
 # TIMING REPAIR
 # Every net of the change was routed again, and the detours left slew, capacitance and setup
 # misses at ss in the sign-off of eco-sector-8 (-0.234 ns from hot_threshold, whose input buffer
-# drove 286 fF). Repair runs on extracted parasitics with 0.1 ns of setup margin, which covers the
-# gap between the flow's timer and sign-off's.
-set repair_rounds [::repair_change $block $frozen_status 0.1 $route_arguments]
+# drove 286 fF). Repair stops at 0.05 ns of extracted setup slack, which covers the gap between the
+# flow's timer and sign-off's (0.02 ns on that path).
+set repair_rounds [::repair_change $block $frozen_status 0.05 0.3 $route_arguments]
 
 # LAST VIOLATIONS
 set fix_rounds [::fix_last_violations $block $::env(REPORTS_DIR)/eco_route_drc.rpt $frozen_status \
