@@ -736,8 +736,13 @@ SPEF read the true -0.230 ns and then crashed (signal 11); after ``global_route
 -start_incremental``, ``estimate_parasitics -global_routing`` read -0.074 ns,
 and one round with 0.3 ns of margin on those estimates changed 6 cells and
 routed to +0.031 ns setup, +0.034 ns hold and no slew or capacitance pin over
-its limit after extraction. The stage is left as it ran; the next change to the
-finish should estimate from the global route with that margin.
+its limit after extraction. The database of round 2 still had two pins over
+their limits, both on ``eco_632``, a new gate whose output reaches
+``supported[18]`` (1.78 ns of slew against 1.5 ns, 0.17 pF against 0.13 pF):
+``repair_design`` had sized it on wire-load estimates. Commit b524f2e therefore
+repairs on global-route estimates, with 0.3 ns of setup margin and 30% slew and
+capacitance margins, and stops a round at 0.05 ns of extracted setup slack. It
+has not run through a whole finish yet.
 
 A third trial on a copy of round 0 (``eco-repair-trial-4``) also destroyed the
 wires of the 200 nets whose li1 or met1 wires cross a moved or added cell. The
