@@ -28,19 +28,17 @@ copy. It is **not yet signed off**, and release 1.0 is not made. The partition's
 stages. The route stage copies the changed cones into the frozen database and routes every net again
 around the locked old cells, because routing only the changed nets did not converge; on the rebuilt frozen
 database (`eco-sector-8`, in `runs/make_signoff.rst`) it came down from 24,944 violations to 2 in 26 passes
-and 148 minutes. The finish stage moves the new flops' scan enables onto the old scan-enable tree, adds
-antenna diodes and fills; it ended with 0 router violations and 0 antenna nets. Sign-off of that partition
-(`signoff-sector-eco-1`) passed 25 checks, function, `frozen`, goals, LVS, antennas, IR and hold among
-them, and failed four: 953 met3 shapes under the minimum area, whose patches the stage's extraction had
-dropped (fixed in the stage, not yet run again); setup at ss -0.234 ns on an old threshold path; and slew
-and capacitance on old and new nets that the full reroute made longer (wire length +12%), which the stage
-does not repair after routing. The reassembled top needed no repair with the new views, and its
-sign-off (`make-signoff-6`) passed 27 checks (setup +0.550 ns, hold +0.080 ns, 179.0 mW) and failed on the
-partition's own failures, on a stale partition master whose obstructions differ from the new LEF, and on
-its missing record row; flat timing, the IR split, scan shift and the four-state check passed on the
-changed design. The routed change of
-`eco-sector-8` is drawn in `runs/trg_sector_eco_routed.png` (`make eco-sector-image`). The ECO levels'
-sign-off, their hand-off and the release bars are still open.
+and 148 minutes. The finish stage moves the new flops' scan enables onto the old scan-enable tree, repairs
+slew, capacitance and setup, judged on parasitics extracted in sessions of their own (old cells are sized
+only in place), adds antenna diodes and fills. Its first sign-off (`signoff-sector-eco-1`) failed on setup at ss
+(-0.234 ns), slew, capacitance and met3 minimum area; the finish of `eco-sector-9` then read +0.034 ns
+of setup on the flow's extracted timing after two repair rounds, with 2 slew and 1 capacitance pins
+still over. The reassembled top now takes the changed partition's LEF into its database, so the four copies
+carry its obstructions; a rehearsal passed sign-off's `frozen` and `macros` checks on it. The finish now
+repairs on global-route estimates with wider margins, because the repair had fallen back on wire-load
+estimates; that version has not yet run through a whole finish.
+The routed change of `eco-sector-8` is drawn in `runs/trg_sector_eco_routed.png`
+(`make eco-sector-image`). The ECO levels' sign-off, their hand-off and the release bars are still open.
 
 ## Targets and results
 
