@@ -446,6 +446,18 @@ threads, the count that the Makefile fixes. The earlier runs used 6 to 8, and
      - n/a
      - 31
      - 154 buffers added, 125 cells resized
+   * - ``eco-sector-9``
+     - 20739f2 (finish)
+     - 8
+     - trg_sector ECO
+     - finish on ``eco-sector-8``'s route stage: scan enables, two repair
+       rounds, antenna round 0 on 88 nets; the stage did not complete
+     - +0.034 (flow SDC, extracted, after round 1)
+     - n/a
+     - n/a
+     - n/a
+     - 0 after each repair round
+     - 37 buffers added, 39 old cells sized in place
    * - ``eco-repair-trial-3``
      - trial script, not committed
      - 6
