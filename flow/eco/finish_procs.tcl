@@ -239,13 +239,22 @@ proc ::dont_use {master} {
     return 0
 }
 
+# Slew, capacitance and setup repair on parasitics estimated from the global route or placement.
+proc ::repair_on_estimates {kind margin} {
+    estimate_parasitics -$kind
+    repair_design -slew_margin 30 -cap_margin 30
+    repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning
+}
+
 # Slew, capacitance and setup repair, until the extracted setup slack reaches the target and no pin
 # breaks a limit, two rounds at most. Each round is judged on extracted parasitics, but repairs on
 # global-route estimates: repair_design drops the SPEF annotation and then falls back on wire-load
 # models (EST-0027), and repair_timing on the SPEF alone crashed. The estimates read the threshold
-# path 0.156 ns better than extraction in a trial, hence the setup margin. Old cells stay where they
+# path 0.156 ns better than extraction in a trial, hence the setup margin. After a repair round,
+# repair stopped with RSZ-0074 on a net whose global route missed a pin, and placement estimates
+# stand in then. Old cells stay where they
 # are, and repair may size them only as far as their row has room. An old driver that has no room
-# for the size that repair_design gave it gets a buffer on its output net instead. No old cell is
+# for the size that repair gave it gets a buffer on its output net instead. No old cell is
 # held with dont_touch, since repair stopped with RSZ-3006 on a net whose loads were held. The clock
 # nets are left alone. Only the cells that repair adds move in legalization, and the nets on the
 # pins of added and sized cells are routed again. Returns the rounds run.
@@ -274,11 +283,14 @@ proc ::repair_change {block frozen target margin route_arguments} {
             }
         }
         global_route -start_incremental -allow_congestion
-        estimate_parasitics -global_routing
         set_dont_use $::env(DONT_USE_CELLS)
-        repair_design -slew_margin 30 -cap_margin 30
+        if {[catch {::repair_on_estimates global_routing $margin} message]} {
+            utl::warn FLW 989 "Repair round $rounds: placement estimates, since global-route ones failed: $message"
+            ::repair_on_estimates placement $margin
+        }
 
         set held [::size_in_place $block $frozen $masters]
+        estimate_parasitics -placement
         foreach name $held {
             set inst [$block findInst $name]
             foreach iterm [$inst getITerms] {
@@ -291,10 +303,6 @@ proc ::repair_change {block frozen target margin route_arguments} {
                 }
             }
         }
-        if {[catch {repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning} message]} {
-            utl::warn FLW 988 "Setup repair stopped in round $rounds: $message"
-        }
-        set misfits [::size_in_place $block $frozen $masters]
 
         set nets {}
         set sized 0
@@ -324,7 +332,7 @@ proc ::repair_change {block frozen target margin route_arguments} {
             }
         }
         utl::info FLW 985 "Repair round $rounds: $sized old cells sized in place, [llength $held] old drivers\
-            buffered, [llength $misfits] old cells kept their master after setup repair."
+            buffered."
         detailed_placement
         check_placement -verbose
         foreach net [dict values $nets] {
