@@ -482,6 +482,18 @@ threads, the count that the Makefile fixes. The earlier runs used 6 to 8, and
      - n/a
      - 652 after five passes
      - n/a
+   * - ``eco-repair-trial-5``
+     - b524f2e (finish procedures)
+     - 6
+     - trg_sector ECO
+     - repair on global-route estimates from ``eco-sector-9``'s round 2; the
+       second round stopped with RSZ-0074
+     - +0.034 (flow SDC, extracted, after one round)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 33 cells sized, 12 buffers added
    * - ``eco-top-rehearsal-9``
      - 447bcf1
      - 4
@@ -505,6 +517,6 @@ Records:
 * ``top-cts-1`` to ``top-cts-5``: top_clock_tree.rst
 * ``top-route-1`` to ``top-route-5``, ``signoff-top-1`` to ``signoff-top-5``, ``top-route-6``, ``top-route-7``, ``top-strip-1``, ``top-strip-2``, ``top-place-6`` to ``top-place-8``: top_signoff.rst
 * ``flat-1``, ``flat-2``: flat_timing.rst
-* ``make-signoff-1`` to ``make-signoff-6``, ``route-repair-1``, ``eco-sector-1`` to ``eco-sector-8``, ``eco-rehearsal-8``, ``signoff-sector-eco-1``, ``eco-repair-trial-1`` to ``eco-repair-trial-4``, ``eco-sector-9``, ``eco-top-rehearsal-9``: make_signoff.rst
+* ``make-signoff-1`` to ``make-signoff-6``, ``route-repair-1``, ``eco-sector-1`` to ``eco-sector-8``, ``eco-rehearsal-8``, ``signoff-sector-eco-1``, ``eco-repair-trial-1`` to ``eco-repair-trial-5``, ``eco-sector-9``, ``eco-top-rehearsal-9``: make_signoff.rst
 * ``top-cts-6``: top_clock_tree.rst
 * ``mutants-top-1``, ``mutants-top-2``: top_mutants.rst

@@ -741,8 +741,20 @@ their limits, both on ``eco_632``, a new gate whose output reaches
 ``supported[18]`` (1.78 ns of slew against 1.5 ns, 0.17 pF against 0.13 pF):
 ``repair_design`` had sized it on wire-load estimates. Commit b524f2e therefore
 repairs on global-route estimates, with 0.3 ns of setup margin and 30% slew and
-capacitance margins, and stops a round at 0.05 ns of extracted setup slack. It
-has not run through a whole finish yet.
+capacitance margins, and stops a round at 0.05 ns of extracted setup slack.
+
+A trial of that repair (``eco-repair-trial-5``, 6 threads) started from the
+database of round 2. Its first round found 38 pins over the wider margins,
+sized 33 cells (16 old ones in place), added 7 buffers and 5 more on old
+drivers, and routed 168 nets again (525, 376, 88, 31, 31, 31, 0). Extraction
+then read +0.034 ns of setup, as before, and 0 slew and 0 capacitance pins
+over. Its second round stopped with RSZ-0074: the global route of the old net
+``window[269]`` reaches 3 of its 4 pins, and a full ``global_route`` before the
+estimate did not change that. On placement estimates the same database reads
++0.696 ns, where extraction reads +0.034 ns, so repair finds nothing there.
+Commit ff0b277 falls back on placement estimates in that case, so that the
+stage goes on; why the route misses a pin is not known yet. The finish has not
+run through in this form.
 
 A third trial on a copy of round 0 (``eco-repair-trial-4``) also destroyed the
 wires of the 200 nets whose li1 or met1 wires cross a moved or added cell. The
