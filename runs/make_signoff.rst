@@ -746,7 +746,7 @@ capacitance margins, and stops a round at 0.05 ns of extracted setup slack.
 A trial of that repair (``eco-repair-trial-5``, 6 threads) started from the
 database of round 2. Its first round found 38 pins over the wider margins,
 sized 33 cells (16 old ones in place), added 7 buffers and 5 more on old
-drivers, and routed 168 nets again (525, 376, 88, 31, 31, 31, 0). Extraction
+drivers, and routed 168 nets again (1,995, 525, 376, 88, 34, 31, 31, 0). Extraction
 then read +0.034 ns of setup, as before, and 0 slew and 0 capacitance pins
 over. Its second round stopped with RSZ-0074: the global route of the old net
 ``window[269]`` reaches 3 of its 4 pins, and a full ``global_route`` before the

@@ -36,7 +36,9 @@ of setup on the flow's extracted timing after two repair rounds, with 2 slew and
 still over. The reassembled top now takes the changed partition's LEF into its database, so the four copies
 carry its obstructions; a rehearsal passed sign-off's `frozen` and `macros` checks on it. The finish now
 repairs on global-route estimates with wider margins, because the repair had fallen back on wire-load
-estimates; that version has not yet run through a whole finish.
+estimates; in a trial one such round cleared the last slew and capacitance pins, and the next stopped on a
+global route that misses a pin (RSZ-0074), where the stage now falls back on placement estimates. That
+version has not yet run through a whole finish.
 The routed change of `eco-sector-8` is drawn in `runs/trg_sector_eco_routed.png`
 (`make eco-sector-image`). The ECO levels' sign-off, their hand-off and the release bars are still open.
 
