@@ -724,6 +724,11 @@ In round 0 ``repair_design`` sized 118 cells and added 5 buffers, and
 32 drivers went back to their master and got a ``buf_4``, and 2 went back after
 setup repair. Round 1 sized 4 new cells, and one old cell went back to its master.
 
+The antenna step then put diodes on 88 nets (router 7,106, 3,222, 2,665 ... 12,
+0 in 17 passes) and on 5 more (859, 451, 416, 374, 339, 95 ...). The stage had
+not completed when this record was written, and its result has not been
+signed off.
+
 Round 0's extracted setup, -0.255 ns, is within 0.02 ns of sign-off's -0.234
 ns on ``eco-sector-8``. Round 0 did not close setup, because
 ``repair_timing`` did not see the extracted parasitics: ``repair_design``
