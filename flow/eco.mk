@@ -64,10 +64,11 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(ECO_THREADS)
 
 # The partition's change runs again only when the content of its inputs changes: the frozen
-# stages, the patches, the partition's sources and flow, and the ECO scripts and settings. It has two
+# stages, the patches, the partition's sources and flow, and the ECO scripts and settings. It has three
 # stamped stages. The route (synthesis, cones, placement and the capped detailed route) writes a
-# database that the finish (repair of the last violations, antennas, fill, report and GDS) starts
-# from, so that a change to the finish does not route the partition again. The patched copy of the
+# database that the scan-enable stage starts from, and that one writes the database that the finish
+# (timing repair, the last violations, antennas, fill, report and GDS) starts from, so that a change
+# to the finish does not route the partition or its scan enables again. The patched copy of the
 # sources is written every time, since the sign-off configurations and the checks read it.
 ECO_STAMPS := $(ECO_WORK)/stamps
 ECO_ROUTE_INPUTS := $(ECO_PATCHES) $(SECTOR_RTL) designs/trg_sector.json \
@@ -76,10 +77,12 @@ ECO_ROUTE_INPUTS := $(ECO_PATCHES) $(SECTOR_RTL) designs/trg_sector.json \
   $(addprefix flow/eco/,cones.py helpers.tcl scan_insert.tcl sector_eco.tcl)
 ECO_ROUTE_HASH := $(shell (echo $(SECTOR_FINAL_HASH) $(ECO_THREADS) $(ECO_REROUTE) $(ECO_DENSITY) \
   $(ECO_ROUTE_ITERATIONS); cat $(ECO_ROUTE_INPUTS)) | sha256sum | cut -c1-16)
-ECO_SECTOR_HASH := $(shell (echo $(ECO_ROUTE_HASH); cat $(addprefix flow/eco/,extract.tcl finish_procs.tcl sector_finish.tcl)) \
+ECO_SCAN_HASH := $(shell (echo $(ECO_ROUTE_HASH); cat $(addprefix flow/eco/,finish_setup.tcl sector_scan.tcl)) \
+  | sha256sum | cut -c1-16)
+ECO_SECTOR_HASH := $(shell (echo $(ECO_SCAN_HASH); cat $(addprefix flow/eco/,extract.tcl finish_procs.tcl sector_finish.tcl)) \
   | sha256sum | cut -c1-16)
 
-.PHONY: eco-sector eco-sector-route eco-sector-layout eco-sector-finish eco-sector-final
+.PHONY: eco-sector eco-sector-route eco-sector-layout eco-sector-scan eco-sector-finish eco-sector-final
 eco-sector: eco-sources
 	$(MAKE) --no-print-directory $(ECO_STAMPS)/sector-$(ECO_SECTOR_HASH)
 
@@ -92,7 +95,12 @@ $(ECO_STAMPS)/route-%:
 	$(MAKE) --no-print-directory eco-synth-netlist eco-sector-layout
 	touch $@
 
-$(ECO_STAMPS)/sector-%: $(ECO_STAMPS)/route-$(ECO_ROUTE_HASH)
+$(ECO_STAMPS)/scan-%: $(ECO_STAMPS)/route-$(ECO_ROUTE_HASH)
+	rm -f $(ECO_STAMPS)/scan-* $(ECO_STAMPS)/sector-* $(ECO_STAMPS)/top-*
+	$(MAKE) --no-print-directory eco-sector-scan
+	touch $@
+
+$(ECO_STAMPS)/sector-%: $(ECO_STAMPS)/scan-$(ECO_SCAN_HASH)
 	rm -f $(ECO_STAMPS)/sector-* $(ECO_STAMPS)/top-*
 	$(MAKE) --no-print-directory eco-sector-finish eco-sector-final
 	touch $@
@@ -111,7 +119,12 @@ eco-sector-layout: $(ECO_FROZEN_ODB) $(ECO_SYNTH_NETLIST)
 	$(ECO_STAGE_ENV) $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco/sector_eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -f $(ECO_LAYOUT_WORK)/eco/eco_detailed_route.odb
 
-eco-sector-finish: $(ECO_FROZEN_ODB) $(ECO_LAYOUT_WORK)/eco/eco_detailed_route.odb
+eco-sector-scan: $(ECO_FROZEN_ODB) $(ECO_LAYOUT_WORK)/eco/eco_detailed_route.odb
+	rm -f $(ECO_LAYOUT_WORK)/results/6_* $(ECO_LAYOUT_WORK)/eco/eco_scan_enable.odb
+	$(ECO_STAGE_ENV) $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco/sector_scan.tcl RUN_LOG_NAME_STEM=6_0_scan run
+	test -f $(ECO_LAYOUT_WORK)/eco/eco_scan_enable.odb
+
+eco-sector-finish: $(ECO_FROZEN_ODB) $(ECO_LAYOUT_WORK)/eco/eco_scan_enable.odb
 	rm -f $(ECO_LAYOUT_WORK)/results/6_*
 	$(ECO_STAGE_ENV) $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco/sector_finish.tcl RUN_LOG_NAME_STEM=6_0_finish run
 	test -f $(ECO_LAYOUT_WORK)/results/6_1_fill.odb

@@ -252,7 +252,9 @@ proc ::repair_on_estimates {kind margin} {
 # models (EST-0027), and repair_timing on the SPEF alone crashed. The estimates read the threshold
 # path 0.156 ns better than extraction in a trial, hence the setup margin. After a repair round,
 # repair stopped with RSZ-0074 on a net whose global route missed a pin, and placement estimates
-# stand in then. Old cells stay where they
+# stand in then. A round also puts diodes on the nets that break the antenna rules at its start,
+# so that one detailed route serves both. A round that changes no cell ends repair without routing.
+# Old cells stay where they
 # are, and repair may size them only as far as their row has room. An old driver that has no room
 # for the size that repair gave it gets a buffer on its output net instead. No old cell is
 # held with dont_touch, since repair stopped with RSZ-3006 on a net whose loads were held. The clock
@@ -283,6 +285,10 @@ proc ::repair_change {block frozen target margin route_arguments} {
             }
         }
         global_route -start_incremental -allow_congestion
+        set antenna_nets {}
+        if {[check_antennas -report_file $::env(ECO_WORK)/eco_repair_${rounds}_antennas.log]} {
+            set antenna_nets [::add_antenna_diodes $block $::env(ECO_WORK)/eco_repair_${rounds}_antennas.log]
+        }
         set_dont_use $::env(DONT_USE_CELLS)
         if {[catch {::repair_on_estimates global_routing $margin} message]} {
             utl::warn FLW 989 "Repair round $rounds: placement estimates, since global-route ones failed: $message"
@@ -332,7 +338,15 @@ proc ::repair_change {block frozen target margin route_arguments} {
             }
         }
         utl::info FLW 985 "Repair round $rounds: $sized old cells sized in place, [llength $held] old drivers\
-            buffered."
+            buffered, diodes on [llength $antenna_nets] antenna nets."
+        if {![dict size $nets]} {
+            global_route -end_incremental -allow_congestion
+            foreach net [$block getNets] {
+                $net setDoNotTouch 0
+            }
+            utl::info FLW 987 "Repair round $rounds changed no cell; repair stops."
+            break
+        }
         detailed_placement
         check_placement -verbose
         foreach net [dict values $nets] {

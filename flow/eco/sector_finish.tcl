@@ -1,89 +1,25 @@
-# Finishing stage of the partition's change, on the database that the routing stage
-# (sector_eco.tcl) wrote after its capped detailed route: scan enables, timing repair, the last
-# violations, antenna diodes, fill, extracted timing and the summary.
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(ECO_FLOW)/helpers.tcl
+# Finishing stage of the partition's change, on the database that the scan-enable stage
+# (sector_scan.tcl) wrote: timing repair, the last violations, antenna diodes, fill, extracted
+# timing and the summary.
+set start_database $::env(ECO_WORK)/eco_scan_enable.odb
+set start_report $::env(ECO_WORK)/scan_drc.rpt
+source $::env(ECO_FLOW)/finish_setup.tcl
 source $::env(ECO_FLOW)/finish_procs.tcl
-set start_time [clock seconds]
-
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_WORK)/eco_detailed_route.odb
-read_sdc [file rootname $::env(ECO_FROZEN_ODB)].sdc
-if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
-    source $::env(PLATFORM_DIR)/derate.tcl
-}
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-
-set block [ord::get_db_block]
-set frozen_status {}
-set stream [open $::env(ECO_WORK)/frozen_status.txt]
+set scan_counts {}
+set stream [open $::env(ECO_WORK)/scan_summary.txt]
 while {[gets $stream line] >= 0} {
-    dict set frozen_status {*}$line
+    dict set scan_counts {*}$line
 }
 close $stream
-if {![dict size $frozen_status]} {
-    utl::error FLW 966 "No cells in $::env(ECO_WORK)/frozen_status.txt."
-}
-::routing_settings
-file copy -force $::env(ECO_WORK)/route_drc.rpt $::env(REPORTS_DIR)/eco_route_drc.rpt
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
-
-# SCAN ENABLE
-# The routing stage hangs the new flops' scan enables on the scan_en port net, ahead of the
-# buffer tree that serves the old flops. In a rehearsal on a one-pass route, those 48 loads across
-# the core gave 4.3 ns of slew at ss at their pins and slowed the tree behind the port. Each new
-# flop takes the scan-enable net of the nearest old flop instead, two new ones at most a net, and
-# the nets whose pins change are routed again before the last violations are repaired.
-set scan_port_net [$block findNet scan_en]
-set scan_pins {}
-set scan_leaves {}
-foreach iterm [$scan_port_net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCE" && ![dict exists $frozen_status [[$iterm getInst] getName]]} {
-        lappend scan_pins $iterm
-    }
-}
-if {[llength $scan_pins]} {
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    global_route -start_incremental -allow_congestion
-    foreach iterm $scan_pins {
-        set inst [$iterm getInst]
-        foreach other [::nearest_registers $block $inst 300] {
-            set leaf [[$other findITerm SCE] getNet]
-            if {$leaf eq "NULL" || $leaf eq $scan_port_net} continue
-            if {[dict exists $scan_leaves [$leaf getName]] && [dict get $scan_leaves [$leaf getName]] >= 2} continue
-            dict incr scan_leaves [$leaf getName]
-            $iterm disconnect
-            $iterm connect $leaf
-            if {[$leaf getWire] ne "NULL"} {
-                odb::dbWire_destroy [$leaf getWire]
-            }
-            break
-        }
-        if {[$iterm getNet] eq $scan_port_net} {
-            utl::error FLW 967 "No scan-enable net found for [$inst getName]."
-        }
-    }
-    if {[$scan_port_net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$scan_port_net getWire]
-    }
-    global_route -end_incremental -allow_congestion
-    detailed_route {*}$route_arguments
-}
-utl::info FLW 968 "Scan enables: [llength $scan_pins] new flops moved to [dict size $scan_leaves]\
-    nets of the old tree."
 
 # TIMING REPAIR
 # Every net of the change was routed again, and the detours left slew, capacitance and setup
 # misses at ss in the sign-off of eco-sector-8 (-0.234 ns from hot_threshold, whose input buffer
-# drove 286 fF). Repair stops at 0.05 ns of extracted setup slack, which covers the gap between the
-# flow's timer and sign-off's (0.02 ns on that path).
-set repair_rounds [::repair_change $block $frozen_status 0.05 0.3 $route_arguments]
+# drove 286 fF). Repair stops once the extracted setup slack is not negative and no pin breaks a
+# slew or capacitance limit. The flow's timer read that path 0.02 ns worse than sign-off's, and it
+# leaves scan_en free where sign-off holds it at 0. In eco-repair-trial-5, a further round from
+# +0.034 ns left the worst path as it was, so a higher target would only spend a route.
+set repair_rounds [::repair_change $block $frozen_status 0.0 0.3 $route_arguments]
 
 # LAST VIOLATIONS
 set fix_rounds [::fix_last_violations $block $::env(REPORTS_DIR)/eco_route_drc.rpt $frozen_status \
@@ -142,7 +78,7 @@ utl::info FLW 956 [format "Paths through the change after extraction: setup %.3f
 set report [open $::env(ECO_WORK)/eco_summary.txt w]
 puts $report [exec cat $::env(ECO_WORK)/route_summary.txt]
 puts $report "cells_after [::cell_count $block]"
-puts $report "scan_enable_nets [dict size $scan_leaves]"
+puts $report "scan_enable_nets [dict get $scan_counts scan_enable_nets]"
 puts $report "antenna_rounds $rounds"
 puts $report "repair_rounds $repair_rounds"
 puts $report "fix_rounds $fix_rounds"
