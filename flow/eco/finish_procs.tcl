@@ -1,8 +1,8 @@
 # Procedures of the finishing stage of the partition's change: antenna diodes and the repair of
 # the last routing violations.
 
-# A diode beside each gate pin that check_antennas reports, on the pin's net. The net loses its
-# wires, and the caller legalizes the diodes and routes the nets again. Returns the nets. The report
+# A diode beside each gate pin that check_antennas reports, on the net that the pin is on now
+# (repair may have put a buffer between the pin and the reported net). The net loses its wires, and the caller legalizes the diodes and routes the nets again. Returns the nets. The report
 # gives names as the database keeps them, escaped brackets included (u_window/window\[257\]...).
 proc ::add_antenna_diodes {block report} {
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
@@ -28,7 +28,10 @@ proc ::add_antenna_diodes {block report} {
         if {$inst eq "NULL"} {
             set inst [$block findInst [::escaped $inst_name]]
         }
-        set net [$block findNet $net_name]
+        set net NULL
+        if {$inst ne "NULL" && [$inst findITerm [string range $pin [expr {$split + 1}] end]] ne "NULL"} {
+            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        }
         if {$inst eq "NULL" || $net eq "NULL"} {
             utl::error FLW 962 "Antenna report names $pin on $net_name, which is not in the database."
         }
@@ -252,8 +255,8 @@ proc ::repair_on_estimates {kind margin} {
 # models (EST-0027), and repair_timing on the SPEF alone crashed. The estimates read the threshold
 # path 0.156 ns better than extraction in a trial, hence the setup margin. After a repair round,
 # repair stopped with RSZ-0074 on a net whose global route missed a pin, and placement estimates
-# stand in then. A round also puts diodes on the nets that break the antenna rules at its start,
-# so that one detailed route serves both. A round that changes no cell ends repair without routing.
+# stand in then. A round also puts diodes on the nets that broke the antenna rules at its start,
+# after repair, so that one detailed route serves both. A round that changes no cell ends repair without routing.
 # Old cells stay where they
 # are, and repair may size them only as far as their row has room. An old driver that has no room
 # for the size that repair gave it gets a buffer on its output net instead. No old cell is
@@ -284,11 +287,9 @@ proc ::repair_change {block frozen target margin route_arguments} {
                 $net setDoNotTouch 1
             }
         }
+        set antenna_report $::env(ECO_WORK)/eco_repair_${rounds}_antennas.log
+        set antenna_count [check_antennas -report_file $antenna_report]
         global_route -start_incremental -allow_congestion
-        set antenna_nets {}
-        if {[check_antennas -report_file $::env(ECO_WORK)/eco_repair_${rounds}_antennas.log]} {
-            set antenna_nets [::add_antenna_diodes $block $::env(ECO_WORK)/eco_repair_${rounds}_antennas.log]
-        }
         set_dont_use $::env(DONT_USE_CELLS)
         if {[catch {::repair_on_estimates global_routing $margin} message]} {
             utl::warn FLW 989 "Repair round $rounds: placement estimates, since global-route ones failed: $message"
@@ -308,6 +309,12 @@ proc ::repair_change {block frozen target margin route_arguments} {
                         -buffer_name eco_repair_[incr ::repair_buffer_count]
                 }
             }
+        }
+
+        # Diodes come after repair: a net without wires has no global-route estimate (RSZ-0074).
+        set antenna_nets {}
+        if {$antenna_count} {
+            set antenna_nets [::add_antenna_diodes $block $antenna_report]
         }
 
         set nets {}
