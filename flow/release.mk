@@ -1,4 +1,6 @@
 SIGNOFF_CORES ?= 4
+# SIGNOFF_FLAGS=--record has each sign-off run write its figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 SIGNOFF_DIR := $(CURDIR)/build/signoff
 SIGNOFF_SUMMARY := $(SIGNOFF_DIR)/summary.txt
 
@@ -45,8 +47,8 @@ signoff:
 	@$(call signoff_step,top-final,top-route,$(SIGNOFF_MAKE) top-final)
 # SIGN-OFF COMMAND
 # The top's run reads the partition's report, so the partition goes first.
-	@$(call signoff_step,signoff-sector,sector-final,signoff run signoff/trg_sector.toml -j $(SIGNOFF_CORES) --out build/signoff/trg_sector)
-	@$(call signoff_step,signoff-top,top-final,signoff run signoff/trg_top.toml -j $(SIGNOFF_CORES) --out build/signoff/trg_top)
+	@$(call signoff_step,signoff-sector,sector-final,signoff run signoff/trg_sector.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/trg_sector)
+	@$(call signoff_step,signoff-top,top-final,signoff run signoff/trg_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/trg_top)
 # OWN CHECKS
 	@$(call signoff_step,scan-shift-sector,sector-final,$(SIGNOFF_MAKE) scan-shift-sector SCAN_SECTOR_ODB=$(SECTOR_RESULTS)/6_final.odb)
 	@$(call signoff_step,scan-shift-top,top-final,$(SIGNOFF_MAKE) scan-shift-top SCAN_SECTOR_ODB=$(SECTOR_RESULTS)/6_final.odb SCAN_TOP_ODB=$(TOP_WORK)/results/6_final.odb)
@@ -62,8 +64,8 @@ signoff:
 	@$(call signoff_step,eco-sector,sector-final,$(SIGNOFF_MAKE) eco-sector)
 	@$(call signoff_step,eco-sector-abstract,eco-sector,$(SIGNOFF_MAKE) eco-sector-abstract)
 	@$(call signoff_step,eco-top,eco-sector-abstract top-final,$(SIGNOFF_MAKE) eco-top)
-	@$(call signoff_step,signoff-sector-eco,eco-sector,signoff run signoff/trg_sector_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/trg_sector_eco)
-	@$(call signoff_step,signoff-top-eco,eco-top,signoff run signoff/trg_top_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/trg_top_eco)
+	@$(call signoff_step,signoff-sector-eco,eco-sector,signoff run signoff/trg_sector_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/trg_sector_eco)
+	@$(call signoff_step,signoff-top-eco,eco-top,signoff run signoff/trg_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/trg_top_eco)
 	@$(call signoff_step,scan-sector-eco,eco-sector,$(SIGNOFF_MAKE) scan-shift-sector SCAN_SECTOR_ODB=$(ECO_SECTOR_RESULTS)/6_final.odb)
 	@$(call signoff_step,scan-top-eco,eco-top,$(SIGNOFF_MAKE) scan-shift-top SCAN_SECTOR_ODB=$(ECO_SECTOR_RESULTS)/6_final.odb SCAN_TOP_ODB=$(ECO_TOP_RESULTS)/6_final.odb)
 	@$(call signoff_step,xcheck-eco,eco-sector,$(SIGNOFF_MAKE) xcheck-eco)

@@ -102,7 +102,8 @@ check (`make check-scan-inputs`), the floorplan
 and routed-layout checks, flat timing (`make flat-timing`) and the IR split (`make check-ir-split`). Then it
 makes the late change (`make eco-sector`, `make eco-sector-abstract`, `make eco-top`) and runs `signoff`
 and the same own checks on both ECO levels. It prints a table of every step and fails unless all pass. It
-needs `HOME` set, because Magic in the LVS check of `signoff` crashes at start-up without it. `make handoff`
+needs `HOME` set, because Magic in the LVS check of `signoff` crashes at start-up without it. `make signoff
+SIGNOFF_FLAGS=--record` also writes each level's figures to `runs/signoff.csv`. `make handoff`
 collects GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC of each mode of both
 levels under `build/handoff`, from the ECO'd design once it is built and from the frozen one before. The
 SDC files are written by `write_sdc` from the routed databases and stand alone. The flow also runs by stage:
