@@ -64,11 +64,11 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(ECO_THREADS)
 
 # The partition's change runs again only when the content of its inputs changes: the frozen
-# stages, the patches, the partition's sources and flow, and the ECO scripts and settings. It has three
+# stages, the patches, the partition's sources and flow, and the ECO scripts and settings. It has four
 # stamped stages. The route (synthesis, cones, placement and the capped detailed route) writes a
 # database that the scan-enable stage starts from, and that one writes the database that the finish
-# (timing repair, the last violations, antennas, fill, report and GDS) starts from, so that a change
-# to the finish does not route the partition or its scan enables again. The patched copy of the
+# (timing repair, the last violations, antennas, fill) starts from; the clean-up stage, report and
+# GDS follow. A change to a stage runs that stage and the ones after it. The patched copy of the
 # sources is written every time, since the sign-off configurations and the checks read it.
 ECO_STAMPS := $(ECO_WORK)/stamps
 ECO_ROUTE_INPUTS := $(ECO_PATCHES) $(SECTOR_RTL) designs/trg_sector.json \
@@ -79,10 +79,11 @@ ECO_ROUTE_HASH := $(shell (echo $(SECTOR_FINAL_HASH) $(ECO_THREADS) $(ECO_REROUT
   $(ECO_ROUTE_ITERATIONS); cat $(ECO_ROUTE_INPUTS)) | sha256sum | cut -c1-16)
 ECO_SCAN_HASH := $(shell (echo $(ECO_ROUTE_HASH); cat $(addprefix flow/eco/,finish_setup.tcl sector_scan.tcl)) \
   | sha256sum | cut -c1-16)
-ECO_SECTOR_HASH := $(shell (echo $(ECO_SCAN_HASH); cat $(addprefix flow/eco/,extract.tcl finish_procs.tcl sector_finish.tcl)) \
+ECO_FINISH_HASH := $(shell (echo $(ECO_SCAN_HASH); cat $(addprefix flow/eco/,extract.tcl finish_procs.tcl sector_finish.tcl)) \
   | sha256sum | cut -c1-16)
+ECO_SECTOR_HASH := $(shell (echo $(ECO_FINISH_HASH); cat flow/eco/sector_clean.tcl) | sha256sum | cut -c1-16)
 
-.PHONY: eco-sector eco-sector-route eco-sector-layout eco-sector-scan eco-sector-finish eco-sector-final
+.PHONY: eco-sector eco-sector-route eco-sector-layout eco-sector-scan eco-sector-finish eco-sector-clean eco-sector-final
 eco-sector: eco-sources
 	$(MAKE) --no-print-directory $(ECO_STAMPS)/sector-$(ECO_SECTOR_HASH)
 
@@ -96,13 +97,18 @@ $(ECO_STAMPS)/route-%:
 	touch $@
 
 $(ECO_STAMPS)/scan-%: $(ECO_STAMPS)/route-$(ECO_ROUTE_HASH)
-	rm -f $(ECO_STAMPS)/scan-* $(ECO_STAMPS)/sector-* $(ECO_STAMPS)/top-*
+	rm -f $(ECO_STAMPS)/scan-* $(ECO_STAMPS)/finish-* $(ECO_STAMPS)/sector-* $(ECO_STAMPS)/top-*
 	$(MAKE) --no-print-directory eco-sector-scan
 	touch $@
 
-$(ECO_STAMPS)/sector-%: $(ECO_STAMPS)/scan-$(ECO_SCAN_HASH)
+$(ECO_STAMPS)/finish-%: $(ECO_STAMPS)/scan-$(ECO_SCAN_HASH)
+	rm -f $(ECO_STAMPS)/finish-* $(ECO_STAMPS)/sector-* $(ECO_STAMPS)/top-*
+	$(MAKE) --no-print-directory eco-sector-finish
+	touch $@
+
+$(ECO_STAMPS)/sector-%: $(ECO_STAMPS)/finish-$(ECO_FINISH_HASH)
 	rm -f $(ECO_STAMPS)/sector-* $(ECO_STAMPS)/top-*
-	$(MAKE) --no-print-directory eco-sector-finish eco-sector-final
+	$(MAKE) --no-print-directory eco-sector-clean eco-sector-final
 	touch $@
 
 ECO_STAGE_ENV = ECO_FROZEN_ODB=$(ECO_FROZEN_ODB) ECO_SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) \
@@ -124,10 +130,22 @@ eco-sector-scan: $(ECO_FROZEN_ODB) $(ECO_LAYOUT_WORK)/eco/eco_detailed_route.odb
 	$(ECO_STAGE_ENV) $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco/sector_scan.tcl RUN_LOG_NAME_STEM=6_0_scan run
 	test -f $(ECO_LAYOUT_WORK)/eco/eco_scan_enable.odb
 
+# The finish may end with router violations or antenna nets (FLW-0959, its last statement) once it
+# has written the fill stage's database: the clean-up stage routes around them and fails if any are
+# left. Any other error that stops the finish fails it; errors that the finish catches, such as
+# RSZ-0074, are logged before its end.
 eco-sector-finish: $(ECO_FROZEN_ODB) $(ECO_LAYOUT_WORK)/eco/eco_scan_enable.odb
 	rm -f $(ECO_LAYOUT_WORK)/results/6_*
-	$(ECO_STAGE_ENV) $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco/sector_finish.tcl RUN_LOG_NAME_STEM=6_0_finish run
+	$(ECO_STAGE_ENV) $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco/sector_finish.tcl RUN_LOG_NAME_STEM=6_0_finish run \
+	  || grep '^\[ERROR' $(ECO_LAYOUT_WORK)/logs/6_0_finish.log | tail -1 | grep -q '^\[ERROR FLW-0959\]'
+	cp $(ECO_LAYOUT_WORK)/results/6_1_fill.odb $(ECO_LAYOUT_WORK)/eco/eco_finish.odb
+	cp $(ECO_LAYOUT_WORK)/reports/eco_route_drc.rpt $(ECO_LAYOUT_WORK)/eco/finish_drc.rpt
+
+eco-sector-clean: $(ECO_LAYOUT_WORK)/eco/eco_finish.odb $(ECO_LAYOUT_WORK)/eco/finish_drc.rpt
+	rm -f $(ECO_LAYOUT_WORK)/results/6_*
+	$(ECO_STAGE_ENV) $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco/sector_clean.tcl RUN_LOG_NAME_STEM=6_0_clean run
 	test -f $(ECO_LAYOUT_WORK)/results/6_1_fill.odb
+	cp $(basename $(ECO_FROZEN_ODB)).sdc $(ECO_LAYOUT_WORK)/results/6_1_fill.sdc
 
 eco-sector-final:
 	$(ECO_ORFS) do-6_report do-gds
