@@ -97,13 +97,23 @@ while {1} {
             utl::error FLW 977 "Net [$net getName] is over a limit and has no cell driving it."
         }
         lassign [[$driver getInst] getLocation] x y
-        set name eco_clean_[incr buffers_added]
-        insert_buffer -buffer_cell [$buffer getName] -net [sta::find_net [$net getName]] \
-            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name $name
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            utl::error FLW 978 "No buffer $name was inserted on [$net getName]."
+        set before {}
+        foreach inst [$block getInsts] {
+            dict set before [$inst getName] 1
         }
+        insert_buffer -buffer_cell [$buffer getName] -net [sta::find_net [$net getName]] \
+            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name eco_clean
+        set added {}
+        foreach inst [$block getInsts] {
+            if {![dict exists $before [$inst getName]]} {
+                lappend added $inst
+            }
+        }
+        if {[llength $added] != 1} {
+            utl::error FLW 978 "Buffering [$net getName] added [llength $added] cells, not one."
+        }
+        incr buffers_added
+        set inst [lindex $added 0]
         $inst setPlacementStatus PLACED
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
