@@ -127,3 +127,12 @@ eco-top-run: $(ECO_TOP_START) $(dir $(ECO_TOP_START))1_synth.v $(ECO_SECTOR_VIEW
 .PHONY: xcheck-eco
 xcheck-eco: $(ECO_SOURCES)/design.json
 	bash $(ECO_SOURCES)/scripts/xcheck.sh
+
+# Picture of the reassembled top after the late change, drawn as the frozen top's picture.
+.PHONY: eco-top-image
+eco-top-image:
+	IMAGE_ODB=$(ECO_TOP_RESULTS)/6_final.odb IMAGE_DEF=$(ECO_TOP_WORK)/objects/routed.def \
+	  openroad -no_splash -exit $(TOP_FLOW)/image.tcl
+	klayout -zz -r $(TOP_FLOW)/image.py -rd layout=$(ECO_TOP_WORK)/objects/routed.def \
+	  -rd image=$(CURDIR)/runs/trg_top_eco_routed.png \
+	  -rd lefs="$(subst $(TOP_KIT)/,$(ECO_KIT)/,$(TOP_LEFS))"
