@@ -506,6 +506,19 @@ threads, the count that the Makefile fixes. The earlier runs used 6 to 8, and
      - n/a
      - n/a
      - 0 cells changed
+   * - ``eco-sector-10``
+     - 1daec3c (finish), 8c6eb94 (clean-up)
+     - 8
+     - trg_sector ECO
+     - finish on ``eco-sector-9``'s scan-enable database: two repair rounds,
+       fix rounds, one antenna round, fill; clean-up buffered one net and
+       cleared the finish's last 2 router violations; signed off
+     - +0.057 (sign-off, func ss)
+     - n/a
+     - +0.042 (sign-off, func ff)
+     - n/a
+     - 0
+     - 1,236 cells added, 41 old cells sized in place
 
 Records:
 
@@ -517,6 +530,6 @@ Records:
 * ``top-cts-1`` to ``top-cts-5``: top_clock_tree.rst
 * ``top-route-1`` to ``top-route-5``, ``signoff-top-1`` to ``signoff-top-5``, ``top-route-6``, ``top-route-7``, ``top-strip-1``, ``top-strip-2``, ``top-place-6`` to ``top-place-8``: top_signoff.rst
 * ``flat-1``, ``flat-2``: flat_timing.rst
-* ``make-signoff-1`` to ``make-signoff-6``, ``route-repair-1``, ``eco-sector-1`` to ``eco-sector-8``, ``eco-rehearsal-8``, ``signoff-sector-eco-1``, ``eco-repair-trial-1`` to ``eco-repair-trial-5``, ``eco-sector-9``, ``eco-top-rehearsal-9``: make_signoff.rst
+* ``make-signoff-1`` to ``make-signoff-6``, ``route-repair-1``, ``eco-sector-1`` to ``eco-sector-8``, ``eco-rehearsal-8``, ``signoff-sector-eco-1``, ``eco-repair-trial-1`` to ``eco-repair-trial-5``, ``eco-sector-9``, ``eco-top-rehearsal-9``, ``eco-sector-10``, ``make-signoff-7``: make_signoff.rst
 * ``top-cts-6``: top_clock_tree.rst
 * ``mutants-top-1``, ``mutants-top-2``: top_mutants.rst

@@ -780,6 +780,86 @@ needed no repair, and ``signoff run --only frozen,macros`` on its result passed
 both checks (6 and 15 items).
 
 
+The late change for the record
+==============================
+
+Four changes to the partition's finish preceded the record run (commits
+eee8cc0 to 8c6eb94):
+
+* The scan-enable move is a stamped stage of its own (``sector_scan.tcl``,
+  writing ``eco_scan_enable.odb``), so that a change to the finish no longer
+  routes the scan enables again. Both it and the finish start from
+  ``finish_setup.tcl``.
+* Each repair round also puts diodes on the nets that broke the antenna rules
+  at its start, so that one detailed route serves both. The diodes go in after
+  repair, on the net that the gate pin is on by then: with the diodes first,
+  the global-route estimate of a net that had lost its wires stopped repair
+  with RSZ-0074 (seen on ``net1152`` in a first start of this run, stopped
+  after its first round of repair).
+* Repair stops once the extracted setup slack is not negative and no pin is
+  over a limit, or after a round that changes no cell.
+* A clean-up stage (``sector_clean.tcl``) follows the finish, which may now end
+  on router violations (FLW-0959) once it has written the fill stage's
+  database. It reads extraction again, gives each net over a slew or
+  capacitance limit a ``buf_4`` beside its driver (fillers make way and are put
+  back, only the buffers move), routes again the nets within 2, 5 and 10 um of
+  any router violation that is left, and fails if a violation or an antenna net
+  remains.
+
+Run ``eco-sector-10``: the finish and clean-up stages (8 threads) in the clone
+of ``eco-sector-8``, whose route stage stamp held. The scan-enable stage was
+not run again: its database is the one that ``eco-sector-9`` wrote after its
+scan-enable move (``eco_repair_0.odb``, from commit 20739f2, whose scan-enable
+commands and set-up are those of ``sector_scan.tcl`` and ``finish_setup.tcl``
+line for line; its router ended at 0 violations, so its report is empty), and
+its stamp was set by hand. The finish ran at commit 1daec3c, 132 minutes:
+
+.. code-block:: text
+
+   round  extracted setup  slew  cap  change                                       router
+   0      -0.255 ns        132   25   repair_design 127 sized, 17 buffers;          8302 3325 2854 1570 993 693 536
+                                      repair_timing 13 sized, 1 buffer;             412 346 267 56 2 1 1 0
+                                      41 old cells sized in place, 31 old drivers
+                                      buffered; diodes on 92 nets; 570 nets routed
+   1      -0.073 ns          0    0   RSZ-0074 on net1153 (a round-0 buffer's      1357 638 538 ... 17 17 2, then 2
+                                      output), placement estimates, nothing
+                                      repaired; diodes on 14 nets; 14 nets routed
+   2      -0.076 ns          6    0   (two rounds run, the loop stops)
+
+Both worst paths at rounds 1 and 2 start at ``scan_en``, which the flow's SDC
+leaves free; with ``scan_en`` held at 0, as sign-off holds it in the
+functional mode, round 1 read +0.024 ns (``hot_threshold[4]`` to
+``u_neighbor/hot[31]``). The six slew pins of round 2 were one net,
+``count_history[290]``, at 1.51 ns against 1.5 ns. Round 1's route left two
+met1 spacing violations between ``u_neighbor/_08170_`` and
+``u_neighbor/_08172_`` at the pins of an old ``o21ai_0`` (x = 356.8 um,
+y = 450.3 um), among old cells only; three fix rounds and an antenna round
+(diodes on 3 nets) left them, with the router at 2 for 25 passes each time.
+The finish's last extraction found ``u_neighbor/largest[39]`` (an old
+``sdfxtp_1`` driving a new gate, a scan input and a diode of the antenna round)
+at 1.86 ns of slew and 0.13 pF against 0.10 pF. The finish ended on FLW-0959
+with its database written, the case that ``eco.mk`` now lets pass to the
+clean-up stage; its stamp was set by hand after that check, since the run
+began before the rule existed.
+
+The clean-up stage (commit 8c6eb94, 10 minutes) buffered ``largest[39]``, and
+the router, routing the two nets of the buffer again, went 35, 30, 9, 9, 0 and
+cleared the two old violations as well. Extraction then read no pin over a
+limit, the antenna check was clean, and no clean-up round was needed. A first
+start of the stage stopped (FLW-0978), because ``insert_buffer`` extends the
+name it is given; the stage now finds the one cell that it added.
+
+``signoff run signoff/trg_sector_eco.toml`` on that result (6 jobs, its own
+output folder) passed every check but ``record``, which had no row of this
+level yet: setup +0.057 ns at ss, hold +0.042 ns at ff, 0 router violations,
+0 antenna nets, ``frozen`` PASS, 1,236 cells added, 367 removed, 41 resized in
+place, 0 moved, 19,018 nets rerouted, IR drop 0.052%, 25.5 mW. The reassembled
+top (``make eco-sector-abstract eco-top``, 4 threads) needed no repair: the new
+LEF has the frozen one's 396 pins, no top net crosses the new obstructions, and
+its check read +0.450 ns setup at ss and +0.049 ns hold at ff in the functional
+mode.
+
+
 Hand-off views
 ==============
 

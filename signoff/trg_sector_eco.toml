@@ -30,8 +30,9 @@ reason = "dead gates of the old seed tallies are removed, and the new supported 
 # ECO BOUNDS
 # The change adds 1,118 gates for the new cones (8 more go on spares), 20 slew repair buffers and 48
 # flops, 1,186 cells, and removes the 378 gates and buffers of the old seed tallies. Repair after
-# routing adds buffers (37 in eco-sector-9) and sizes old drivers where their row has room (39 in
-# its first round), so the bounds leave room for about three times that. No old cell moves. Every
+# routing adds buffers (50 in eco-sector-10: 18 by repair, 31 on old drivers, 1 in the clean-up)
+# and sizes old cells where their row has room (41 there), so the bounds leave room for about
+# three times that. Antenna diodes are not counted among added cells. No old cell moves. Every
 # signal and clock net is routed again (see the [frozen] table), so the bound on rerouted nets is
 # the count of such nets in the changed partition, 32,040.
 [[goal]]
