@@ -41,11 +41,12 @@ a session that loads its corner alone.
      - ``func`` and ``shift``
      - ``func`` and ``shift``, with the partition port budgets
 
-Once the late change is built, ``make handoff`` takes every view from its
-databases. The changed partition keeps its outline, pins and pin order, and the
-top keeps its die, pins and clock tree, so the block's footprint and ports do
-not change. Only the frozen design is signed off so far, so its views are the
-ones to integrate until the change passes sign-off at both levels.
+The views are those of release 1.0, the design with the late change:
+``make handoff`` takes every view from its databases once the change is built.
+The changed partition keeps its outline, pins and pin order, and the top keeps
+its die, pins and clock tree, so the block's footprint and ports are those of
+the frozen design. Both levels of the changed design passed sign-off and the
+release bars (``make-signoff-7``).
 
 The SDC of each mode is written from the routed database of its level. Its
 port budgets count from a register clock pin near the mean clock arrival
@@ -105,9 +106,9 @@ Clocks and resets
 
 The ``trig_clk`` tree has a placed trunk to the four partition clock pins and
 delay cells ahead of the top's own tree, so that the top's registers meet the
-partitions' internal insertion delay. Flat timing of ``make-signoff-5`` gave
-these arrivals at the registers, in ns. They rest on the SRAMs' typical view,
-so they are estimates.
+partitions' internal insertion delay. Flat timing of the changed design in
+``make-signoff-7`` gave these arrivals at the registers, in ns. They rest on the
+SRAMs' typical view, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -120,12 +121,12 @@ so they are estimates.
    * - ss 1.60 V 100 C
      - 5.126 (4.698 to 5.337)
      - 4.031
-     - 5.287 (5.108 to 5.468)
+     - 5.341 (5.127 to 5.526)
      - 0.209
    * - ff 1.95 V -40 C
      - 1.976 (1.769 to 2.065)
      - 1.551
-     - 2.015 (1.926 to 2.083)
+     - 2.030 (1.927 to 2.096)
      - 0.073
 
 Flat timing
@@ -174,10 +175,10 @@ power pins are the met5 straps of its grid.
 Static IR drop is limited to 3% per rail inside the block, shared as 1.5% from
 the top's pins to the partition pins and SRAM rings, and 1.5% inside the
 partitions. The analysis takes 6 mW for each SRAM and feeds each rail at every
-top-level strap, because the chip's bump plan is not given. In run
-``make-signoff-5`` the drop was 0.044% in the top plus 0.030% in the
-partitions on ``VDD``, and 0.048% plus 0.052% on ``VSS``. The workload drew
-176.9 mW at typical. The chip grid's own drop up to the block's pins comes on
+top-level strap, because the chip's bump plan is not given. For the changed
+design in run ``make-signoff-7`` the drop was 0.044% in the top plus 0.030% in
+the partitions on ``VDD``, and 0.048% plus 0.052% on ``VSS``. The workload drew
+179.1 mW at typical (176.9 mW before the change). The chip grid's own drop up to the block's pins comes on
 top of the 3%.
 
 Scan

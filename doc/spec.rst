@@ -1104,9 +1104,13 @@ The change is made as an ECO on the frozen routed partition database
 (``make eco-sector``), with the outline, the pins and their order, the
 placement of the old cells and the clock tree unchanged. The new cones take
 spare cells and the whitespace left near those two units, the 48 ``supported``
-flops join old clock leaves, gates of the old seed tallies that drive nothing
-are removed, and only the nets whose pins change are routed again. The four
-instances then go back into the closed top with views written from the ECO
-database (``make eco-top``), which repairs only the endpoints that the new
-views leave below the target and touches no register and no clock net. Both
-levels are then signed off to the same limits as the frozen design.
+flops join old clock leaves, and gates of the old seed tallies that drive
+nothing are removed. Every signal and clock net is routed again around the
+locked old cells, because routing only the nets whose pins change over the
+frozen wires did not converge. Repair after routing may add buffers, size old
+cells where their row has room (they keep their place) and add antenna diodes.
+The four instances then go back into the closed top with views written from
+the ECO database (``make eco-top``), which repairs only the endpoints that the
+new views leave below the target and touches no register and no clock net.
+Both levels are signed off to the same limits as the frozen design, and
+release 1.0 is the design with this change.

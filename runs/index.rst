@@ -512,13 +512,26 @@ threads, the count that the Makefile fixes. The earlier runs used 6 to 8, and
      - trg_sector ECO
      - finish on ``eco-sector-9``'s scan-enable database: two repair rounds,
        fix rounds, one antenna round, fill; clean-up buffered one net and
-       cleared the finish's last 2 router violations; signed off
+       cleared the finish's last 2 router violations
      - +0.057 (sign-off, func ss)
      - n/a
      - +0.042 (sign-off, func ff)
      - n/a
      - 0
      - 1,236 cells added, 41 old cells sized in place
+   * - ``make-signoff-7``
+     - 8c6eb94 to b2de250
+     - 8
+     - all four levels
+     - ``make signoff SIGNOFF_FLAGS=--record`` on stamped stages: SIGNOFF PASS
+       at all four levels, every own check passed; ``--release`` PASS at both
+       ECO levels; ``make handoff``
+     - +0.057 partition, +0.548 top (ECO, sign-off, func ss)
+     - n/a
+     - +0.042 partition, +0.080 top (ECO, sign-off, func ff)
+     - n/a
+     - 0
+     - 128,999 cells after synthesis
 
 Records:
 

@@ -860,6 +860,65 @@ its check read +0.450 ns setup at ss and +0.049 ns hold at ff in the functional
 mode.
 
 
+Run ``make-signoff-7``: ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8``
+in the same clone, started at commit 8c6eb94; commits that touched only a
+picture target, comments and run records (through b2de250) were pulled in
+while it ran. The frozen levels' stages and the late change's stages were
+stamped, so no flow stage ran again. Every step passed, and the frozen levels'
+figures in ``runs/signoff.csv`` came out unchanged:
+
+.. code-block:: text
+
+   step                 status   minutes
+   signoff-sector       PASS           8
+   signoff-top          PASS          15
+   scan-shift-sector    PASS           0
+   scan-shift-top       PASS           3
+   xcheck               PASS           0
+   check-scan-inputs    PASS           0
+   check-floorplan      PASS           0
+   flat-timing          PASS          10
+   check-routed         PASS           0
+   check-ir-split       PASS           0
+   eco-sector           PASS           0
+   eco-sector-abstract  PASS           0
+   eco-top              PASS           0
+   signoff-sector-eco   PASS           9
+   signoff-top-eco      PASS          16
+   scan-sector-eco      PASS           0
+   scan-top-eco         PASS           3
+   xcheck-eco           PASS           0
+   flat-timing-eco      PASS          10
+   check-routed-eco     PASS           0
+   check-ir-split-eco   PASS           0
+   every step passed
+
+   SIGNOFF PASS trg_sector_eco: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+   SIGNOFF PASS trg_top_eco: 31 passed; not applicable: rebuilt, faults, record
+   trg_sector_eco  setup +0.057 ns, hold +0.042 ns, 25.5 mW
+   trg_top_eco     setup +0.548 ns, hold +0.080 ns, 179.1 mW
+   flat (ECO)      func ss setup +0.349 ns, ff hold +0.078 ns; across the boundary +0.578 and +0.505 ns
+                   skew between partition means 0.209 ns at ss, 0.073 ns at ff
+   IR split (ECO)  VDD 0.0439% + 0.0297%, VSS 0.0478% + 0.0520%
+   scan (ECO)      partition 4 chains of 891; top 8 chains, 2,801 shift cycles
+
+``signoff run --release`` on the outputs of this run, each level with its own
+output folder (5 and 6 jobs), gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS trg_sector_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+   SIGNOFF PASS trg_top_eco: 32 passed; not applicable: rebuilt, faults
+
+``make handoff`` on the same build wrote both levels' views of the changed
+design under ``build/handoff``: for each level GDS, LEF, Liberty at slow,
+typical and fast (one session a corner), the netlist and the SPEF of each
+corner from sign-off's outputs of ``make-signoff-7`` (netlists with the antenna
+diodes), and the SDC of both modes, twelve files a level. The top's Liberty
+rests on the SRAMs' typical view, so it is an estimate. The views were not read
+back into another tool here.
+
+
 Hand-off views
 ==============
 

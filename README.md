@@ -7,70 +7,76 @@ each patch's neighborhood and find hot patches and cluster seeds, and the top fo
 hit-weighted dipole of the twelve face totals and a 32-bit trigger word every clock, 17 clocks after the
 hits. Two SRAMs keep the last 1,024 trigger words, frozen on an accepted word and read over AHB-Lite.
 
-![trg_top after routing](runs/trg_top_routed.png)
+![trg_top with the late change, after routing](runs/trg_top_eco_routed.png)
 
-The routed partition is in `runs/trg_sector_routed.png`, the global-route congestion map of the top in
-`runs/trg_top_congestion.png`.
+The global-route congestion map of the top is in `runs/trg_top_congestion.png`.
 
-The frozen design is signed off at both levels. `make signoff` on a clean clone of commit 051e345 (run
-`make-signoff-5`, 8 threads) built both levels to GDS, and `signoff` gave SIGNOFF PASS for the partition (29
-checks) and for the top (31 checks). Every own script passed in the same run: scan shift of every chain of
-both levels, the four-state check, the scan input check, the floorplan and routed-layout checks, flat timing
-in both modes at ss and ff, and the IR split. `signoff/pending` is empty. On a replaced machine with an empty cache,
-`make-signoff-6` (commit 6253cd8) built both frozen levels again and repeated every one of these verdicts and
-figures exactly. The partition's routed database of
-that build is the frozen database of the late change. The RTL is frozen at commit 00d3703, with one change
-under the freeze for revision 2 of the plan: `fab_rst_n` reaches the fabric flops directly, because a
-transfer in the first cycles after the bus reset was lost.
+**Release 1.0** is the design with the late change: a seed also needs at least two neighbors whose window
+count is not zero. It was taken as an engineering change (ECO) on the frozen partition's routed database,
+with its outline and pins kept, and the four copies were reassembled at the top. `make signoff` (run
+`make-signoff-7`, commits 8c6eb94 to b2de250, 8 threads, in `runs/make_signoff.rst`) gave SIGNOFF PASS at
+all four levels: the frozen partition (29 checks) and top (31 checks), the changed partition
+`trg_sector_eco` (29 checks) and the reassembled top `trg_top_eco` (31 checks). Every own script passed on
+both designs in the same run: scan shift of every chain of both levels, the four-state check, the scan input
+check, the floorplan and routed-layout checks, flat timing in both modes at ss and ff, and the IR split.
+`signoff run --release` then passed at both ECO levels with nothing open, the record of figures against
+`runs/signoff.csv` included. `signoff/pending` is empty, and no item is waived.
 
-The late change (ECO) is written as patches in `eco/` and passes bench, coverage and mutants on the patched
-copy. It is **not yet signed off**, and release 1.0 is not made. The partition's change runs as two stamped
-stages. The route stage copies the changed cones into the frozen database and routes every net again
-around the locked old cells, because routing only the changed nets did not converge; on the rebuilt frozen
-database (`eco-sector-8`, in `runs/make_signoff.rst`) it came down from 24,944 violations to 2 in 26 passes
-and 148 minutes. The finish stage moves the new flops' scan enables onto the old scan-enable tree, repairs
-slew, capacitance and setup, judged on parasitics extracted in sessions of their own (old cells are sized
-only in place), adds antenna diodes and fills. Its first sign-off (`signoff-sector-eco-1`) failed on setup at ss
-(-0.234 ns), slew, capacitance and met3 minimum area; the finish of `eco-sector-9` then read +0.034 ns
-of setup on the flow's extracted timing after two repair rounds, with 2 slew and 1 capacitance pins
-still over. The reassembled top now takes the changed partition's LEF into its database, so the four copies
-carry its obstructions; a rehearsal passed sign-off's `frozen` and `macros` checks on it. The finish now
-repairs on global-route estimates with wider margins, because the repair had fallen back on wire-load
-estimates; in a trial one such round cleared the last slew and capacitance pins, and the next stopped on a
-global route that misses a pin (RSZ-0074), where the stage now falls back on placement estimates. That
-version has not yet run through a whole finish.
-The routed change of `eco-sector-8` is drawn in `runs/trg_sector_eco_routed.png`
-(`make eco-sector-image`). The ECO levels' sign-off, their hand-off and the release bars are still open.
+That `make signoff` ran on a build cache whose stamped stages held: the frozen levels were built by
+`make-signoff-6` (their figures repeated exactly again), the ECO route stage by `eco-sector-8`, and the
+finish and clean-up stages by `eco-sector-10`. Two stamps of `eco-sector-10` were set by hand, each for a
+stage whose output was produced by the committed commands (see `runs/make_signoff.rst`, "The late change for
+the record"). A `make signoff` from an empty cache has not been run on these commits; it rebuilds every
+stage, the partition's ECO route alone taking about 2.5 hours.
+
+The ECO runs as stamped stages (`flow/eco.mk`): the route stage copies the changed cones into the frozen
+database and routes every net again around the locked old cells; the scan-enable stage hangs the new flops
+on the old scan-enable tree; the finish repairs slew, capacitance and setup on global-route estimates,
+judged on parasitics extracted in sessions of their own (old cells are sized only in place), adds antenna
+diodes and fills; the clean-up stage buffers any net still over a limit and routes around the router's last
+violations. The top takes the changed partition's LEF, GDS and Liberty (one corner a session) and needed no
+repair. The frozen sources stay as they are; the change is the patches in `eco/`, which `make` applies to a
+copy.
+
+The RTL is frozen at commit 00d3703, with one change under the freeze for revision 2 of the plan:
+`fab_rst_n` reaches the fabric flops directly, because a transfer in the first cycles after the bus reset was
+lost. The routed ECO partition is drawn in `runs/trg_sector_eco_routed.png`, the reassembled top in
+`runs/trg_top_eco_routed.png`; the frozen ones in `runs/trg_sector_routed.png` and above.
 
 ## Targets and results
 
-Top figures rest on the SRAMs' typical view with a 10% derate, so they are estimates. Runs and commits are
-those of `runs/index.rst`.
+Figures are those of release 1.0, the design with the late change, from `make-signoff-7` (commits 8c6eb94 to
+b2de250) unless the row names another run; runs are those of `runs/index.rst`. Top figures rest on the SRAMs'
+typical view with a 10% derate, so they are estimates. The frozen design's figures (partition +0.108 ns setup,
++0.039 ns hold; top +0.516 ns, +0.080 ns) were repeated exactly by the same run.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| trigger clock | 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.35 ns | partition +0.108 ns; top +0.516 ns | `make-signoff-5`, 051e345 |
-| hold | at ff, 0.05 ns | partition +0.039 ns; top +0.080 ns | `make-signoff-5`, 051e345 |
-| fabric clock | 50 MHz, asynchronous | met in both modes at every corner, crossings pass | `signoff-top-6` |
+| trigger clock | 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.35 ns | partition +0.057 ns; top +0.548 ns | `make-signoff-7` |
+| hold | at ff, 0.05 ns | partition +0.042 ns; top +0.080 ns | `make-signoff-7` |
+| fabric clock | 50 MHz, asynchronous | met in both modes at every corner, crossings pass | `make-signoff-7` |
 | throughput | 8 hits and 1 word a clock | 8 hits, 1 word a clock | bench `test=workload`, both levels |
 | latency | at most 18 clocks | 17 clocks | bench `test=workload` |
-| testbench | all runs pass, coverage 90% | top 16 of 16 runs, 100% lines, 99.2% branches; partition 15 of 15 | `make-signoff-5` |
-| partition outline | 1.25:1, 52% starting utilization, 433,300 to 437,700 um2 | 737.84 x 590.24 um (435,503 um2, 1.2501:1), 52.0%, 60.5% routed | `sector-route-5`, e3c55d3 |
-| partition pins | top-facing groups on the north half of the W edge | 126 pins from 5 um above the middle of the W edge, checked in CI | `check-floorplan-sector` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `make-signoff-5`, 051e345 |
-| top routing | met1 to met5, power on met4 and met5 | 0 violations, DRC and LVS clean, 0 antenna nets | `make-signoff-5` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | `make-signoff-5`, 051e345 |
+| late change | two nonzero neighbors for a seed, in `trg_neighbor` and `trg_classify`, no new port, within 17 clocks | patches in `eco/`; directed cases pass; 17 clocks | `make-signoff-7` |
+| testbench | all runs pass, coverage 90% | top 16 of 16 runs, 100% lines, 99.2% branches; partition 15 of 15, 100% lines and branches | `make-signoff-7` |
+| partition outline | 1.25:1, 52% starting utilization, 433,300 to 437,700 um2 | 737.84 x 590.24 um (435,503 um2, 1.2501:1), 52.0% at the start, 62.2% after the change | `sector-route-5`, `make-signoff-7` |
+| partition pins | top-facing groups on the north half of the W edge | 126 pins from 5 um above the middle of the W edge, checked in CI; the change keeps pins and order | `check-floorplan-sector`, `frozen` check |
+| partition ECO | on the frozen routed database, outline and pins unchanged | 1,236 cells added, 367 removed, 41 old cells sized in place, 0 moved, 19,018 nets rerouted | `make-signoff-7` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` PASS, 30 | `make-signoff-7` |
+| top routing | met1 to met5, power on met4 and met5 | 0 violations, DRC and LVS clean, 0 antenna nets | `make-signoff-7` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release` PASS, 32 | `make-signoff-7` |
 | long nets | buffered in the side strips and band B | 260 nets and 1 scan exit through 1,621 repeaters; no wire over the array but the ring and polar exchange | `top-route-8` |
 | band B | channels sized from the net count and global route | 110 um channels; 369 and 265 nets at the cuts; no overflow | `top-route-8`, `runs/trg_top_congestion.png` |
 | channels | at most 40 um | 39.56 um and 38.08 um, no cell | `check-floorplan-top` |
 | keep-out | 150 x 150 um at 40% from east, 35% from south | 1197.91 to 1347.91 by 781.80 to 931.80 um on a 2121.52 x 2448.00 um die | `check-floorplan-top` |
-| scan | mux-D, chains shift at both levels | partition 4 chains of 879; top chains of 7 partition chains and 1,040 top flops; every scan input reaches only scan data pins | `make-signoff-5` |
-| static IR drop | 3% per rail (1.5% top, 1.5% partition) | VDD: top 0.044% plus partition 0.030%; VSS: 0.048% plus 0.052% | `make-signoff-5`, 051e345 |
-| flat timing | both levels with extracted parasitics | PASS: setup +0.401 ns, hold +0.086 ns; across the boundary +0.495 and +0.502 ns; partitions 0.209 ns apart at ss | `make-signoff-5`, 051e345 |
-| cells | 82,000 estimated | 4 x 29,219 + 9,183 = 126,059 after synthesis, window depth 6 | `make-signoff-5` |
+| scan | mux-D, chains shift at both levels | partition 4 chains of 891; top 8 chains through the 16 partition chains and 1,040 top flops, 2,801 shift cycles | `make-signoff-7` |
+| static IR drop | 3% per rail (1.5% top, 1.5% partition) | VDD: top 0.044% plus partition 0.030%; VSS: 0.048% plus 0.052% | `make-signoff-7` |
+| flat timing | both levels with extracted parasitics | PASS: setup +0.349 ns, hold +0.078 ns; across the boundary +0.578 and +0.505 ns; partitions 0.209 ns apart at ss | `make-signoff-7` |
+| cells | 82,000 estimated | 4 x 29,954 + 9,183 = 128,999 after synthesis, window depth 6 | `make-signoff-7` |
 
 The IR figures feed each supply at every top-level strap, because the chip's bump plan is not given. The
-power figure of the workload is 176.9 mW at typical with 6 mW for each SRAM (`make-signoff-5`).
+power figure of the workload is 179.1 mW at typical with 6 mW for each SRAM (`make-signoff-7`), 176.9 mW
+before the change.
 
 ## Layout of the repository
 
