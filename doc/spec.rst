@@ -443,9 +443,10 @@ seed on each side that has support, which may be both sides, one or neither.
 
 The test uses the E7 window counts that the sums use and adds no port and no
 stage, so the latency stays at 17 clocks. ``trg_neighbor`` flags each of the
-80 terms that is not zero and registers, for each own patch, whether two or
-more of its neighbor terms are flagged. ``trg_classify`` takes the flag into
-the seed ahead of the E9 tallies.
+80 terms that is not zero and tests, for each own patch, whether two or more of
+its neighbor terms are flagged. The test joins the largest-count register, the
+only register that it changes, and ``trg_classify`` reads that register into
+the seed as before.
 
 .. list-table::
    :header-rows: 1
@@ -455,10 +456,11 @@ the seed ahead of the E9 tallies.
      - bits
      - edge
      - set when
-   * - ``supported`` in ``trg_neighbor``
+   * - ``largest`` in ``trg_neighbor``
      - 48
      - E8
-     - two or more neighbor terms of the own patch are not zero
+     - no neighbor term is greater than the own patch's, and two or more
+       neighbor terms of the own patch are not zero
 
 The frozen sources do not contain the rule. It is kept as patches in ``eco/``,
 and ``make eco-sources`` applies them to a copy in ``build/eco/src``, where the
@@ -466,9 +468,8 @@ patched generator also writes the cases ``eco_lone``, ``eco_support``,
 ``eco_ties`` and ``eco_ties_one``. The configurations
 ``signoff/trg_sector_eco.toml`` and ``signoff/trg_top_eco.toml`` sign off that
 copy. Synthesized with the partition's flow settings, the change takes the
-partition from 29,219 to 29,954 cells, and 48 of the new cells are flops. The
-fan-in cone of ``supported`` holds 1,291 cells, 668 of which feed nothing else,
-and the cone of the seed tallies grows from 364 to 379 cells.
+partition from 29,219 to 29,705 cells and adds no flop. For the ECO the flags
+and the tests are mapped on their own, into 789 gates.
 
 
 Partition report
@@ -1096,21 +1097,27 @@ The late change adds a third condition to the seed: at least two neighbors
 whose window count is not zero, so that one flashing tube cannot make a
 cluster. Section Seed support gives the rule. Every input that it needs, the
 own and mirror window counts, is present at E7, so the change stays inside
-``trg_neighbor`` (a nonzero flag per neighbor term and a test for two or more,
-registered at E8 beside ``largest``) and ``trg_classify`` (one more term in the
-seed). It adds no port and does not change the latency.
+``trg_neighbor``. Each of the 80 terms gets one nonzero flag, kept as a net of
+its own so that it is formed once and shared by every patch that reads it, and
+each own patch a test for two or more flags among its neighbors. The result
+joins the largest-count register at E8, which then holds "largest count of
+its neighborhood and supported". Only the seed reads that register, so
+``trg_classify`` is unchanged. The change adds no port and no flop, and does
+not change the latency.
 
 The change is made as an ECO on the frozen routed partition database
-(``make eco-sector``), with the outline, the pins and their order, the
-placement of the old cells and the clock tree unchanged. The new cones take
-spare cells and the whitespace left near those two units, the 48 ``supported``
-flops join old clock leaves, and gates of the old seed tallies that drive
-nothing are removed. Every signal and clock net is routed again around the
-locked old cells, because routing only the nets whose pins change over the
-frozen wires did not converge. Repair after routing may add buffers, size old
-cells where their row has room (they keep their place) and add antenna diodes.
-The four instances then go back into the closed top with views written from
-the ECO database (``make eco-top``), which repairs only the endpoints that the
-new views leave below the target and touches no register and no clock net.
+(``make eco-sector``). The outline, the pins and their order, the placement of
+every old cell and the clock tree stay as they are, and no old cell is removed
+or sized. An AND gate beside each of the 48 largest-count registers takes the
+frozen next state and the support. The other new gates go on spare cells and
+on free sites beside the column of the neighborhood sums, whose horizontal
+tracks the frozen route filled, so that only the support of each patch and
+the window-count bits that gain a load reach into it. Only the nets whose pins
+change are routed, with every other net keeping its frozen wires and vias.
+Where the router cannot clear a violation around a frozen wire, the signal
+nets that it names are released and routed again. The four instances then go
+back into the closed top with views written from the ECO database
+(``make eco-top``), which repairs only the endpoints that the new views leave
+below the target and touches no register and no clock net.
 Both levels are signed off to the same limits as the frozen design, and
 release 1.0 is the design with this change.

@@ -26,56 +26,79 @@ signoff_step = mkdir -p $(SIGNOFF_DIR)/logs; \
   [ "$$(cat $(SIGNOFF_DIR)/logs/$(1).exit)" = 0 ] && status=$${verdict:-PASS}; \
   printf '%-20s %-8s %7d\n' $(1) $$status $$((($$(date +%s) - start) / 60)) >> $(SIGNOFF_SUMMARY)
 
-signoff:
-	@mkdir -p $(SIGNOFF_DIR)
-	@rm -rf $(SIGNOFF_DIR)/logs
-	@printf '%-20s %-8s %7s\n' step status minutes > $(SIGNOFF_SUMMARY)
+# Each step is a target of its own, whose prerequisites are the steps that must have run before it,
+# so that make runs independent steps side by side (SIGNOFF_LANES at a time). The summary lists the
+# steps in the order below, whatever order they ended in. With two lanes, at most two sessions of
+# FLOW_THREADS threads run at once, or one and a sign-off run of SIGNOFF_CORES.
+SIGNOFF_LANES ?= 2
+signoff_steps :=
+define signoff_rule
+signoff_steps += $(1)
+.PHONY: signoff-step-$(1)
+signoff-step-$(1): $(addprefix signoff-step-,$(2) $(4))
+	@$$(call signoff_step,$(1),$(2),$(3))
+endef
+
 # PARTITION
-	@$(call signoff_step,sector-synth,,$(SIGNOFF_MAKE) sector-synth)
-	@$(call signoff_step,sector-floorplan,sector-synth,$(SIGNOFF_MAKE) sector-floorplan)
-	@$(call signoff_step,sector-place,sector-floorplan,$(SIGNOFF_MAKE) sector-place)
-	@$(call signoff_step,sector-cts,sector-place,$(SIGNOFF_MAKE) sector-cts)
-	@$(call signoff_step,sector-route,sector-cts,$(SIGNOFF_MAKE) sector-route)
-	@$(call signoff_step,sector-final,sector-route,$(SIGNOFF_MAKE) sector-final)
-	@$(call signoff_step,sector-abstract,sector-final,$(SIGNOFF_MAKE) sector-abstract)
+$(eval $(call signoff_rule,sector-synth,,$$(SIGNOFF_MAKE) sector-synth))
+$(eval $(call signoff_rule,sector-floorplan,sector-synth,$$(SIGNOFF_MAKE) sector-floorplan))
+$(eval $(call signoff_rule,sector-place,sector-floorplan,$$(SIGNOFF_MAKE) sector-place))
+$(eval $(call signoff_rule,sector-cts,sector-place,$$(SIGNOFF_MAKE) sector-cts))
+$(eval $(call signoff_rule,sector-route,sector-cts,$$(SIGNOFF_MAKE) sector-route))
+$(eval $(call signoff_rule,sector-final,sector-route,$$(SIGNOFF_MAKE) sector-final))
+$(eval $(call signoff_rule,sector-abstract,sector-final,$$(SIGNOFF_MAKE) sector-abstract))
 # TOP
-	@$(call signoff_step,top-synth,sector-abstract,$(SIGNOFF_MAKE) top-synth)
-	@$(call signoff_step,top-floorplan,top-synth,$(SIGNOFF_MAKE) top-floorplan)
-	@$(call signoff_step,top-place,top-floorplan,$(SIGNOFF_MAKE) top-place)
-	@$(call signoff_step,top-cts,top-place,$(SIGNOFF_MAKE) top-cts)
-	@$(call signoff_step,top-route,top-cts,$(SIGNOFF_MAKE) top-route)
-	@$(call signoff_step,top-final,top-route,$(SIGNOFF_MAKE) top-final)
+$(eval $(call signoff_rule,top-synth,sector-abstract,$$(SIGNOFF_MAKE) top-synth))
+$(eval $(call signoff_rule,top-floorplan,top-synth,$$(SIGNOFF_MAKE) top-floorplan))
+$(eval $(call signoff_rule,top-place,top-floorplan,$$(SIGNOFF_MAKE) top-place))
+$(eval $(call signoff_rule,top-cts,top-place,$$(SIGNOFF_MAKE) top-cts))
+$(eval $(call signoff_rule,top-route,top-cts,$$(SIGNOFF_MAKE) top-route))
+$(eval $(call signoff_rule,top-final,top-route,$$(SIGNOFF_MAKE) top-final))
 # SIGN-OFF COMMAND
 # The top's run reads the partition's report, so the partition goes first.
-	@$(call signoff_step,signoff-sector,sector-final,signoff run signoff/trg_sector.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/trg_sector)
-	@$(call signoff_step,signoff-top,top-final,signoff run signoff/trg_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/trg_top)
+$(eval $(call signoff_rule,signoff-sector,sector-final,signoff run signoff/trg_sector.toml -j $$(SIGNOFF_CORES) $$(SIGNOFF_FLAGS) --out build/signoff/trg_sector))
+$(eval $(call signoff_rule,signoff-top,top-final,signoff run signoff/trg_top.toml -j $$(SIGNOFF_CORES) $$(SIGNOFF_FLAGS) --out build/signoff/trg_top,signoff-sector))
 # OWN CHECKS
-	@$(call signoff_step,scan-shift-sector,sector-final,$(SIGNOFF_MAKE) scan-shift-sector SCAN_SECTOR_ODB=$(SECTOR_RESULTS)/6_final.odb)
-	@$(call signoff_step,scan-shift-top,top-final,$(SIGNOFF_MAKE) scan-shift-top SCAN_SECTOR_ODB=$(SECTOR_RESULTS)/6_final.odb SCAN_TOP_ODB=$(TOP_WORK)/results/6_final.odb)
-	@$(call signoff_step,xcheck,,$(SIGNOFF_MAKE) xcheck)
-	@$(call signoff_step,check-scan-inputs,top-final,$(SIGNOFF_MAKE) check-scan-inputs SCAN_SECTOR_ODB=$(SECTOR_RESULTS)/6_final.odb SCAN_TOP_ODB=$(TOP_WORK)/results/6_final.odb)
-	@$(call signoff_step,check-floorplan,top-place,$(SIGNOFF_MAKE) check-floorplan)
-	@$(call signoff_step,flat-timing,top-final,$(SIGNOFF_MAKE) flat-timing)
-	@$(call signoff_step,check-routed,top-final,$(SIGNOFF_MAKE) check-routed)
-	@$(call signoff_step,check-ir-split,top-final,$(SIGNOFF_MAKE) check-ir-split)
+$(eval $(call signoff_rule,scan-shift-sector,sector-final,$$(SIGNOFF_MAKE) scan-shift-sector SCAN_SECTOR_ODB=$$(SECTOR_RESULTS)/6_final.odb))
+$(eval $(call signoff_rule,scan-shift-top,top-final,$$(SIGNOFF_MAKE) scan-shift-top SCAN_SECTOR_ODB=$$(SECTOR_RESULTS)/6_final.odb SCAN_TOP_ODB=$$(TOP_WORK)/results/6_final.odb))
+$(eval $(call signoff_rule,xcheck,,$$(SIGNOFF_MAKE) xcheck))
+$(eval $(call signoff_rule,check-scan-inputs,top-final,$$(SIGNOFF_MAKE) check-scan-inputs SCAN_SECTOR_ODB=$$(SECTOR_RESULTS)/6_final.odb SCAN_TOP_ODB=$$(TOP_WORK)/results/6_final.odb))
+$(eval $(call signoff_rule,check-floorplan,top-place,$$(SIGNOFF_MAKE) check-floorplan))
+$(eval $(call signoff_rule,flat-timing,top-final,$$(SIGNOFF_MAKE) flat-timing,signoff-top))
+$(eval $(call signoff_rule,check-routed,top-final,$$(SIGNOFF_MAKE) check-routed))
+$(eval $(call signoff_rule,check-ir-split,top-final,$$(SIGNOFF_MAKE) check-ir-split,signoff-top))
 # LATE CHANGE
 # eco-sector patches a copy of the sources, synthesizes it and patches the frozen partition
 # database. The top then takes the new partition views.
-	@$(call signoff_step,eco-sector,sector-final,$(SIGNOFF_MAKE) eco-sector)
-	@$(call signoff_step,eco-sector-abstract,eco-sector,$(SIGNOFF_MAKE) eco-sector-abstract)
-	@$(call signoff_step,eco-top,eco-sector-abstract top-final,$(SIGNOFF_MAKE) eco-top)
-	@$(call signoff_step,signoff-sector-eco,eco-sector,signoff run signoff/trg_sector_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/trg_sector_eco)
-	@$(call signoff_step,signoff-top-eco,eco-top,signoff run signoff/trg_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/trg_top_eco)
-	@$(call signoff_step,scan-sector-eco,eco-sector,$(SIGNOFF_MAKE) scan-shift-sector SCAN_SECTOR_ODB=$(ECO_SECTOR_RESULTS)/6_final.odb)
-	@$(call signoff_step,scan-top-eco,eco-top,$(SIGNOFF_MAKE) scan-shift-top SCAN_SECTOR_ODB=$(ECO_SECTOR_RESULTS)/6_final.odb SCAN_TOP_ODB=$(ECO_TOP_RESULTS)/6_final.odb)
-	@$(call signoff_step,xcheck-eco,eco-sector,$(SIGNOFF_MAKE) xcheck-eco)
-	@$(call signoff_step,flat-timing-eco,eco-top,$(SIGNOFF_MAKE) flat-timing FLAT_TOP_OUT=build/signoff/trg_top_eco FLAT_SECTOR_OUT=build/signoff/trg_sector_eco FLAT_KIT=build/eco/kit FLAT_WORK=build/flat_timing_eco)
-	@$(call signoff_step,check-routed-eco,eco-top,$(SIGNOFF_MAKE) check-routed ROUTED_SECTOR_ODB=$(ECO_SECTOR_RESULTS)/6_final.odb ROUTED_TOP_ODB=$(ECO_TOP_RESULTS)/6_final.odb)
-	@$(call signoff_step,check-ir-split-eco,eco-top,$(SIGNOFF_MAKE) check-ir-split IR_SECTOR_REPORT=$(SIGNOFF_DIR)/trg_sector_eco/report.json IR_TOP_REPORT=$(SIGNOFF_DIR)/trg_top_eco/report.json)
-# SUMMARY
-	@failed=$$(awk 'NR > 1 && $$2 != "PASS"' $(SIGNOFF_SUMMARY) | wc -l); \
+$(eval $(call signoff_rule,eco-sector,sector-final,$$(SIGNOFF_MAKE) eco-sector))
+$(eval $(call signoff_rule,eco-sector-abstract,eco-sector,$$(SIGNOFF_MAKE) eco-sector-abstract))
+$(eval $(call signoff_rule,eco-top,eco-sector-abstract top-final,$$(SIGNOFF_MAKE) eco-top))
+$(eval $(call signoff_rule,signoff-sector-eco,eco-sector,signoff run signoff/trg_sector_eco.toml -j $$(SIGNOFF_CORES) $$(SIGNOFF_FLAGS) --out build/signoff/trg_sector_eco))
+$(eval $(call signoff_rule,signoff-top-eco,eco-top,signoff run signoff/trg_top_eco.toml -j $$(SIGNOFF_CORES) $$(SIGNOFF_FLAGS) --out build/signoff/trg_top_eco,signoff-sector-eco))
+$(eval $(call signoff_rule,scan-sector-eco,eco-sector,$$(SIGNOFF_MAKE) scan-shift-sector SCAN_SECTOR_ODB=$$(ECO_SECTOR_RESULTS)/6_final.odb))
+$(eval $(call signoff_rule,scan-top-eco,eco-top,$$(SIGNOFF_MAKE) scan-shift-top SCAN_SECTOR_ODB=$$(ECO_SECTOR_RESULTS)/6_final.odb SCAN_TOP_ODB=$$(ECO_TOP_RESULTS)/6_final.odb))
+$(eval $(call signoff_rule,xcheck-eco,eco-sector,$$(SIGNOFF_MAKE) xcheck-eco))
+$(eval $(call signoff_rule,flat-timing-eco,eco-top,$$(SIGNOFF_MAKE) flat-timing FLAT_TOP_OUT=build/signoff/trg_top_eco FLAT_SECTOR_OUT=build/signoff/trg_sector_eco FLAT_KIT=build/eco/kit FLAT_WORK=build/flat_timing_eco,signoff-top-eco))
+$(eval $(call signoff_rule,check-routed-eco,eco-top,$$(SIGNOFF_MAKE) check-routed ROUTED_SECTOR_ODB=$$(ECO_SECTOR_RESULTS)/6_final.odb ROUTED_TOP_ODB=$$(ECO_TOP_RESULTS)/6_final.odb))
+$(eval $(call signoff_rule,check-ir-split-eco,eco-top,$$(SIGNOFF_MAKE) check-ir-split IR_SECTOR_REPORT=$$(SIGNOFF_DIR)/trg_sector_eco/report.json IR_TOP_REPORT=$$(SIGNOFF_DIR)/trg_top_eco/report.json,signoff-top-eco))
+
+# A step that fails leaves its row and lets make go on with the steps that do not need it.
+signoff:
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -rf $(SIGNOFF_DIR)/logs
+	@rm -f $(SIGNOFF_SUMMARY).rows
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -k -j $(SIGNOFF_LANES) SIGNOFF_SUMMARY=$(SIGNOFF_SUMMARY).rows \
+	    $(addprefix signoff-step-,$(signoff_steps)); \
+	  minutes=$$((($$(date +%s) - start) / 60)); \
+	  printf '%-20s %-8s %7s\n' step status minutes > $(SIGNOFF_SUMMARY); \
+	  for step in $(signoff_steps); do \
+	    grep "^$$step " $(SIGNOFF_SUMMARY).rows || printf '%-20s %-8s %7s\n' $$step NOT-RUN -; \
+	  done >> $(SIGNOFF_SUMMARY); \
+	  failed=$$(awk 'NR > 1 && $$2 != "PASS"' $(SIGNOFF_SUMMARY) | wc -l); \
 	  if [ $$failed -eq 0 ]; then echo "every step passed"; else echo "$$failed steps did not pass"; fi \
 	    >> $(SIGNOFF_SUMMARY); \
+	  echo "wall time $$minutes minutes with $(SIGNOFF_LANES) lanes" >> $(SIGNOFF_SUMMARY); \
 	  cat $(SIGNOFF_SUMMARY); \
 	  [ $$failed -eq 0 ]
 

@@ -1,0 +1,238 @@
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+# Routes the nets that have no wires, with every other net held. For the global route each net with
+# wires is made special, with a copy of its shapes as special wires, which the global router reads as
+# used tracks, so that it routes only the nets without wires. The copies then go, and the held nets
+# enter the detailed route with their wires and without guides, which the detailed router keeps as
+# they are: it leaves a net without guides unrouted, and reroutes only nets that it can route. (With
+# the copies in place for the detailed route too, its write-back of access points crashed.) Each round
+# compares the held nets' wires before and after, and stops if one has changed.
+#
+# A round ends with the router's violations. Their signal nets, held ones included, lose their wires
+# and are routed in the next round, while clock nets stay held, and so are the nets of gate pins that break the antenna rules,
+# each with a diode beside the pin.
+ROUNDS = 6
+ANTENNA_ROUNDS = 3
+
+tech = Tech()
+design = Design(tech)
+design.readDb(os.environ["ECO_ROUTE_IN"])
+block = design.getBlock()
+threads = os.environ["ECO_THREADS"]
+first_iterations = int(os.environ["ECO_ROUTE_ITERATIONS"])
+work = os.environ["ECO_ROUTE_WORK"]
+design.evalTclString(f"set_thread_count {threads}")
+design.evalTclString("set_routing_layers -signal met1-met4 -clock met3-met4")
+for layer in ("met1", "met2", "met3", "met4"):
+    design.evalTclString(f"set_global_routing_layer_adjustment {layer} 0.0")
+
+
+def routable(net):
+    return net.getSigType() in ("SIGNAL", "CLOCK") and not net.isSpecial()
+
+
+def hold():
+    held = []
+    for net in block.getNets():
+        if not routable(net) or net.getWire() is None:
+            continue
+        copy = odb.dbSWire_create(net, "ROUTED")
+        paths = odb.dbWirePathItr()
+        paths.begin(net.getWire())
+        path = odb.dbWirePath()
+        part = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(part):
+                shape = part.shape
+                point = part.point
+                if shape.isVia() and shape.getTechVia() is not None:
+                    odb.dbSBox_create(copy, shape.getTechVia(), point.x(), point.y(), "NONE")
+                elif shape.isVia():
+                    odb.dbSBox_create(copy, shape.getVia(), point.x(), point.y(), "NONE")
+                else:
+                    odb.dbSBox_create(copy, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(),
+                                      shape.yMax(), "NONE")
+        net.setSpecial()
+        net.clearGuides()
+        held.append(net)
+    return held
+
+
+def release(held):
+    lost = []
+    for net in held:
+        for copy in list(net.getSWires()):
+            odb.dbSWire_destroy(copy)
+        net.clearSpecial()
+        if net.getWire() is None:
+            lost.append(net.getName())
+    if lost:
+        sys.exit(f"held_route: {len(lost)} held nets lost their wires, {' '.join(lost[:5])}")
+
+
+def signature(net):
+    """The wire's shapes, in order."""
+    wire = net.getWire()
+    if wire is None:
+        return None
+    shapes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    part = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(part):
+            shape = part.shape
+            shapes.append((shape.isVia(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return tuple(shapes)
+
+
+def violation_nets(report):
+    names = set()
+    count = 0
+    with open(report) as stream:
+        for line in stream:
+            if line.startswith("violation type:"):
+                count += 1
+            match = re.match(r"\s*srcs:\s*(.*)$", line)
+            if match:
+                for source in match.group(1).split():
+                    if source.startswith("net:"):
+                        names.add(source[4:])
+    return count, names
+
+
+# ANTENNA DIODES
+# A diode goes on the nearest free sites to the reported gate pin's cell, in the same row or the
+# ones beside it.
+site_width = block.getRows()[0].getSite().getWidth()
+diode_master = block.getDb().findMaster("sky130_fd_sc_hd__diode_2")
+diode_count = 0
+
+
+def add_diode(inst, net):
+    global diode_count
+    box = inst.getBBox()
+    width = diode_master.getWidth()
+    taken = []
+    for other in block.getInsts():
+        other_box = other.getBBox()
+        if abs(other_box.yMin() - box.yMin()) <= 2 * box.dy() and abs(other_box.xMin() - box.xMin()) < 60000:
+            taken.append((other_box.yMin(), other_box.xMin(), other_box.xMax()))
+    best = None
+    for row in block.getRows():
+        row_box = row.getBBox()
+        if abs(row_box.yMin() - box.yMin()) > 2 * box.dy():
+            continue
+        spans = sorted((x_min, x_max) for y, x_min, x_max in taken if y == row_box.yMin())
+        for step in range(0, 60):
+            for x in (box.xMin() - step * site_width, box.xMax() + step * site_width):
+                x = row_box.xMin() + (x - row_box.xMin()) // site_width * site_width
+                if x < row_box.xMin() or x + width > row_box.xMax():
+                    continue
+                if any(x < x_max and x + width > x_min for x_min, x_max in spans):
+                    continue
+                distance = abs(x - box.xMin()) + abs(row_box.yMin() - box.yMin())
+                if best is None or distance < best[0]:
+                    best = (distance, x, row_box.yMin(), row.getOrient())
+            if best is not None and best[0] <= step * site_width:
+                break
+    if best is None:
+        sys.exit(f"held_route: no site for a diode beside {inst.getName()}")
+    diode_count += 1
+    diode = odb.dbInst_create(block, diode_master, f"eco_antenna_{diode_count}")
+    diode.setOrient(best[3])
+    diode.setLocation(best[1], best[2])
+    diode.setPlacementStatus("PLACED")
+    diode.findITerm("DIODE").connect(net)
+
+
+def antenna_pins(report):
+    pins = []
+    net_name = None
+    pin = None
+    with open(report) as stream:
+        for line in stream:
+            match = re.match(r"^Net: (\S+)", line)
+            if match:
+                net_name = match.group(1)
+                pin = None
+                continue
+            match = re.match(r"^\s+Pin:\s+(\S+)", line)
+            if match:
+                pin = match.group(1)
+                continue
+            if "VIOLATED" in line and pin is not None and (net_name, pin) not in pins:
+                pins.append((net_name, pin))
+    return pins
+
+
+# ROUNDS
+rerouted = set()
+rounds = 0
+antenna_rounds = 0
+violations = 0
+antenna_count = 0
+report = os.path.join(work, "route_drc.rpt")
+while True:
+    to_route = [net.getName() for net in block.getNets() if routable(net) and net.getWire() is None
+                and net.getITermCount() + net.getBTermCount() > 1]
+    rerouted.update(to_route)
+    held = hold()
+    print(f"held_route: round {rounds}, {len(held)} nets held, {len(to_route)} nets to route", flush=True)
+    design.evalTclString(f"global_route -allow_congestion -congestion_iterations 50 -verbose "
+                         f"-congestion_report_file {work}/route_congestion_{rounds}.rpt")
+    release(held)
+    before = {net.getName(): signature(net) for net in held}
+    if first_iterations == 0:
+        sys.exit(0)
+    iterations = first_iterations if rounds == 0 else max(first_iterations // 2, 1)
+    design.evalTclString(f"detailed_route -output_drc {report} -droute_end_iter {iterations} -verbose 1")
+    changed = [name for name, old in before.items() if signature(block.findNet(name)) != old]
+    if changed:
+        sys.exit(f"held_route: the detailed route changed {len(changed)} held nets, {' '.join(changed[:5])}")
+    violations, named = violation_nets(report)
+    rounds += 1
+    print(f"held_route: round {rounds - 1} ends with {violations} violations on {len(named)} nets", flush=True)
+    if violations:
+        if rounds >= ROUNDS:
+            break
+        for name in named:
+            net = block.findNet(name)
+            if net is not None and net.getSigType() == "SIGNAL" and routable(net) and net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+        continue
+
+    antenna_report = os.path.join(work, f"antennas_{antenna_rounds}.log")
+    design.evalTclString(f"check_antennas -report_file {antenna_report}")
+    pins = antenna_pins(antenna_report)
+    antenna_count = len({net for net, _ in pins})
+    print(f"held_route: antenna check {antenna_rounds}, {antenna_count} nets", flush=True)
+    if not pins or antenna_rounds >= ANTENNA_ROUNDS or rounds >= ROUNDS:
+        break
+    for net_name, pin in pins:
+        inst_name, pin_name = pin.rsplit("/", 1)
+        inst = block.findInst(inst_name)
+        net = block.findNet(net_name)
+        if inst is None or net is None or inst.findITerm(pin_name) is None:
+            sys.exit(f"held_route: antenna report names {pin} on {net_name}, which is not in the database")
+        add_diode(inst, inst.findITerm(pin_name).getNet())
+        if inst.findITerm(pin_name).getNet().getWire() is not None:
+            odb.dbWire_destroy(inst.findITerm(pin_name).getNet().getWire())
+    antenna_rounds += 1
+
+with open(os.path.join(work, "held_route_summary.txt"), "w") as stream:
+    stream.write(f"held_route_rounds {rounds}\n")
+    stream.write(f"antenna_rounds {antenna_rounds}\n")
+    stream.write(f"antenna_diodes {diode_count}\n")
+    stream.write(f"nets_routed {len(rerouted)}\n")
+    stream.write(f"route_violations {violations}\n")
+    stream.write(f"antenna_nets {antenna_count}\n")
+odb.write_db(block.getDb(), os.environ["ECO_ROUTE_OUT"])
+if violations or antenna_count:
+    sys.exit(f"held_route: {violations} violations and {antenna_count} antenna nets are left")
