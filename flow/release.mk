@@ -5,8 +5,9 @@ SIGNOFF_DIR := $(CURDIR)/build/signoff
 SIGNOFF_SUMMARY := $(SIGNOFF_DIR)/summary.txt
 
 # Steps call make through this variable, not by name, so that make -n signoff lists them and
-# runs none.
-SIGNOFF_MAKE = $(MAKE) --no-print-directory
+# runs none. Each step's own make runs one job at a time: the flow's goals of one stage (synthesis
+# and its netlist database, say) must run in order.
+SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1
 
 .PHONY: signoff handoff handoff-sector handoff-top
 
