@@ -131,8 +131,5 @@ xcheck-eco: $(ECO_SOURCES)/design.json
 # Picture of the reassembled top after the late change, drawn as the frozen top's picture.
 .PHONY: eco-top-image
 eco-top-image:
-	IMAGE_ODB=$(ECO_TOP_RESULTS)/6_final.odb IMAGE_DEF=$(ECO_TOP_WORK)/objects/routed.def \
-	  openroad -no_splash -exit $(TOP_FLOW)/image.tcl
-	klayout -zz -r $(TOP_FLOW)/image.py -rd layout=$(ECO_TOP_WORK)/objects/routed.def \
-	  -rd image=$(CURDIR)/runs/trg_top_eco_routed.png \
-	  -rd lefs="$(subst $(TOP_KIT)/,$(ECO_KIT)/,$(TOP_LEFS))"
+	QT_QPA_PLATFORM=offscreen klayout -zz -r $(CURDIR)/flow/eco/top_image.py -rd layout=$(ECO_TOP_RESULTS)/6_final.gds \
+	  -rd image=$(CURDIR)/runs/trg_top_eco_routed.png
