@@ -19,9 +19,9 @@ are timed with a ``sky130_fd_sc_hd__buf_4`` driver and outputs with a 10 fF
 load. In ``shift`` the ports that are not held constant have 20 ns of the 50 ns
 period, except ``trig_rst_n``, which keeps the bound of the table.
 
-Release 1.0 includes the late change to the seed (specification, sections Seed
-support and Late change). It changes no port, budget, register or field that
-this description gives.
+Releases 1.0 and 1.1 include the late change to the seed (specification,
+sections Seed support and Late change). It changes no port, budget, register
+or field that this description gives.
 
 .. list-table::
    :header-rows: 1

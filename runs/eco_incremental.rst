@@ -1,0 +1,180 @@
+==================================
+The late change as an incremental ECO
+==================================
+
+Release 1.0 routed every signal and clock net of the changed partition again
+(19,018 nets rerouted), so nothing of the frozen wiring carried over, and its
+ECO stages took 4 to 5.5 hours. Release 1.1 keeps the frozen wires and vias of
+every net whose connections the change does not alter. Three things made that
+possible: a patch that touches fewer nets, a placement that keeps the new
+cells out of the column that the frozen route had filled, and a route that
+holds every other net.
+
+The runs below started from the frozen partition database of
+``make-signoff-7`` (commit 31e8fa3 and on, 8 threads unless a row says 4), and
+used working copies between commits 31e8fa3 and df95f65. Their work folders
+are not kept.
+
+
+Patch
+=====
+
+In release 1.0 the support was a register of its own (48 ``supported`` flops)
+and a third term of the seed in ``trg_classify``. The seed tallies read it, so
+the ECO copied their cones (367 old cells removed, 1,236 added), and the new
+flops needed clock leaves and scan places. The support now joins the
+largest-count register in ``trg_neighbor``, which only the seed reads:
+``largest <= none_greater & supported``. The outputs are the same, the
+testbench and mutants passed on the patched sources (``signoff run
+signoff/trg_sector_eco.toml --only lock,design,bench,coverage,mutants``: 15 of
+15 bench items, 2 of 2 mutants), and no flop is added or removed.
+
+The nonzero flags and the support tests are kept nets in the patched RTL
+(``(* keep *)``), so synthesis forms each flag once. The cone script
+(``flow/eco/cones.py``) maps what drives the kept nets on its own, with every
+kept net an output of its cone and an input of the cones that read it, into
+789 gates, and names the registers to fold. The ECO puts an ``and2`` in front of
+each of the 48 largest-count registers, with the frozen next state on one
+input and the support on the other, so the compare logic stays as it was.
+Equivalence with the patched netlist is left to sign-off's ``equiv`` check.
+
+The nets with a changed pin are then 1,463: the 560 window-count bits that
+gain a load, the 48 old data nets of the folded registers, and the new nets.
+
+
+Placement
+=========
+
+A global route of the changed nets alone, with every other net held (see
+Route), showed where they did not fit. Each row is one placement of the same
+patch, judged by the total overflow of that route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - run
+     - placement of the new cells
+     - overflow of the changed nets
+   * - ``eco-held-1``
+     - mean place of what each cell connects to, then the legalizer
+     - 1,854
+   * - ``eco-held-2``
+     - as above, then the free sites nearby with the least frozen met1 and
+       met2 over them
+     - 1,801
+   * - ``eco-held-3``
+     - as above, with a cost for tiles whose tracks the frozen wires use
+       more than 40%
+     - 1,165
+   * - ``eco-held-4``
+     - each cell moved out of crowded tiles after each round of the mean
+     - 1,634
+   * - ``eco-held-5``
+     - cones moved as a whole (gates joined by two-pin nets)
+     - 1,140
+   * - ``eco-held-6``
+     - as ``eco-held-5``, tighter tile limits
+     - 1,501
+   * - ``eco-held-7``
+     - cones kept out of the crowded column, found from the horizontal
+       track use of each tile column over the core's height (x = 290 to
+       524 um)
+     - 1,027
+   * - ``eco-held-8``
+     - as ``eco-held-7``, each tile taking as many new cells as its
+       horizontal tracks have room for
+     - 434
+
+The overflow of ``eco-held-1`` lay in a band from x = 250 to 400 um, the
+column of the neighborhood sums. Its horizontal tracks are about half used by
+frozen wires over the whole height, against a quarter at x = 100 um. Most of
+the overflow was on nets inside the new cones, whose gates the legalizer had
+put into that column or split across it. Moving single cells out of crowded
+tiles (``eco-held-4``) made it worse, because each cone's gates then landed on
+both sides of the column. With whole cones kept beside the column, the new
+cells packed along its west edge (``eco-held-7``), whose tracks were nearly as
+full. Giving each tile a share of new cells by its free tracks spread them
+out, at a mean of 29.7 um from the first place and 131 um at most, and left
+434. That is the placement of ``flow/eco/place_change.py``. The support tests
+then sit west of the column, the flags of the foreign terms east of it, and
+only the 48 support nets and the window-count bits that gain a load enter it.
+
+
+Route
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - run
+     - method
+     - detailed route
+   * - ``eco-held-9``
+     - incremental global route, guides of every net kept in the database
+     - track assignment of every net (191,723 wires), 16,979 violations at
+       30% of the first pass; a full route again, stopped
+   * - ``eco-held-10``
+     - incremental global route with its congestion loop (5,347 more nets
+       lost their wires), guides of routed nets removed
+     - 17,503 at 30% of the first pass, stopped
+   * - ``eco-held-11``
+     - incremental global route with ``-allow_congestion`` (overflow 2,507),
+       guides of routed nets removed
+     - 23,724 after the first pass, stopped
+   * - ``eco-held-12``
+     - every routed net made special, with its shapes as special wires, for
+       both routers
+     - 20,882 after the first pass, then a crash (signal 11 in
+       ``io::Writer::updateDbAccessPoints``)
+   * - ``eco-held-13``
+     - as ``eco-held-12`` on the placement of ``eco-held-3``
+     - 14,919, 11,030, 10,159, 7,778, 6,971, stopped
+   * - ``eco-held-14``
+     - as ``eco-held-12`` on the placement of ``eco-held-8``
+     - 10,427, 6,412, 6,065, 3,070, 2,257, 2,038, 1,764, 1,664, 1,577, then
+       the same crash
+   * - ``eco-held-15``
+     - routed nets special for the global route only, then ordinary nets
+       without guides for the detailed route, placement of ``eco-held-8``
+     - 15,021, 4,956, 4,368, 2,580 in four passes; every held net's wires
+       unchanged, no crash
+   * - ``eco-sector-11``
+     - the stage as committed (a2ae2b0), whole, on the development build
+     - 15,021, 4,956, 4,368, 2,580, 2,010, 1,784, 1,578, 1,419, 1,361, 1,326
+       in ten passes, stopped there before its release rounds
+   * - ``eco-held-16``
+     - as ``eco-sector-11``, with met1 over a site weighed 150 um a unit of
+       cover in placement
+     - 14,542, 4,986, 4,158, 2,817, 2,105 in five passes, stopped
+   * - ``eco-held-17``
+     - as ``eco-held-16``, with guides over each rerouted net's frozen path
+       added to the global router's
+     - 13,749, 4,840, 4,269 in three passes, stopped
+
+The detailed router reroutes every net that has guides, and moves neighbours of
+any ordinary net, so the frozen guides have to go. An incremental global route
+either rips up thousands of untouched nets to clear its overflow
+(``eco-held-10``) or leaves the changed nets' guides overflowing
+(``eco-held-11``), because it counts the frozen wires as used tracks while the
+changed nets' new cones sat in the full column. Holding the frozen wires as
+special wires gives both routers the real picture, and the global route of
+the changed nets alone then judges a placement in about a minute. The detailed
+router's write-back of access points crashed on the special nets, so the held
+route (``flow/eco/held_route.py``) makes them special for the global route
+only. For the detailed route they are ordinary nets with their wires and no
+guides, which the detailed router leaves as they are; the script compares
+every held net's shapes before and after and stops if one changed. A route
+ends with the violations that the router could not clear around the held
+wires; their signal nets, held ones included, lose their wires and are routed
+in the next round, while clock nets stay held.
+
+The violations that stay are met1 and met2 shorts and spacing faults inside
+the column of the neighborhood sums, between the window-count bits that gain a
+load and the frozen nets there (in ``eco-held-15``, 518 of them name a
+``window`` bit and 172 a ``foreign`` bit). Those bits lose their frozen wires,
+and their new routes must reach the same sum and compare inputs through
+tracks that the held wires fill. Weighing met1 more in placement
+(``eco-held-16``) and guiding the bits over their frozen paths
+(``eco-held-17``) changed the first passes by 3 to 5% and were not kept.
