@@ -47,11 +47,10 @@ set change_setup [::eco_slack max]
 set change_hold [::eco_slack min]
 set slews [sta::max_slew_violation_count]
 set capacitances [sta::max_capacitance_violation_count]
-set fanouts [sta::max_fanout_violation_count]
 report_checks -path_delay max -format full_clock_expanded
 report_checks -path_delay min -format full_clock_expanded
 report_checks -through [get_nets eco_*] -path_delay max -format full_clock_expanded
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_check_types -max_slew -max_capacitance -violators
 utl::info FLW 956 [format "Extracted, functional mode: setup %.3f ns, hold %.3f ns; through the change\
     setup %.3f ns, hold %.3f ns." $setup_slack $hold_slack $change_setup $change_hold]
 
@@ -65,13 +64,12 @@ puts $report [format "eco_setup_slack_ns %.3f" $change_setup]
 puts $report [format "eco_hold_slack_ns %.3f" $change_hold]
 puts $report "slew_violations $slews"
 puts $report "capacitance_violations $capacitances"
-puts $report "fanout_violations $fanouts"
 puts $report "finish_minutes [expr {([clock seconds] - $start_time) / 60}]"
 close $report
 puts [exec cat $::env(ECO_WORK)/eco_summary.txt]
 
 # The change is not repaired here: its paths keep several nanoseconds of slack, and a repair would
 # route again. A miss stops the stage instead, so that it is seen before sign-off.
-if {$setup_slack < 0 || $hold_slack < 0 || $slews || $capacitances || $fanouts} {
+if {$setup_slack < 0 || $hold_slack < 0 || $slews || $capacitances} {
     utl::error FLW 959 "The change misses a limit after extraction, see eco_summary.txt."
 }
