@@ -1,6 +1,6 @@
-==================================
+=====================================
 The late change as an incremental ECO
-==================================
+=====================================
 
 Release 1.0 routed every signal and clock net of the changed partition again
 (19,018 nets rerouted), so nothing of the frozen wiring carried over, and its
@@ -178,3 +178,117 @@ and their new routes must reach the same sum and compare inputs through
 tracks that the held wires fill. Weighing met1 more in placement
 (``eco-held-16``) and guiding the bits over their frozen paths
 (``eco-held-17``) changed the first passes by 3 to 5% and were not kept.
+
+
+make signoff from an empty cache
+================================
+
+Run ``make-signoff-8``: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone
+with an empty ``build/``, started at commit a2ae2b0 with two lanes and 8
+threads a flow session. It was fast-forwarded to 18f8684 while the partition's
+ECO route ran, before its finish, which would have crashed on the fanout count
+(found on a copy of ``eco-held-15``'s database). The commits between change
+only the finish script, the make target of the top's picture and documents. Development runs shared the machine during the
+first hour. No stamp was set by hand.
+
+.. code-block:: text
+
+   step                 status   minutes
+   sector-synth         PASS           0
+   sector-floorplan     PASS           0
+   sector-place         PASS           2
+   sector-cts           PASS           1
+   sector-route         PASS          48
+   sector-final         PASS           1
+   sector-abstract      PASS           0
+   top-synth            PASS           0
+   top-floorplan        PASS           0
+   top-place            PASS           6
+   top-cts              PASS           2
+   top-route            PASS          35
+   top-final            PASS           1
+   signoff-sector       PASS          11
+   signoff-top          PASS          15
+   scan-shift-sector    PASS           0
+   scan-shift-top       PASS           1
+   xcheck               PASS           0
+   check-scan-inputs    PASS           0
+   check-floorplan      PASS           0
+   flat-timing          PASS           8
+   check-routed         PASS           0
+   check-ir-split       PASS           0
+   eco-sector           FAIL          85
+   eco-sector-abstract  NOT-RUN        -
+   eco-top              NOT-RUN        -
+   signoff-sector-eco   NOT-RUN        -
+   signoff-top-eco      NOT-RUN        -
+   scan-sector-eco      NOT-RUN        -
+   scan-top-eco         NOT-RUN        -
+   xcheck-eco           NOT-RUN        -
+   flat-timing-eco      NOT-RUN        -
+   check-routed-eco     NOT-RUN        -
+   check-ir-split-eco   NOT-RUN        -
+   11 steps did not pass
+   wall time 141 minutes with 2 lanes
+
+The frozen levels gave SIGNOFF PASS at ``trg_sector`` (28 checks; the record
+check is not applicable with ``--record``) and ``trg_top`` (30), with the
+figures of ``make-signoff-7``: partition setup +0.108 ns and hold +0.039 ns,
+top +0.516 ns and +0.080 ns, 24.98 mW and 176.91 mW. Flat timing gave +0.401 ns
+setup and +0.086 ns hold (func, ss and ff). Every own check of the frozen
+design passed. Their steps took 141 minutes of wall time with the ECO in the
+second lane.
+
+The ECO's route stage repeated ``eco-sector-11`` exactly: 789 gates mapped, 3 on
+spares, 16 repair buffers, 1,463 nets with a changed pin, 434 overflow in the
+held global route, then 15,021 to 1,166 violations on 639 nets in eleven passes
+(about 65 minutes with the global route and pin access; the last two passes
+took 9 and 18 minutes). The next round
+released the 607 signal nets that those violations named, frozen nets among
+them. Their global route had 507 overflow, and the detailed route went 12,400,
+4,192, 3,753, 2,689, 2,321, 2,171 on 908 nets, worse than the round before.
+The stage was stopped there after 85 minutes, so the steps after it did not
+run.
+
+So the held route does not place the change. Releasing nets beside the
+violations widens the problem instead of closing it, because each released
+net in the column meets the same held wires. The cause is the 560
+window-count bits: each gains one load outside the column, but loses its
+frozen wires inside it, where its route must reach the same sum and compare
+inputs. The next attempt keeps those bits' frozen wires and routes only the
+branch to the new gate, or takes the bits from nets that do not enter the
+column.
+
+Before and after, as far as 1.1 got:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - release 1.0 (``make-signoff-7``)
+     - 1.1 (``make-signoff-8``, route stage)
+   * - cells added
+     - 1,236
+     - 850 (786 gates, 48 AND gates, 16 buffers)
+   * - cells removed
+     - 367
+     - 0
+   * - old cells resized or moved
+     - 41 resized, 0 moved
+     - 0, 0
+   * - new flops
+     - 48
+     - 0
+   * - nets rerouted
+     - 19,018
+     - 1,463 with a changed pin, 607 more released; not routed clean
+   * - ECO stage time, 8 threads
+     - 4 to 5.5 hours
+     - route stage stopped after 85 minutes
+   * - setup, hold (partition, top)
+     - +0.057, +0.042; +0.548, +0.080 ns
+     - not reached
+   * - power (top)
+     - 179.1 mW
+     - not reached

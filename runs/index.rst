@@ -532,6 +532,32 @@ threads, the count that the Makefile fixes. The earlier runs used 6 to 8, and
      - n/a
      - 0
      - 128,999 cells after synthesis
+   * - ``eco-sector-11``
+     - df95f65
+     - 8
+     - trg_sector ECO
+     - incremental ECO's route stage on the development build: held global
+       route (434 overflow), ten passes of the held detailed route, stopped
+     - +3.084 (change, placement estimate)
+     - n/a
+     - +0.488 (change, placement estimate)
+     - 434
+     - 1,326
+     - 850 cells added, none removed
+   * - ``make-signoff-8``
+     - a2ae2b0 to 18f8684
+     - 8
+     - all four levels
+     - ``make signoff SIGNOFF_FLAGS=--record`` from an empty cache, two lanes:
+       frozen levels SIGNOFF PASS with every own check (141 minutes);
+       ``eco-sector`` stopped after two held-route rounds (1,166, then 2,171
+       violations), ECO levels not run
+     - +0.108 partition, +0.516 top (frozen, sign-off, func ss)
+     - n/a
+     - +0.039 partition, +0.080 top (frozen, sign-off, func ff)
+     - 434 (ECO)
+     - 2,171 (ECO)
+     - 4 x 29,219 + 9,183 cells after synthesis
 
 Records:
 
@@ -546,4 +572,4 @@ Records:
 * ``make-signoff-1`` to ``make-signoff-6``, ``route-repair-1``, ``eco-sector-1`` to ``eco-sector-8``, ``eco-rehearsal-8``, ``signoff-sector-eco-1``, ``eco-repair-trial-1`` to ``eco-repair-trial-5``, ``eco-sector-9``, ``eco-top-rehearsal-9``, ``eco-sector-10``, ``make-signoff-7``: make_signoff.rst
 * ``top-cts-6``: top_clock_tree.rst
 * ``mutants-top-1``, ``mutants-top-2``: top_mutants.rst
-* ``eco-held-1`` to ``eco-held-17``, ``eco-sector-11``: eco_incremental.rst
+* ``eco-held-1`` to ``eco-held-17``, ``eco-sector-11``, ``make-signoff-8``: eco_incremental.rst

@@ -11,44 +11,43 @@ hits. Two SRAMs keep the last 1,024 trigger words, frozen on an accepted word an
 
 The global-route congestion map of the top is in `runs/trg_top_congestion.png`.
 
-**Release 1.0** is the design with the late change: a seed also needs at least two neighbors whose window
-count is not zero. It was taken as an engineering change (ECO) on the frozen partition's routed database,
-with its outline and pins kept, and the four copies were reassembled at the top. `make signoff` (run
-`make-signoff-7`, commits 8c6eb94 to b2de250, 8 threads, in `runs/make_signoff.rst`) gave SIGNOFF PASS at
-all four levels: the frozen partition (29 checks) and top (31 checks), the changed partition
-`trg_sector_eco` (29 checks) and the reassembled top `trg_top_eco` (31 checks). Every own script passed on
-both designs in the same run: scan shift of every chain of both levels, the four-state check, the scan input
-check, the floorplan and routed-layout checks, flat timing in both modes at ss and ff, and the IR split.
-`signoff run --release` then passed at both ECO levels with nothing open, the record of figures against
-`runs/signoff.csv` included. `signoff/pending` is empty, and no item is waived.
+**Release 1.0** (commit 31e8fa3, which builds it) is the signed-off design with the late change: a seed
+also needs at least two neighbors whose window count is not zero. The change was taken as an engineering
+change (ECO) on the frozen partition's routed database, with its outline and pins kept, and the four copies
+were reassembled at the top. `make signoff` (run `make-signoff-7`, in `runs/make_signoff.rst`) gave SIGNOFF
+PASS at all four levels: the frozen partition and top, the changed partition `trg_sector_eco` and the
+reassembled top `trg_top_eco`, with every own script passing on both designs, and `signoff run --release`
+passed at both ECO levels. That ECO routed every net of the partition again (19,018 nets rerouted), and its
+stages took 4 to 5.5 hours.
 
-That `make signoff` ran on a build cache whose stamped stages held: the frozen levels were built by
-`make-signoff-6` (their figures repeated exactly again), the ECO route stage by `eco-sector-8`, and the
-finish and clean-up stages by `eco-sector-10`. Two stamps of `eco-sector-10` were set by hand, each for a
-stage whose output was produced by the committed commands (see `runs/make_signoff.rst`, "The late change for
-the record"). A `make signoff` from an empty cache has not been run on these commits; it rebuilds every
-stage, the partition's ECO route alone taking about 2.5 hours.
+**Not signed off at this commit.** The main line holds the work toward release 1.1, an incremental ECO that
+keeps the frozen wiring, and its ECO does not complete yet. The patch (`eco/rtl.patch`) now folds the
+support into the largest-count register, so that no flop is added, no old cell is removed or sized, and
+only 1,463 nets change a pin. The route stage places the patch's gates beside the column of the
+neighborhood sums, whose tracks the frozen route filled (`flow/eco/place_change.py`), and routes only the
+changed nets with every other net held (`flow/eco/held_route.py`). That route ends with 1,166 violations,
+because the 560 window-count bits that gain a load must be routed again through that column; releasing
+the nets beside the violations made it worse. `make signoff` from an empty cache (`make-signoff-8`, 141
+minutes) passes every step of the frozen levels and fails at `eco-sector`, so neither ECO level is signed
+off here. The three rows of `signoff/pending` say so, and `runs/eco_incremental.rst` records the runs.
 
-The ECO runs as stamped stages (`flow/eco.mk`): the route stage copies the changed cones into the frozen
-database and routes every net again around the locked old cells; the scan-enable stage hangs the new flops
-on the old scan-enable tree; the finish repairs slew, capacitance and setup on global-route estimates,
-judged on parasitics extracted in sessions of their own (old cells are sized only in place), adds antenna
-diodes and fills; the clean-up stage buffers any net still over a limit and routes around the router's last
-violations. The top takes the changed partition's LEF, GDS and Liberty (one corner a session) and needed no
-repair. The frozen sources stay as they are; the change is the patches in `eco/`, which `make` applies to a
-copy.
+The frozen sources stay as they are; the change is the patches in `eco/`, which `make` applies to a copy.
 
 The RTL is frozen at commit 00d3703, with one change under the freeze for revision 2 of the plan:
 `fab_rst_n` reaches the fabric flops directly, because a transfer in the first cycles after the bus reset was
-lost. The routed ECO partition is drawn in `runs/trg_sector_eco_routed.png`, the reassembled top in
-`runs/trg_top_eco_routed.png`; the frozen ones in `runs/trg_sector_routed.png` and above.
+lost. The routed ECO partition of release 1.0 is drawn in `runs/trg_sector_eco_routed.png`, and its reassembled
+top in `runs/trg_top_eco_routed.png` (the picture above), which `make eco-top-image` draws from the top's
+merged GDS of `make-signoff-7`, with the changed partition's layout in each copy (met2 and above). The frozen
+top, with the partitions as abstracts, is in `runs/trg_top_routed.png`, and the frozen partition in
+`runs/trg_sector_routed.png`.
 
 ## Targets and results
 
 Figures are those of release 1.0, the design with the late change, from `make-signoff-7` (commits 8c6eb94 to
 b2de250) unless the row names another run; runs are those of `runs/index.rst`. Top figures rest on the SRAMs'
 typical view with a 10% derate, so they are estimates. The frozen design's figures (partition +0.108 ns setup,
-+0.039 ns hold; top +0.516 ns, +0.080 ns) were repeated exactly by the same run.
++0.039 ns hold; top +0.516 ns, +0.080 ns) were repeated exactly by the same run, and again by `make-signoff-8`
+from an empty cache at commit a2ae2b0.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
@@ -61,7 +60,7 @@ typical view with a 10% derate, so they are estimates. The frozen design's figur
 | testbench | all runs pass, coverage 90% | top 16 of 16 runs, 100% lines, 99.2% branches; partition 15 of 15, 100% lines and branches | `make-signoff-7` |
 | partition outline | 1.25:1, 52% starting utilization, 433,300 to 437,700 um2 | 737.84 x 590.24 um (435,503 um2, 1.2501:1), 52.0% at the start, 62.2% after the change | `sector-route-5`, `make-signoff-7` |
 | partition pins | top-facing groups on the north half of the W edge | 126 pins from 5 um above the middle of the W edge, checked in CI; the change keeps pins and order | `check-floorplan-sector`, `frozen` check |
-| partition ECO | on the frozen routed database, outline and pins unchanged | 1,236 cells added, 367 removed, 41 old cells sized in place, 0 moved, 19,018 nets rerouted | `make-signoff-7` |
+| partition ECO | on the frozen routed database, outline and pins unchanged | 1,236 cells added, 367 removed, 41 old cells sized in place, 0 moved, 19,018 nets rerouted; the incremental ECO of this commit (850 cells added, none removed, sized or moved, 1,463 nets with a changed pin) ends its route with 1,166 violations | `make-signoff-7`, `make-signoff-8` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` PASS, 30 | `make-signoff-7` |
 | top routing | met1 to met5, power on met4 and met5 | 0 violations, DRC and LVS clean, 0 antenna nets | `make-signoff-7` |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release` PASS, 32 | `make-signoff-7` |
@@ -107,7 +106,8 @@ project's own checks: scan shift through every chain of both levels, the four-st
 check (`make check-scan-inputs`), the floorplan
 and routed-layout checks, flat timing (`make flat-timing`) and the IR split (`make check-ir-split`). Then it
 makes the late change (`make eco-sector`, `make eco-sector-abstract`, `make eco-top`) and runs `signoff`
-and the same own checks on both ECO levels. It prints a table of every step and fails unless all pass. It
+and the same own checks on both ECO levels. Independent steps run two at a time (`SIGNOFF_LANES`), so the
+partition's ECO runs beside the top's flow. It prints a table of every step and fails unless all pass. It
 needs `HOME` set, because Magic in the LVS check of `signoff` crashes at start-up without it. `make signoff
 SIGNOFF_FLAGS=--record` also writes each level's figures to `runs/signoff.csv`. `make handoff`
 collects GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC of each mode of both
