@@ -250,14 +250,24 @@ them. Their global route had 507 overflow, and the detailed route went 12,400,
 The stage was stopped there after 85 minutes, so the steps after it did not
 run.
 
+A last trial (``eco-held-18``, a working copy of the stage at 526c1d3) kept the
+frozen wires of the 560 bits and routed only a branch from each bit's new pins
+to its nearest old pin, on a net of its own that was to be merged after the
+route. The held global route's overflow fell to 364, but the detailed route
+ended its nine passes at 4,778 violations on 1,984 nets: 2,145 between a branch
+and its own bit, where the branch reaches the old pin past the bit's wires,
+and 2,633 others, against 1,361 for the committed stage after as many passes.
+It was not kept.
+
 So the held route does not place the change. Releasing nets beside the
 violations widens the problem instead of closing it, because each released
 net in the column meets the same held wires. The cause is the 560
 window-count bits: each gains one load outside the column, but loses its
 frozen wires inside it, where its route must reach the same sum and compare
-inputs. The next attempt keeps those bits' frozen wires and routes only the
-branch to the new gate, or takes the bits from nets that do not enter the
-column.
+inputs. Keeping those wires and routing a branch to the nearest old pin did
+not help either. The next attempt should tap the bits on nets that do not
+enter the column, or let the router move the column's own nets within a
+bounded window around the change.
 
 Before and after, as far as 1.1 got:
 

@@ -572,4 +572,4 @@ Records:
 * ``make-signoff-1`` to ``make-signoff-6``, ``route-repair-1``, ``eco-sector-1`` to ``eco-sector-8``, ``eco-rehearsal-8``, ``signoff-sector-eco-1``, ``eco-repair-trial-1`` to ``eco-repair-trial-5``, ``eco-sector-9``, ``eco-top-rehearsal-9``, ``eco-sector-10``, ``make-signoff-7``: make_signoff.rst
 * ``top-cts-6``: top_clock_tree.rst
 * ``mutants-top-1``, ``mutants-top-2``: top_mutants.rst
-* ``eco-held-1`` to ``eco-held-17``, ``eco-sector-11``, ``make-signoff-8``: eco_incremental.rst
+* ``eco-held-1`` to ``eco-held-18``, ``eco-sector-11``, ``make-signoff-8``: eco_incremental.rst
