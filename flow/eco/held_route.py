@@ -6,16 +6,14 @@ import odb
 from openroad import Design, Tech
 
 # Routes the nets that have no wires, with every other net held. For the global route each net with
-# wires is made special, with a copy of its shapes as special wires, which the global router reads as
-# used tracks, so that it routes only the nets without wires. The copies then go, and the held nets
-# enter the detailed route with their wires and without guides, which the detailed router keeps as
-# they are: it leaves a net without guides unrouted, and reroutes only nets that it can route. (With
-# the copies in place for the detailed route too, its write-back of access points crashed.) Each round
-# compares the held nets' wires before and after, and stops if one has changed.
+# wires is special, with a copy of its shapes as special wires, so that the global router counts them as
+# used tracks and routes only the rest. The detailed router crashed writing access points with the
+# copies in place, so the held nets enter it as ordinary nets with their wires and no guides, which it
+# leaves as they are. Each round checks that no held net's shapes changed.
 #
-# A round ends with the router's violations. Their signal nets, held ones included, lose their wires
-# and are routed in the next round, while clock nets stay held, and so are the nets of gate pins that break the antenna rules,
-# each with a diode beside the pin.
+# A round ends with the violations that the router left. Their signal nets, held ones included, lose
+# their wires and are routed in the next round, while clock nets stay held. Once a round is clean, the nets of
+# gate pins that break the antenna rules get a diode beside the pin and are routed again.
 ROUNDS = 6
 ANTENNA_ROUNDS = 3
 
