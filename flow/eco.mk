@@ -44,8 +44,9 @@ eco-synth-netlist:
 
 # ECO LAYOUT
 # The changed cones are copied into the frozen routed database and placed on free sites where the
-# frozen wires leave tracks open. Only the nets whose pins changed are routed, with every other net
-# held, so the rest of the partition keeps its frozen wires and vias. The result is written as the
+# frozen wires leave tracks open. Placement, clock tree and clock wires stay frozen. Every signal net
+# is routed again (ECO_REROUTE = all), since routing only the nets whose pins changed, with every other
+# net held (ECO_REROUTE = changed), did not converge. The result is written as the
 # fill stage of its own work folder, where the flow's final report and GDS merge finish it like any
 # partition. A rehearsal sets ECO_FROZEN_ODB and ECO_LAYOUT_WORK to a copy elsewhere.
 ECO_THREADS := $(FLOW_THREADS)
@@ -54,7 +55,8 @@ ECO_LAYOUT_WORK ?= $(ECO_SECTOR_WORK)
 ECO_SYNTH_NETLIST ?= $(ECO_SECTOR_WORK)/results/1_synth.v
 ECO_KEPT := u_neighbor/nonzero*,u_neighbor/supported*
 ECO_FOLD := u_neighbor/largest=u_neighbor/supported
-ECO_ROUTE_ITERATIONS ?= 10
+ECO_REROUTE ?= all
+ECO_ROUTE_ITERATIONS ?= 40
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/trg_sector/config.mk \
   WORK_HOME=$(ECO_LAYOUT_WORK) \
@@ -76,7 +78,7 @@ ECO_ROUTE_INPUTS := $(ECO_PATCHES) $(SECTOR_RTL) designs/trg_sector.json \
     $(wildcard constraints/trg_sector_*.sdc $(SECTOR_FLOW)/*))) \
   $(addprefix flow/eco/,cones.py helpers.tcl held_route.py place_change.py sector_eco.tcl)
 ECO_ROUTE_HASH := $(shell (echo $(SECTOR_FINAL_HASH) $(ECO_THREADS) $(ECO_KEPT) $(ECO_FOLD) \
-  $(ECO_ROUTE_ITERATIONS); cat $(ECO_ROUTE_INPUTS)) | sha256sum | cut -c1-16)
+  $(ECO_REROUTE) $(ECO_ROUTE_ITERATIONS); cat $(ECO_ROUTE_INPUTS)) | sha256sum | cut -c1-16)
 ECO_SECTOR_HASH := $(shell (echo $(ECO_ROUTE_HASH); cat $(addprefix flow/eco/,extract.tcl finish_procs.tcl sector_finish.tcl)) \
   | sha256sum | cut -c1-16)
 
@@ -114,6 +116,7 @@ eco-sector-layout: $(ECO_FROZEN_ODB) $(ECO_SYNTH_NETLIST)
 	ECO_ROUTE_IN=$(ECO_LAYOUT_WORK)/eco/eco_placed.odb \
 	  ECO_ROUTE_OUT=$(ECO_LAYOUT_WORK)/eco/eco_detailed_route.odb ECO_ROUTE_WORK=$(ECO_LAYOUT_WORK)/eco \
 	  ECO_THREADS=$(ECO_THREADS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	  ECO_REROUTE=$(ECO_REROUTE) ECO_GLOBAL_ROUTE_TCL=$(CURDIR)/$(SECTOR_FLOW)/global_route.tcl \
 	  openroad -python -no_init -no_splash -exit $(CURDIR)/flow/eco/held_route.py \
 	  > $(ECO_LAYOUT_WORK)/logs/6_0_held_route.log 2>&1 \
 	  || { grep -v DRT-0349 $(ECO_LAYOUT_WORK)/logs/6_0_held_route.log | tail -40; exit 1; }

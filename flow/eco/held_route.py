@@ -11,6 +11,10 @@ from openroad import Design, Tech
 # copies in place, so the held nets enter it as ordinary nets with their wires and no guides, which it
 # leaves as they are. Each round checks that no held net's shapes changed.
 #
+# With ECO_REROUTE = all, the first round routes every signal net again from a global route with the
+# partition's own layer adjustments (ECO_GLOBAL_ROUTE_TCL), and only the clock nets are held. That is
+# the route of the release: routing the changed nets alone around the frozen wires did not converge.
+#
 # A round ends with the violations that the router left. Their signal nets, held ones included, lose
 # their wires and are routed in the next round, while clock nets stay held. Once a round is clean, the nets of
 # gate pins that break the antenna rules get a diode beside the pin and are routed again.
@@ -25,9 +29,33 @@ threads = os.environ["ECO_THREADS"]
 first_iterations = int(os.environ["ECO_ROUTE_ITERATIONS"])
 work = os.environ["ECO_ROUTE_WORK"]
 design.evalTclString(f"set_thread_count {threads}")
+reroute = os.environ.get("ECO_REROUTE", "changed")
+if reroute not in ("changed", "all"):
+    sys.exit(f"held_route: ECO_REROUTE is {reroute}, not changed or all")
 design.evalTclString("set_routing_layers -signal met1-met4 -clock met3-met4")
-for layer in ("met1", "met2", "met3", "met4"):
-    design.evalTclString(f"set_global_routing_layer_adjustment {layer} 0.0")
+
+
+def adjust_layers(first):
+    """Held wires are real, so held rounds leave every track to the router. A route of every signal
+    net takes the adjustments of the partition's own global route."""
+    for layer in ("met1", "met2", "met3", "met4"):
+        design.evalTclString(f"set_global_routing_layer_adjustment {layer} 0.0")
+    if first and reroute == "all":
+        with open(os.environ["ECO_GLOBAL_ROUTE_TCL"]) as stream:
+            lines = [line for line in stream if line.startswith("set_global_routing_layer_adjustment ")]
+        if len(lines) != 4:
+            sys.exit(f"held_route: {len(lines)} layer adjustments in ECO_GLOBAL_ROUTE_TCL, not 4")
+        for line in lines:
+            design.evalTclString(line)
+
+
+if reroute == "all":
+    released = 0
+    for net in block.getNets():
+        if net.getSigType() == "SIGNAL" and not net.isSpecial() and net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+            released += 1
+    print(f"held_route: every signal net routed again, {released} of them with frozen wires", flush=True)
 
 
 def routable(net):
@@ -181,6 +209,7 @@ while True:
     to_route = [net.getName() for net in block.getNets() if routable(net) and net.getWire() is None
                 and net.getITermCount() + net.getBTermCount() > 1]
     rerouted.update(to_route)
+    adjust_layers(rounds == 0)
     held = hold()
     print(f"held_route: round {rounds}, {len(held)} nets held, {len(to_route)} nets to route", flush=True)
     design.evalTclString(f"global_route -allow_congestion -congestion_iterations 50 -verbose "
