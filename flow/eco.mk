@@ -56,7 +56,7 @@ ECO_SYNTH_NETLIST ?= $(ECO_SECTOR_WORK)/results/1_synth.v
 ECO_KEPT := u_neighbor/nonzero*,u_neighbor/supported*
 ECO_FOLD := u_neighbor/largest=u_neighbor/supported
 ECO_REROUTE ?= all
-ECO_ROUTE_ITERATIONS ?= 40
+ECO_ROUTE_ITERATIONS ?= 25
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/trg_sector/config.mk \
   WORK_HOME=$(ECO_LAYOUT_WORK) \
@@ -79,7 +79,7 @@ ECO_ROUTE_INPUTS := $(ECO_PATCHES) $(SECTOR_RTL) designs/trg_sector.json \
   $(addprefix flow/eco/,cones.py helpers.tcl held_route.py place_change.py sector_eco.tcl)
 ECO_ROUTE_HASH := $(shell (echo $(SECTOR_FINAL_HASH) $(ECO_THREADS) $(ECO_KEPT) $(ECO_FOLD) \
   $(ECO_REROUTE) $(ECO_ROUTE_ITERATIONS); cat $(ECO_ROUTE_INPUTS)) | sha256sum | cut -c1-16)
-ECO_SECTOR_HASH := $(shell (echo $(ECO_ROUTE_HASH); cat $(addprefix flow/eco/,extract.tcl finish_procs.tcl sector_finish.tcl)) \
+ECO_SECTOR_HASH := $(shell (echo $(ECO_ROUTE_HASH); cat $(addprefix flow/eco/,extract.tcl finish_procs.tcl mode_check.tcl sector_finish.tcl)) \
   | sha256sum | cut -c1-16)
 
 .PHONY: eco-sector eco-sector-route eco-sector-layout eco-sector-finish eco-sector-final
@@ -102,7 +102,8 @@ $(ECO_STAMPS)/sector-%: $(ECO_STAMPS)/route-$(ECO_ROUTE_HASH)
 
 ECO_STAGE_ENV = ECO_FROZEN_ODB=$(ECO_FROZEN_ODB) ECO_SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) \
   ECO_FLOW=$(CURDIR)/flow/eco ECO_WORK=$(ECO_LAYOUT_WORK)/eco \
-  ECO_KEPT='$(ECO_KEPT)' ECO_FOLD='$(ECO_FOLD)' ECO_SIGNOFF_SDC=$(CURDIR)/constraints/trg_sector_func.sdc
+  ECO_KEPT='$(ECO_KEPT)' ECO_FOLD='$(ECO_FOLD)' ECO_SIGNOFF_SDC=$(CURDIR)/constraints/trg_sector_func.sdc \
+  ECO_SHIFT_SDC=$(CURDIR)/constraints/trg_sector_shift.sdc
 
 # The frozen database is a prerequisite without a rule, so a missing one stops make here and no
 # flow is started to build it. The held route runs in a Python session of its own, since the

@@ -54,6 +54,25 @@ report_check_types -max_slew -max_capacitance -violators
 utl::info FLW 956 [format "Extracted, functional mode: setup %.3f ns, hold %.3f ns; through the change\
     setup %.3f ns, hold %.3f ns." $setup_slack $hold_slack $change_setup $change_hold]
 
+# SHIFT MODE
+# scan_en and test_mode at 1, in a session of its own.
+set shift_result $::env(ECO_WORK)/shift_check.txt
+file delete $shift_result
+if {[catch {exec env ECO_CHECK_DB=$::env(ECO_WORK)/6_1_fill_check.odb ECO_CHECK_SDC=$::env(ECO_SHIFT_SDC) \
+    ECO_CHECK_SPEF=$::env(ECO_WORK)/6_1_fill_check ECO_CHECK_OUT=$shift_result \
+    $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 1 $::env(ECO_FLOW)/mode_check.tcl \
+    >& $::env(ECO_WORK)/shift_check.log}] || ![file exists $shift_result]} {
+    utl::error FLW 971 "The shift-mode check failed, see $::env(ECO_WORK)/shift_check.log."
+}
+set stream [open $shift_result]
+set fields [gets $stream]
+close $stream
+if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 0]]} {
+    utl::error FLW 972 "Unreadable shift-mode result: $fields"
+}
+lassign $fields shift_setup shift_hold shift_slews shift_capacitances
+utl::info FLW 973 [format "Extracted, shift mode: setup %.3f ns, hold %.3f ns." $shift_setup $shift_hold]
+
 set report [open $::env(ECO_WORK)/eco_summary.txt w]
 puts $report [exec cat $::env(ECO_WORK)/route_summary.txt]
 puts $report [exec cat $::env(ECO_WORK)/held_route_summary.txt]
@@ -62,14 +81,17 @@ puts $report [format "worst_setup_slack_ns %.3f" $setup_slack]
 puts $report [format "worst_hold_slack_ns %.3f" $hold_slack]
 puts $report [format "eco_setup_slack_ns %.3f" $change_setup]
 puts $report [format "eco_hold_slack_ns %.3f" $change_hold]
+puts $report [format "shift_setup_slack_ns %.3f" $shift_setup]
+puts $report [format "shift_hold_slack_ns %.3f" $shift_hold]
 puts $report "slew_violations $slews"
 puts $report "capacitance_violations $capacitances"
 puts $report "finish_minutes [expr {([clock seconds] - $start_time) / 60}]"
 close $report
 puts [exec cat $::env(ECO_WORK)/eco_summary.txt]
 
-# The change is not repaired here: its paths keep several nanoseconds of slack, and a repair would
-# route again. A miss stops the stage instead, so that it is seen before sign-off.
-if {$setup_slack < 0 || $hold_slack < 0 || $slews || $capacitances} {
+# Nothing is repaired here. A miss in either mode stops the stage, so that it is seen before
+# sign-off.
+if {$setup_slack < 0 || $hold_slack < 0 || $slews || $capacitances || $shift_setup < 0 || $shift_hold < 0
+    || $shift_slews || $shift_capacitances} {
     utl::error FLW 959 "The change misses a limit after extraction, see eco_summary.txt."
 }
