@@ -210,10 +210,11 @@ while True:
                 and net.getITermCount() + net.getBTermCount() > 1]
     rerouted.update(to_route)
     adjust_layers(rounds == 0)
+    # The flow's own global route starts from the detailed router's pin access, and so does this one.
+    # It runs before the held nets become special, since its write-back crashed on them.
+    design.evalTclString("pin_access")
     held = hold()
     print(f"held_route: round {rounds}, {len(held)} nets held, {len(to_route)} nets to route", flush=True)
-    # The flow's own global route starts from the detailed router's pin access, and so does this one.
-    design.evalTclString("pin_access")
     design.evalTclString(f"global_route -allow_congestion -congestion_iterations 50 -verbose "
                          f"-congestion_report_file {work}/route_congestion_{rounds}.rpt")
     release(held)
