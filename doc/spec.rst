@@ -1112,15 +1112,16 @@ or sized. An AND gate beside each of the 48 largest-count registers takes the
 frozen next state and the support. The other new gates go on spare cells and
 on free sites beside the column of the neighborhood sums, whose horizontal
 tracks the frozen route filled, so that only the support of each patch and
-the window-count bits that gain a load reach into it. Only the nets whose pins
-change are routed, with every other net keeping its frozen wires and vias, and
-the router's remaining violations release the signal nets that they name. The
+the window-count bits that gain a load reach into it. Every signal net is
+then routed again from a global route, with the frozen clock wires held. The
 four instances then go back into the closed top with views written from the
 ECO database (``make eco-top``), which repairs only the endpoints that the new
 views leave below the target and touches no register and no clock net.
 
-That route does not yet clear its violations: the window-count bits that gain
-a load lose their frozen wires and must pass through the full column again.
-Release 1.0 made the same change with the support as a register of its own and
-every net of the partition routed again, and was signed off at both levels to
-the same limits as the frozen design.
+Routing only the nets whose pins change, with every other net keeping its
+frozen wires and vias, did not clear its violations: the window-count bits
+that gain a load lose their frozen wires and must pass through the full column
+again. That route stays selectable (``ECO_REROUTE = changed``), and the miss
+is an open item. Release 1.0 made the same change with the support as a
+register of its own and every net of the partition routed again, and was
+signed off at both levels to the same limits as the frozen design.

@@ -4,11 +4,14 @@ The late change as an incremental ECO
 
 Release 1.0 routed every signal and clock net of the changed partition again
 (19,018 nets rerouted), so nothing of the frozen wiring carried over, and its
-ECO stages took 4 to 5.5 hours. Release 1.1 keeps the frozen wires and vias of
-every net whose connections the change does not alter. Three things made that
-possible: a patch that touches fewer nets, a placement that keeps the new
-cells out of the column that the frozen route had filled, and a route that
-holds every other net.
+ECO stages took 4 to 5.5 hours. Release 1.1 set out to keep the frozen wires
+and vias of every net whose connections the change does not alter. Three
+things were built for that: a patch that touches fewer nets, a placement that
+keeps the new cells out of the column that the frozen route had filled, and a
+route that holds every other net. The first two are in release 1.1. The held
+route did not converge over eight placements and the route methods below, so release
+1.1 routes every signal net again with the clock wires held (section Route of
+release 1.1), and the incremental route is an open item.
 
 The runs below started from the frozen partition database of
 ``make-signoff-7`` (commit 31e8fa3 and on, 8 threads unless a row says 4), and
@@ -269,36 +272,207 @@ not help either. The next attempt should tap the bits on nets that do not
 enter the column, or let the router move the column's own nets within a
 bounded window around the change.
 
+
+Route of release 1.1
+====================
+
+Eight placements and the routes above of the changed nets alone left the held
+route unconverged, so the stage now routes every signal net again
+(``ECO_REROUTE = all`` in ``flow/eco.mk``), as release 1.0 did. What it keeps
+from the incremental work: the patch of this record (850 cells added, none
+removed, sized or moved, no new flop), the placement beside the column of the
+neighborhood sums, and the frozen clock wires, which stay held as in the
+changed-nets route. The global route of the signal nets takes the partition's
+own layer adjustments and starts from the detailed router's pin access, as the
+flow's own global route does. Routing only the changed nets stays selectable
+(``ECO_REROUTE = changed``), so the runs above repeat.
+
+The runs below started from the placed change of the development build (the
+route stage's ``eco_placed.odb``, the same as ``make-signoff-9``'s) unless a row
+says otherwise, with 8 threads (``eco-reroute-2``: 6), while ``make-signoff-9``
+shared the machine. Their work folders are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - run
+     - method
+     - detailed route
+   * - ``eco-reroute-1``
+     - every signal net routed again, clock wires held, the partition's layer
+       adjustments (global route overflow 58)
+     - 24,805, 13,586, 10,863, 6,428, 3,976, 2,668, 1,580, 1,247, 1,037, 835,
+       586 in eleven passes (about 90 minutes), stopped
+   * - ``eco-reroute-2``
+     - as ``eco-reroute-1``, with each unchanged net's frozen guides given
+       back and the changed nets' guides from the held global route
+     - 27,239 after the first pass, stopped
+   * - ``eco-reroute-3``
+     - as ``eco-reroute-1``, with pin access before the global route (overflow
+       56), the stage at 0fad30a
+     - 24,075 after the first pass, the same as ``make-signoff-9``, stopped
+   * - ``eco-reroute-4``
+     - as ``eco-reroute-3``, with the clock nets routed again too (overflow 48)
+     - 24,889 after the first pass, stopped
+   * - ``eco-reroute-5``
+     - the frozen partition without the change (``6_final.odb``, fill
+       removed) through the same route as ``eco-reroute-3``: global route
+       1,467,305 um, no overflow
+     - 16,731 after the first pass, stopped
+   * - ``eco-reroute-6``
+     - the change at the mean places of its connections, without the
+       placement script, then the global route of ``eco-reroute-3``:
+       1,654,640 um, overflow 11
+     - not run
+   * - ``eco-reroute-7``
+     - each new cell at the mean place of the drivers of its inputs, so that
+       each nonzero flag forms beside its window register: 1,716,968 um,
+       overflow 198; pin access crashed first (signal 11 in
+       ``io::Writer::updateDbAccessPoints``) with the clock nets special, and
+       ran once it came before them
+     - not run
+
+The frozen partition's own route, from the same flow on the frozen placement,
+went 18,266, 10,797, 10,393, 3,654, 1,619, 596 and reached 0 at the
+sixteenth pass in 51 minutes (``make-signoff-9``, ``sector-route``). Every
+route of the changed partition, release 1.0's included (24,944 after its first
+pass with the change spread over the whole core), starts about a third above
+that and converges about twice as slowly. The frozen guides, pin access and
+the clock wires do not explain it: the frozen partition through the same
+route script starts at 16,731 (``eco-reroute-5``). The change itself does.
+Its global route is 1,689,023 um long, 221,718 um (15%) more than the frozen
+partition's 1,467,305 um through the same route, from about 850 new nets and
+the 560 window-count bits that gain a load, about 260 um for each new net.
+Placing the new cells at the mean places of their connections instead
+(``eco-reroute-6``) still left 1,654,640 um, and forming each nonzero flag beside
+its window register (``eco-reroute-7``) made it longer, 1,716,968 um. The
+length is in the change's function rather than in its placement: the support
+of each patch reads the flags of its neighbors, whose window registers lie
+across the partition, and only the column of the neighborhood sums already
+gathers those counts in one place. The next attempt should take the flags from
+the count bits where the sums already gather them, inside the column, which
+brings back the held route's problem of free tracks there.
+
+The stage now computes pin access before it makes the held nets special,
+since ``eco-reroute-7`` showed that the pin access's write-back crashes on
+them, as the detailed router's did in ``eco-held-12``.
+
+make signoff of release 1.1
+===========================
+
+Run ``make-signoff-9``: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh
+clone with an empty ``build/``, started at commit 6e18b97 with two lanes and 8
+threads a flow session. It was fast-forwarded to cd33dd2 and then 0fad30a
+before its ECO stages started; the commits between change only the ECO's
+finish (the shift-mode check), the route's pass limit and pin access before
+its global route. No
+stamp was set by hand. Development runs (``eco-reroute-1`` to ``-7``) and a CI
+run shared the machine.
+
+.. code-block:: text
+
+   step                 status   minutes
+   sector-synth         PASS           0
+   sector-floorplan     PASS           1
+   sector-place         PASS           3
+   sector-cts           PASS           1
+   sector-route         PASS          61
+   sector-final         PASS           1
+   sector-abstract      PASS           0
+   top-synth            PASS           0
+   top-floorplan        PASS           0
+   top-place            PASS           6
+   top-cts              PASS           1
+   top-route            PASS          37
+   top-final            PASS           1
+   signoff-sector       PASS          11
+   signoff-top          PASS          17
+   scan-shift-sector    PASS           0
+   scan-shift-top       PASS           3
+   xcheck               PASS           0
+   check-scan-inputs    PASS           0
+   check-floorplan      PASS           0
+   flat-timing          PASS          10
+   check-routed         PASS           0
+   check-ir-split       PASS           0
+   eco-sector           FAIL         185
+   eco-sector-abstract  NOT-RUN        -
+   eco-top              NOT-RUN        -
+   signoff-sector-eco   NOT-RUN        -
+   signoff-top-eco      NOT-RUN        -
+   scan-sector-eco      NOT-RUN        -
+   scan-top-eco         NOT-RUN        -
+   xcheck-eco           NOT-RUN        -
+   flat-timing-eco      NOT-RUN        -
+   check-routed-eco     NOT-RUN        -
+   check-ir-split-eco   NOT-RUN        -
+   11 steps did not pass
+   wall time 256 minutes with 2 lanes
+
+The frozen levels gave SIGNOFF PASS at ``trg_sector`` (28 checks passed, 6 not
+applicable) and ``trg_top`` (30 passed, 4 not applicable) with the
+figures of ``make-signoff-7`` and ``make-signoff-8``: partition setup +0.108 ns
+and hold +0.039 ns, top +0.516 ns and +0.080 ns, 24.98 mW and 176.91 mW. Flat
+timing gave +0.401 ns setup and +0.086 ns hold (func, ss and ff). Every own
+check of the frozen design passed.
+
+The partition's ECO placed the change as in ``make-signoff-8`` and routed
+every signal net again: global route 1,689,023 um with 56 overflow, then the
+detailed route went 24,075, 16,270, 14,904, 7,385, 4,256, 2,970, 1,924,
+1,546, 1,139, 920, 587, 411, 264, 223, 194, 176, 171, 246, 187, 176 and 175 in
+21 passes, level at about 175 over the last six. The run was stopped there
+after 185 minutes of the stage, at the end of the time for this record, so the
+steps after it did not run. The frozen levels' steps had ended after about 165
+minutes of the 256.
+
 Before and after, as far as 1.1 got:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 25 25 25 25
 
    * - figure
      - release 1.0 (``make-signoff-7``)
-     - 1.1 (``make-signoff-8``, route stage)
+     - 1.1, changed nets only (``make-signoff-8``)
+     - 1.1, every signal net (``make-signoff-9``)
    * - cells added
      - 1,236
      - 850 (786 gates, 48 AND gates, 16 buffers)
+     - 850, the same
    * - cells removed
      - 367
+     - 0
      - 0
    * - old cells resized or moved
      - 41 resized, 0 moved
      - 0, 0
+     - 0, 0
    * - new flops
      - 48
+     - 0
      - 0
    * - nets rerouted
      - 19,018
      - 1,463 with a changed pin, 607 more released; not routed clean
+     - 31,709 routed (every signal net); not routed clean
    * - ECO stage time, 8 threads
      - 4 to 5.5 hours
      - route stage stopped after 85 minutes
+     - route stage stopped after 185 minutes
    * - setup, hold (partition, top)
      - +0.057, +0.042; +0.548, +0.080 ns
+     - not reached
      - not reached
    * - power (top)
      - 179.1 mW
      - not reached
+     - not reached
+   * - routed utilization (partition)
+     - 62.2%
+     - not reached
+     - not reached
+   * - make signoff, wall time
+     - split over two clones (about 2.7 and 4.1 hours)
+     - 141 minutes for the frozen levels, ECO stopped
+     - 256 minutes with two lanes, ECO route stopped; the frozen levels' steps ended after about 165

@@ -558,6 +558,103 @@ threads, the count that the Makefile fixes. The earlier runs used 6 to 8, and
      - 434 (ECO)
      - 2,171 (ECO)
      - 4 x 29,219 + 9,183 cells after synthesis
+   * - ``eco-reroute-1``
+     - 6e18b97 (working copy)
+     - 8
+     - trg_sector ECO
+     - every signal net routed again on the placed change, clock wires held;
+       eleven passes, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 58
+     - 586
+     - 850 cells added, none removed
+   * - ``eco-reroute-2``
+     - 6e18b97 (working copy)
+     - 6
+     - trg_sector ECO
+     - as ``eco-reroute-1`` with the frozen guides of unchanged nets; first
+       pass, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 434 (changed nets)
+     - 27,239
+     - 850 cells added, none removed
+   * - ``eco-reroute-3``
+     - 0fad30a
+     - 8
+     - trg_sector ECO
+     - the committed route stage (pin access before the global route); first
+       pass, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 56
+     - 24,075
+     - 850 cells added, none removed
+   * - ``eco-reroute-4``
+     - 0fad30a (working copy)
+     - 8
+     - trg_sector ECO
+     - as ``eco-reroute-3`` with the clock nets routed again too; first pass,
+       stopped
+     - n/a
+     - n/a
+     - n/a
+     - 48
+     - 24,889
+     - 850 cells added, none removed
+   * - ``eco-reroute-5``
+     - 0fad30a
+     - 8
+     - trg_sector
+     - the frozen partition without the change through the ECO's route of
+       every signal net; first pass, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 16,731
+     - frozen, 1,467,305 um of global route
+   * - ``eco-reroute-6``
+     - 0fad30a (working copy)
+     - 8
+     - trg_sector ECO
+     - the change at the mean places of its connections; global route only
+     - n/a
+     - n/a
+     - n/a
+     - 11
+     - n/a
+     - 1,654,640 um of global route
+   * - ``eco-reroute-7``
+     - 0fad30a (working copy)
+     - 8
+     - trg_sector ECO
+     - each new cell at the mean place of its inputs' drivers; global route
+       only, after pin access crashed once with the clock nets special
+     - n/a
+     - n/a
+     - n/a
+     - 198
+     - n/a
+     - 1,716,968 um of global route
+   * - ``make-signoff-9``
+     - 6e18b97 to 0fad30a
+     - 8
+     - all four levels
+     - ``make signoff SIGNOFF_FLAGS=--record`` from an empty cache, two lanes:
+       frozen levels SIGNOFF PASS with every own check (about 165 minutes);
+       ``eco-sector`` routing every signal net stopped after 21 passes (175
+       violations, 185 minutes), ECO levels not run; 256 minutes in all
+     - +0.108 partition, +0.516 top (frozen, sign-off, func ss)
+     - n/a
+     - +0.039 partition, +0.080 top (frozen, sign-off, func ff)
+     - 56 (ECO)
+     - 175 (ECO)
+     - 4 x 29,219 + 9,183 cells after synthesis
 
 Records:
 
@@ -572,4 +669,4 @@ Records:
 * ``make-signoff-1`` to ``make-signoff-6``, ``route-repair-1``, ``eco-sector-1`` to ``eco-sector-8``, ``eco-rehearsal-8``, ``signoff-sector-eco-1``, ``eco-repair-trial-1`` to ``eco-repair-trial-5``, ``eco-sector-9``, ``eco-top-rehearsal-9``, ``eco-sector-10``, ``make-signoff-7``: make_signoff.rst
 * ``top-cts-6``: top_clock_tree.rst
 * ``mutants-top-1``, ``mutants-top-2``: top_mutants.rst
-* ``eco-held-1`` to ``eco-held-18``, ``eco-sector-11``, ``make-signoff-8``: eco_incremental.rst
+* ``eco-held-1`` to ``eco-held-18``, ``eco-sector-11``, ``make-signoff-8``, ``eco-reroute-1`` to ``eco-reroute-7``, ``make-signoff-9``: eco_incremental.rst
