@@ -338,7 +338,8 @@ went 18,266, 10,797, 10,393, 3,654, 1,619, 596 and reached 0 at the
 sixteenth pass in 51 minutes (``make-signoff-9``, ``sector-route``). Every
 route of the changed partition, release 1.0's included (24,944 after its first
 pass with the change spread over the whole core), starts about a third above
-that and converges about twice as slowly. The frozen guides, pin access and
+that and converges more slowly; in ``make-signoff-9`` it stayed level at about
+175. The frozen guides, pin access and
 the clock wires do not explain it: the frozen partition through the same
 route script starts at 16,731 (``eco-reroute-5``). The change itself does.
 Its global route is 1,689,023 um long, 221,718 um (15%) more than the frozen
@@ -346,8 +347,9 @@ partition's 1,467,305 um through the same route, from about 850 new nets and
 the 560 window-count bits that gain a load, about 260 um for each new net.
 Placing the new cells at the mean places of their connections instead
 (``eco-reroute-6``) still left 1,654,640 um, and forming each nonzero flag beside
-its window register (``eco-reroute-7``) made it longer, 1,716,968 um. The
-length is in the change's function rather than in its placement: the support
+its window register (``eco-reroute-7``) made it longer, 1,716,968 um. Over
+these three placements the length looks to lie in the change's function
+rather than in its placement: the support
 of each patch reads the flags of its neighbors, whose window registers lie
 across the partition, and only the column of the neighborhood sums already
 gathers those counts in one place. The next attempt should take the flags from
