@@ -58,6 +58,80 @@ if reroute == "all":
     print(f"held_route: every signal net routed again, {released} of them with frozen wires", flush=True)
 
 
+# CLOCK WIRES OVER NEW CELLS
+# The frozen route ran clock wires on met1 across sites that were empty then. A new cell on such a
+# site has its pins under a held wire that the detailed router may not move, and make-signoff-9's
+# route stayed level at about 175 met1 shorts and spacing violations after 21 passes. Each clock net
+# with a met1 shape over a new cell (one not in the frozen database's cell list) is routed again with
+# the signal nets; every other clock net keeps its frozen wires. A clock wire cannot overlap the supply
+# rails, so a shape inside the cell's outline lies between them, over its pins.
+def met1_shapes(net):
+    shapes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    part = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(part):
+            shape = part.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                for box in via.getBoxes():
+                    if box.getTechLayer() is not None and box.getTechLayer().getName() == "met1":
+                        x, y = part.point.x(), part.point.y()
+                        shapes.append((x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+            elif shape.getTechLayer().getName() == "met1":
+                shapes.append((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return shapes
+
+
+frozen_path = os.path.join(work, "frozen_status.txt")
+if not os.path.exists(frozen_path):
+    sys.exit(f"held_route: {frozen_path} is missing, so the new cells are unknown")
+frozen_cells = set()
+with open(frozen_path) as stream:
+    for line in stream:
+        # A Tcl list of name and status: a name with brackets or a dollar sign comes in braces.
+        name, _ = line.rstrip("\n").rsplit(" ", 1)
+        if name.startswith("{") and name.endswith("}"):
+            name = name[1:-1]
+        frozen_cells.add(name)
+missing = [name for name in frozen_cells if block.findInst(name) is None]
+if len(missing) > len(frozen_cells) // 100:
+    sys.exit(f"held_route: {len(missing)} cells of {frozen_path} are not in the database, {missing[:3]}")
+new_boxes = []
+for inst in block.getInsts():
+    if inst.getName() not in frozen_cells:
+        box = inst.getBBox()
+        new_boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+if not new_boxes:
+    sys.exit("held_route: no new cell in the database")
+BIN = 20000
+bins = {}
+for index, (x_min, y_min, x_max, y_max) in enumerate(new_boxes):
+    for bx in range(x_min // BIN, x_max // BIN + 1):
+        for by in range(y_min // BIN, y_max // BIN + 1):
+            bins.setdefault((bx, by), []).append(index)
+clock_released = []
+for net in block.getNets():
+    if net.getSigType() != "CLOCK" or net.isSpecial() or net.getWire() is None:
+        continue
+    crossing = False
+    for x_min, y_min, x_max, y_max in met1_shapes(net):
+        for bx in range(x_min // BIN, x_max // BIN + 1):
+            for by in range(y_min // BIN, y_max // BIN + 1):
+                for index in bins.get((bx, by), []):
+                    nx_min, ny_min, nx_max, ny_max = new_boxes[index]
+                    if x_min < nx_max and x_max > nx_min and y_min < ny_max and y_max > ny_min:
+                        crossing = True
+    if crossing:
+        clock_released.append(net)
+for net in clock_released:
+    odb.dbWire_destroy(net.getWire())
+print(f"held_route: {len(new_boxes)} new cells, {len(clock_released)} clock nets with met1 wires over them "
+      f"routed again", flush=True)
+
+
 def routable(net):
     return net.getSigType() in ("SIGNAL", "CLOCK") and not net.isSpecial()
 
@@ -222,7 +296,8 @@ while True:
     if first_iterations == 0:
         sys.exit(0)
     iterations = first_iterations if rounds == 0 else max(first_iterations // 2, 1)
-    design.evalTclString(f"detailed_route -output_drc {report} -droute_end_iter {iterations} -verbose 1")
+    design.evalTclString(f"detailed_route -output_drc {report} -drc_report_iter_step 5 "
+                         f"-droute_end_iter {iterations} -verbose 1")
     changed = [name for name, old in before.items() if signature(block.findNet(name)) != old]
     if changed:
         sys.exit(f"held_route: the detailed route changed {len(changed)} held nets, {' '.join(changed[:5])}")
@@ -261,6 +336,7 @@ with open(os.path.join(work, "held_route_summary.txt"), "w") as stream:
     stream.write(f"antenna_rounds {antenna_rounds}\n")
     stream.write(f"antenna_diodes {diode_count}\n")
     stream.write(f"nets_routed {len(rerouted)}\n")
+    stream.write(f"clock_nets_routed {len(clock_released)}\n")
     stream.write(f"route_violations {violations}\n")
     stream.write(f"antenna_nets {antenna_count}\n")
 odb.write_db(block.getDb(), os.environ["ECO_ROUTE_OUT"])
