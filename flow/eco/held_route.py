@@ -15,8 +15,9 @@ from openroad import Design, Tech
 # partition's own layer adjustments (ECO_GLOBAL_ROUTE_TCL), and only the clock nets are held. That is
 # the route of the release: routing the changed nets alone around the frozen wires did not converge.
 #
-# A round ends with the violations that the router left. Their signal nets, held ones included, lose
-# their wires and are routed in the next round, while clock nets stay held. Once a round is clean, the nets of
+# A round ends with the violations that the router left. Their nets, held ones and clock nets
+# included, lose their wires and are routed in the next round: a violation between a held clock wire
+# and its own cell or a supply rail cannot be mended while the wire is held. Once a round is clean, the nets of
 # gate pins that break the antenna rules get a diode beside the pin and are routed again.
 ROUNDS = 6
 ANTENNA_ROUNDS = 3
@@ -307,9 +308,13 @@ while True:
     if violations:
         if rounds >= ROUNDS:
             break
+        unknown = [name for name in named if block.findNet(name) is None]
+        if unknown:
+            sys.exit(f"held_route: the violation report names {len(unknown)} nets that are not in the database, "
+                     f"{' '.join(sorted(unknown)[:5])}")
         for name in named:
             net = block.findNet(name)
-            if net is not None and net.getSigType() == "SIGNAL" and routable(net) and net.getWire() is not None:
+            if routable(net) and net.getWire() is not None:
                 odb.dbWire_destroy(net.getWire())
         continue
 
