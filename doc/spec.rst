@@ -1113,7 +1113,9 @@ frozen next state and the support. The other new gates go on spare cells and
 on free sites beside the column of the neighborhood sums, whose horizontal
 tracks the frozen route filled, so that only the support of each patch and
 the window-count bits that gain a load reach into it. Every signal net is
-then routed again from a global route, with the frozen clock wires held. The
+then routed again from a global route, with the frozen clock wires held but
+for the clock nets that run a met1 wire over a new cell, which are routed again
+too, as are the clock nets in a violation that a routing round leaves. The
 four instances then go back into the closed top with views written from the
 ECO database (``make eco-top``), which repairs only the endpoints that the new
 views leave below the target and touches no register and no clock net.

@@ -478,3 +478,107 @@ Before and after, as far as 1.1 got:
      - split over two clones (about 2.7 and 4.1 hours)
      - 141 minutes for the frozen levels, ECO stopped
      - 256 minutes with two lanes, ECO route stopped; the frozen levels' steps ended after about 165
+
+
+Clock wires over new cells
+==========================
+
+The violations at which ``make-signoff-9``'s route stayed level were all on
+met1: 112 shorts and 63 spacing violations at the 20th pass. A count on its
+placed change (``eco_placed.odb``, read in OpenROAD's Python) found that 94 of
+the 850 new cells sit under a met1 wire of a frozen clock net: the frozen route
+had run those wires across sites that were empty then, and the held route may
+not move them. Since f0ef2e0 the route stage routes again each clock net with a
+met1 shape over a new cell (39 of the 357 clock nets), with the signal nets;
+the other 318 stay held. The new cells are those missing from the frozen
+database's cell list; a missing list, or one with more than 1% of its cells
+absent from the database, stops the stage, and both were seen to stop it once.
+The router now also writes its violations every five passes.
+
+Run ``eco-reroute-8`` (a working copy at f0ef2e0, 6 threads, from
+``make-signoff-9``'s ``eco_placed.odb``) and the route of ``make-signoff-10``
+(8 threads) gave the same counts pass for pass, so the detailed route repeated
+across the two thread counts here. Global route 1,702,402 um with overflow 55.
+
+.. code-block:: text
+
+   pass              0      1      2     3     4     5     6     7     8    9   10   11   12   13
+   f0ef2e0      21,483 13,791 11,241 6,668 4,074 2,852 1,999 1,296 1,120 1,012 551  293  263  176
+   make-signoff-9 24,075 16,270 14,904 7,385 4,256 2,970 1,924 1,546 1,139  920 587  411  264  223
+
+The first passes came down faster, and the 14th pass reached 176, where
+``make-signoff-9`` had been after its 16th. Of the
+551 violations written at the tenth pass, 72 lay within 4 um of a new cell and
+12 named a clock net. The most lay in the old logic at x = 250 to 400 um,
+between the new cells (x = 175 to 300 um for most of them) and the column of
+the neighborhood sums (x = 368 to 460 um): the new nets cross there on met1
+and met2 through tracks that the frozen route filled. Some of the twelve were
+between a held clock wire and its own cell, a supply rail or nothing else
+(``trig_clk`` at the W edge, ``u_sector_in/code_clk`` against its clock gate),
+which no router pass can mend while the wire is held. Since 23117b4 a round's
+violations release their clock nets too, and a net name in the report that the
+database lacks stops the stage.
+
+
+make signoff at f0ef2e0
+=======================
+
+Run ``make-signoff-10``: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh
+clone at commit f0ef2e0 with an empty ``build/``, two lanes and 8 threads a flow
+session, with no stamp set by hand. ``eco-reroute-8`` shared the machine for
+its first 66 minutes (6 threads).
+
+.. code-block:: text
+
+   step                 status   minutes
+   sector-synth         PASS           0
+   sector-floorplan     PASS           1
+   sector-place         PASS           3
+   sector-cts           PASS           1
+   sector-route         PASS          56
+   sector-final         PASS           1
+   sector-abstract      PASS           0
+   top-synth            PASS           0
+   top-floorplan        PASS           0
+   top-place            PASS           4
+   top-cts              PASS           1
+   top-route            PASS          30
+   top-final            PASS           1
+   signoff-sector       PASS           8
+   signoff-top          PASS          13
+   scan-shift-sector    PASS           0
+   scan-shift-top       PASS           2
+   xcheck               PASS           0
+   check-scan-inputs    PASS           0
+   check-floorplan      PASS           0
+   flat-timing          PASS           8
+   check-routed         PASS           0
+   check-ir-split       PASS           0
+   eco-sector           FAIL         117
+   eco-sector-abstract  NOT-RUN        -
+   eco-top              NOT-RUN        -
+   signoff-sector-eco   NOT-RUN        -
+   signoff-top-eco      NOT-RUN        -
+   scan-sector-eco      NOT-RUN        -
+   scan-top-eco         NOT-RUN        -
+   xcheck-eco           NOT-RUN        -
+   flat-timing-eco      NOT-RUN        -
+   check-routed-eco     NOT-RUN        -
+   check-ir-split-eco   NOT-RUN        -
+   11 steps did not pass
+   wall time 183 minutes with 2 lanes
+
+The frozen levels gave SIGNOFF PASS at ``trg_sector`` (28 checks passed, 6 not
+applicable) and ``trg_top`` (30 passed, 4 not applicable) with the figures of
+the three runs before it: partition setup +0.108 ns and hold +0.039 ns, top
++0.516 ns and +0.080 ns, 24.98 mW and 176.91 mW. Flat timing gave +0.401 ns
+setup and +0.086 ns hold, the IR split 0.0735% (VDD) and 0.0996% (VSS) of the
+supply, and every scan chain of both levels shifted. The frozen levels' steps
+ended 137 minutes after the start, with the ECO route beside them from minute
+66.
+
+The ECO route went as in section Clock wires over new cells. It was stopped
+in its 15th pass, 117 minutes into the stage, at 176 violations: the 11th to
+14th passes had taken 11, 12, 16 and 8 minutes, and the 25 passes of its first
+round would not have ended within the time for this record. The steps after it
+did not run.

@@ -655,6 +655,34 @@ threads, the count that the Makefile fixes. The earlier runs used 6 to 8, and
      - 56 (ECO)
      - 175 (ECO)
      - 4 x 29,219 + 9,183 cells after synthesis
+   * - ``eco-reroute-8``
+     - f0ef2e0 (working copy)
+     - 6
+     - trg_sector ECO
+     - every signal net and the 39 clock nets with met1 wires over new cells
+       routed again, from ``make-signoff-9``'s placed change; nine passes,
+       stopped
+     - n/a
+     - n/a
+     - n/a
+     - 55
+     - 1,120
+     - 850 cells added, none removed
+   * - ``make-signoff-10``
+     - f0ef2e0
+     - 8
+     - all four levels
+     - ``make signoff SIGNOFF_FLAGS=--record`` from an empty cache, two lanes:
+       frozen levels SIGNOFF PASS with every own check (137 minutes);
+       ``eco-sector`` as ``eco-reroute-8`` stopped in its 15th pass (176
+       violations after 14, 117 minutes), ECO levels not run; 183 minutes in
+       all
+     - +0.108 partition, +0.516 top (frozen, sign-off, func ss)
+     - n/a
+     - +0.039 partition, +0.080 top (frozen, sign-off, func ff)
+     - 55 (ECO)
+     - 176 (ECO)
+     - 4 x 29,219 + 9,183 cells after synthesis
 
 Records:
 
@@ -669,4 +697,4 @@ Records:
 * ``make-signoff-1`` to ``make-signoff-6``, ``route-repair-1``, ``eco-sector-1`` to ``eco-sector-8``, ``eco-rehearsal-8``, ``signoff-sector-eco-1``, ``eco-repair-trial-1`` to ``eco-repair-trial-5``, ``eco-sector-9``, ``eco-top-rehearsal-9``, ``eco-sector-10``, ``make-signoff-7``: make_signoff.rst
 * ``top-cts-6``: top_clock_tree.rst
 * ``mutants-top-1``, ``mutants-top-2``: top_mutants.rst
-* ``eco-held-1`` to ``eco-held-18``, ``eco-sector-11``, ``make-signoff-8``, ``eco-reroute-1`` to ``eco-reroute-7``, ``make-signoff-9``: eco_incremental.rst
+* ``eco-held-1`` to ``eco-held-18``, ``eco-sector-11``, ``make-signoff-8``, ``eco-reroute-1`` to ``eco-reroute-8``, ``make-signoff-9``, ``make-signoff-10``: eco_incremental.rst
