@@ -582,3 +582,26 @@ in its 15th pass, 117 minutes into the stage, at 176 violations: the 11th to
 14th passes had taken 11, 12, 16 and 8 minutes, and the 25 passes of its first
 round would not have ended within the time for this record. The steps after it
 did not run.
+
+
+Rounds after a shorter first route
+==================================
+
+Run ``eco-reroute-9`` (a working copy at 23117b4, 14 threads, from
+``make-signoff-10``'s ``eco_placed.odb``) ended the first round after 14
+passes (``ECO_ROUTE_ITERATIONS = 13``) and let the held rounds clean up: each
+round releases the nets of the violations left, clock nets included, routes
+them from a global route of their own with every other net held, and runs
+seven detailed passes. The first round repeated ``make-signoff-10``'s counts
+and ended at 176 violations on 77 nets (about 115 minutes). Then:
+
+.. code-block:: text
+
+   round  nets routed  detailed passes                          left
+   1      76           1,389   453   413  278  228  209  169     169 on 81 nets
+   2      81           1,662   555   453  242  144  114  102     102 on 45 nets
+   3      44             895   293   305  169  101   80   61      61 on 30 nets
+
+Rounds 4 and 5 left 64 violations on 45 nets and 70 on 48, so the rounds
+stayed level at about 65 and the stage ended at its six rounds with
+violations left. Each round took about six to eight minutes. The default stays at 25 passes for the first round.

@@ -683,6 +683,18 @@ threads, the count that the Makefile fixes. The earlier runs used 6 to 8, and
      - 55 (ECO)
      - 176 (ECO)
      - 4 x 29,219 + 9,183 cells after synthesis
+   * - ``eco-reroute-9``
+     - 23117b4 (working copy)
+     - 14
+     - trg_sector ECO
+     - as ``make-signoff-10``'s route with a first round of 14 passes, then
+       held rounds on the violations' nets; five rounds, level at about 65
+     - n/a
+     - n/a
+     - n/a
+     - 55
+     - 70
+     - 850 cells added, none removed
 
 Records:
 
@@ -697,4 +709,4 @@ Records:
 * ``make-signoff-1`` to ``make-signoff-6``, ``route-repair-1``, ``eco-sector-1`` to ``eco-sector-8``, ``eco-rehearsal-8``, ``signoff-sector-eco-1``, ``eco-repair-trial-1`` to ``eco-repair-trial-5``, ``eco-sector-9``, ``eco-top-rehearsal-9``, ``eco-sector-10``, ``make-signoff-7``: make_signoff.rst
 * ``top-cts-6``: top_clock_tree.rst
 * ``mutants-top-1``, ``mutants-top-2``: top_mutants.rst
-* ``eco-held-1`` to ``eco-held-18``, ``eco-sector-11``, ``make-signoff-8``, ``eco-reroute-1`` to ``eco-reroute-8``, ``make-signoff-9``, ``make-signoff-10``: eco_incremental.rst
+* ``eco-held-1`` to ``eco-held-18``, ``eco-sector-11``, ``make-signoff-8``, ``eco-reroute-1`` to ``eco-reroute-9``, ``make-signoff-9``, ``make-signoff-10``: eco_incremental.rst

@@ -33,7 +33,7 @@ none. The change adds 15% to the global route's length. 94 new cells sat under h
 the stage now routes those 39 clock nets again too, and each round's violations release their clock nets. In
 `make-signoff-10`, from an empty cache at f0ef2e0, every step of the frozen levels passed again with the same
 figures, and the route reached 176 violations after 14 passes instead of 16 before it was stopped at 117
-minutes. Neither ECO level is signed off here: `signoff/pending` says so, and
+minutes. Held rounds on the violations' nets after a first round of 14 passes (`eco-reroute-9`) took it to 169, 102, 61, 64 and 70 violations in five rounds, level at about 65. Neither ECO level is signed off here: `signoff/pending` says so, and
 `runs/eco_incremental.rst` records the runs.
 
 The frozen sources stay as they are; the change is the patches in `eco/`, which `make` applies to a copy.
