@@ -15,27 +15,33 @@ odb = "$eco_work/results/6_final.odb"
 gds = "$eco_work/results/6_final.gds"
 
 # The four copies are placed at the top as before, so the routed partition keeps its outline, its pins
-# and their order on each edge, and gains no port. The change adds gates on free sites and spare
-# cells, and no flop, so no cell of the start database moves, is removed or is resized, and the clock
-# tree keeps its buffers, places and sinks.
+# and their order on each edge, and gains no port. The ECO moves no cell of the start database, and
+# its clock tree keeps its buffers and places. The exceptions are the old seed tally gates with the
+# repair buffers on their nets, which the ECO removes once they drive nothing (378), and the 48 new
+# `supported` flops, which are new sinks of old clock leaves. No antenna diode of the start is removed.
+# Metal is not kept: every signal and clock net is routed again around the locked old cells, because
+# routing only the changed nets over the frozen wires did not converge.
 [frozen]
 start = "$frozen"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_classify/_*_", "place*", "u_neighbor/supported*"]
+reason = "dead gates of the old seed tallies are removed, and the new supported flops join old clock leaves"
 
 # ECO BOUNDS
-# The patch maps to 789 gates (3 of them go on spares) and puts an AND gate in front of each of the
-# 48 largest-count registers. Electrical repair of the new nets adds about 15 buffers, so the bound on
-# added cells leaves about a tenth for repair. Antenna diodes are not counted among added cells. Every
-# signal net is routed again: the 30,246 with frozen wires and about 850 new ones, so the bound is that
-# sum with a margin of about 1%. Routing only the 1,463 nets with a changed pin, with every other net
-# held, did not converge; that miss stays an open item.
+# The change adds 1,118 gates for the new cones (8 more go on spares), 20 slew repair buffers and 48
+# flops, 1,186 cells, and removes the 378 gates and buffers of the old seed tallies. Repair after
+# routing adds buffers (50 in eco-sector-10: 18 by repair, 31 on old drivers, 1 in the clean-up)
+# and sizes old cells where their row has room (41 there), so the bounds leave room for about
+# three times that. Antenna diodes are not counted among added cells. No old cell moves. Every
+# signal and clock net is routed again (see the [frozen] table), so the bound on rerouted nets is
+# the count of such nets in the changed partition, 32,040.
 [[goal]]
 figure = "cells_added"
-max = 950
+max = 1350
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 420
 
 [[goal]]
 figure = "cells_moved"
@@ -43,11 +49,11 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 120
 
 [[goal]]
 figure = "nets_rerouted"
-max = 31500
+max = 32040
 
 [power]
 workload = "test=workload"

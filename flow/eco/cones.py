@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 
 import argparse
-import fnmatch
 import json
 import re
 import subprocess
@@ -27,20 +26,13 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
-def net_label(name):
-    """eco_ and the kept net's last name, with its index joined by an underscore."""
-    leaf = name.split("/")[-1]
-    return "eco_" + re.sub(r"\[(\d+)\]$", r"_\1", leaf)
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--top", default="trg_sector")
     parser.add_argument("--registers", required=True, help="registers of the frozen database, one a line")
-    parser.add_argument("--kept", required=True, help="patterns of the change's kept nets, comma separated")
-    parser.add_argument("--fold", required=True, help="REGISTER=NET: registers whose next state is ANDed with NET")
+    parser.add_argument("--units", default="u_neighbor/,u_classify/")
     parser.add_argument("--abc-script", required=True)
     parser.add_argument("--dont-use", default="")
     parser.add_argument("--period-ps", default="12500")
@@ -53,8 +45,9 @@ def main():
     design = flat_netlist(args.netlist, args.liberty, args.top, work)
     module = design["modules"][args.top]
     cells = module["cells"]
+    units = tuple(args.units.split(","))
 
-    # DRIVERS AND KEPT NETS
+    # DRIVERS
     driver = {}
     for name, cell in cells.items():
         for pin, direction in cell["port_directions"].items():
@@ -67,24 +60,15 @@ def main():
                 label = name if len(port["bits"]) == 1 else f"{name}[{index}]"
                 driver[bit] = ("port", label)
 
-    patterns = args.kept.split(",")
-    kept = {}
-    for name, net in module["netnames"].items():
-        for index, bit in enumerate(net["bits"]):
-            label = name if len(net["bits"]) == 1 else f"{name}[{index}]"
-            if isinstance(bit, int) and any(fnmatch.fnmatchcase(label, pattern) for pattern in patterns):
-                kept[bit] = label
-    if not kept:
-        sys.exit(f"no net of the patched netlist matches {args.kept}")
-
     # REGISTERS
     frozen = set(Path(args.registers).read_text().split())
     registers = {name for name, cell in cells.items() if SEQUENTIAL.match(cell["type"])}
-    new = sorted(registers - frozen)
-    lost = sorted(frozen - registers)
-    if new or lost:
-        sys.exit(f"the change must keep the registers: {len(new)} new, {len(lost)} missing "
-                 + " ".join((new + lost)[:10]))
+    new = sorted(name for name in registers if name not in frozen)
+    lost = sorted(name for name in frozen if name not in registers)
+    if lost:
+        sys.exit(f"registers of the database missing from the patched netlist: {' '.join(lost[:10])}")
+    if any(not name.startswith(units) for name in new):
+        sys.exit("new registers outside the changed units: " + " ".join(n for n in new if not n.startswith(units)))
 
     def data_pins(name):
         cell = cells[name]
@@ -92,99 +76,79 @@ def main():
                 if direction == "input" and pin not in CLOCK_PINS]
 
     def cone(roots):
-        """Combinational cells behind the given bits, bounded by registers, ports and kept nets."""
-        found, bounds, stack = set(), set(), [(bit, True) for bit in roots]
+        """Combinational cells behind the given bits, and the registers and ports that bound them."""
+        found, bounds, stack = set(), set(), list(roots)
         while stack:
-            bit, first = stack.pop()
+            bit = stack.pop()
             if isinstance(bit, str):
-                continue
-            if bit in kept and not first:
-                bounds.add(bit)
                 continue
             source = driver.get(bit)
             if source is None:
                 sys.exit(f"undriven bit {bit} in a cone")
             name, pin = source
             if name == "port" or SEQUENTIAL.match(cells[name]["type"]):
-                bounds.add(bit)
+                bounds.add(name if name != "port" else "port:" + pin)
                 continue
             if name in found:
                 continue
             found.add(name)
             for input_pin in data_pins(name):
-                stack.extend((input_bit, False) for input_bit in cells[name]["connections"][input_pin])
+                stack.extend(cells[name]["connections"][input_pin])
         return found, bounds
 
     # CHANGED REGISTERS
-    # Each folded register takes the AND of its frozen next state and the kept net of the same index.
-    # Its cone must read that net, or, where mapping spread the net's logic into the cone, the kept
-    # nets that the net reads.
-    register_prefix, kept_prefix = args.fold.split("=")
-    by_label = {label: bit for bit, label in kept.items()}
-    folds = []
-    for name in sorted(registers):
-        match = re.fullmatch(re.escape(register_prefix) + r"\[(\d+)\]\$\w+", name)
-        if not match:
+    # A register of the changed units whose next state reads a new register has a new function.
+    new_set = set(new)
+    changed = []
+    for name in sorted(registers - new_set):
+        if not name.startswith(units):
             continue
-        label = f"{kept_prefix}[{match.group(1)}]"
-        if label not in by_label:
-            sys.exit(f"register {name} has no kept net {label}")
-        _, register_bounds = cone(cells[name]["connections"]["D"])
-        _, net_bounds = cone([by_label[label]])
-        reads = {bit for bit in register_bounds if bit in kept}
-        if reads != {by_label[label]} and reads != net_bounds:
-            sys.exit(f"register {name} reads other kept nets than {label}")
-        folds.append((name, label))
-    if not folds:
-        sys.exit(f"no register matches {register_prefix}")
+        roots = [bit for pin in data_pins(name) if pin == "D" for bit in cells[name]["connections"][pin]]
+        _, bounds = cone(roots)
+        if bounds & new_set:
+            changed.append(name)
 
     # CONES
-    # Each kept net is mapped as an output of its own cone, and read by other cones as an input,
-    # so that mapping keeps it and shares it.
+    targets = new + changed
+    roots = []
+    for name in targets:
+        pins = data_pins(name) if name in new_set else ["D"]
+        for pin in pins:
+            roots.extend(cells[name]["connections"][pin])
+    cone_cells, bounds = cone(roots)
+
+    # CONE MODULE
+    # Synthesis shared parts of the new cones with logic that stays, so the cones are mapped again on
+    # their own, with the flow's area script, to copy only what the new function needs.
     inputs, outputs = {}, {}
 
-    def wire(bit, cone_cells):
+    def wire(bit):
         if isinstance(bit, str):
             return f"1'b{bit}"
-        if bit in kept:
-            ref = f"kept:{kept[bit]}"
-        else:
-            name, pin = driver[bit]
-            if name != "port" and name in cone_cells:
-                return f"w{bit}"
+        name, pin = driver[bit]
+        if name == "port" or name not in cone_cells:
             ref = f"port:{pin}" if name == "port" else f"reg:{name}:{pin}"
-        inputs.setdefault(ref, f"in{len(inputs)}")
-        return inputs[ref]
+            inputs.setdefault(ref, f"in{len(inputs)}")
+            return inputs[ref]
+        return f"w{bit}"
 
     body = []
-    all_cells = set()
-    for bit, label in sorted(kept.items(), key=lambda item: item[1]):
-        cone_cells, _ = cone([bit])
-        all_cells |= cone_cells
-        outputs[label] = f"out{len(outputs)}"
-        name, pin = driver[bit]
-        if name != "port" and name in cone_cells:
-            body.append(f"  assign {outputs[label]} = w{bit};")
-        else:
-            body.append(f"  assign {outputs[label]} = {wire(bit, cone_cells)};")
-    wires = set()
-    for index, name in enumerate(sorted(all_cells)):
+    for index, name in enumerate(sorted(cone_cells)):
         cell = cells[name]
-        pins = []
-        for pin, bits in sorted(cell["connections"].items()):
-            bit = bits[0]
-            if cell["port_directions"][pin] == "output":
-                pins.append(f".{pin}(w{bit})")
-                wires.add(f"  wire w{bit};")
-            else:
-                pins.append(f".{pin}({wire(bit, all_cells)})")
-        body.insert(index, f"  {cell['type']} c{index} ({', '.join(pins)});")
+        pins = ", ".join(f".{pin}({wire(bits[0])})" for pin, bits in sorted(cell["connections"].items()))
+        body.append(f"  {cell['type']} c{index} ({pins});")
+    for bit in roots:
+        if bit not in outputs:
+            outputs[bit] = f"out{len(outputs)}"
+            body.append(f"  assign {outputs[bit]} = {wire(bit)};")
     ports = list(inputs.values()) + list(outputs.values())
     declarations = [f"  input {name};" for name in inputs.values()]
     declarations += [f"  output {name};" for name in outputs.values()]
+    wires = sorted({f"  wire w{bit};" for name in cone_cells for bits in cells[name]["connections"].values()
+                    for bit in bits if not isinstance(bit, str) and driver[bit][0] in cone_cells})
     cone_file = work / "cone.v"
-    cone_file.write_text("module eco_cone (" + ", ".join(ports) + ");\n"
-                         + "\n".join(declarations + sorted(wires) + body) + "\nendmodule\n")
+    cone_file.write_text("module eco_cone (" + ", ".join(ports) + ");\n" + "\n".join(declarations + wires + body)
+                         + "\nendmodule\n")
 
     mapped_file = work / "cone_mapped.json"
     dont_use = " ".join(f"-dont_use {cell}" for cell in args.dont_use.split())
@@ -197,19 +161,12 @@ def main():
     mapped = json.loads(mapped_file.read_text())["modules"]["eco_cone"]
 
     # NET NAMES
-    # A bit is named after what drives it: a register's output, a port, a kept net or a new net.
+    # A bit is named after what drives it: a register's output, a port, a constant, or a new net.
     port_ref = {}
     by_name = {name: ref for ref, name in inputs.items()}
-    output_label = {name: label for label, name in outputs.items()}
     for name, port in mapped["ports"].items():
         if port["direction"] == "input":
             port_ref[port["bits"][0]] = by_name[name]
-    for name, port in mapped["ports"].items():
-        if port["direction"] == "output":
-            bit = port["bits"][0]
-            if bit in port_ref or isinstance(bit, str):
-                sys.exit(f"kept net {output_label[name]} is a constant or a plain copy after mapping")
-            port_ref[bit] = "kept:" + output_label[name]
     internal = {}
 
     def net_ref(bit):
@@ -221,16 +178,26 @@ def main():
             internal[bit] = f"net{len(internal)}"
         return f"eco:{internal[bit]}"
 
-    lines = ["set eco_kept {"]
-    for label in sorted(outputs):
-        lines.append(f"  {{{tcl_word('kept:' + label)} {net_label(label)}}}")
+    root_ref = {}
+    for bit, name in outputs.items():
+        root_ref[bit] = net_ref(mapped["ports"][name]["bits"][0])
+    gates = mapped["cells"]
+    if any(ref.startswith("const:") for ref in root_ref.values()):
+        sys.exit("a changed register has a constant next state")
+
+    lines = []
+    lines.append("set eco_new_registers {")
+    for name in new:
+        cell = cells[name]
+        pins = " ".join(f"{pin} {tcl_word(root_ref[cell['connections'][pin][0]])}" for pin in data_pins(name))
+        lines.append(f"  {{{tcl_word(name)} {cell['type']} {{{pins}}}}}")
     lines.append("}")
-    lines.append("set eco_folds {")
-    for name, label in folds:
-        lines.append(f"  {{{tcl_word(name)} {tcl_word('kept:' + label)}}}")
+    lines.append("set eco_changed_registers {")
+    for name in changed:
+        bit = cells[name]["connections"]["D"][0]
+        lines.append(f"  {{{tcl_word(name)} {tcl_word(root_ref[bit])}}}")
     lines.append("}")
     lines.append("set eco_cells {")
-    gates = mapped["cells"]
     for index, name in enumerate(sorted(gates)):
         cell = gates[name]
         pins = " ".join(f"{pin} {tcl_word(net_ref(bits[0]))}" for pin, bits in sorted(cell["connections"].items()))
@@ -238,7 +205,7 @@ def main():
     lines.append("}")
     out.write_text("\n".join(lines) + "\n")
 
-    print(f"cones: {len(folds)} registers folded, {len(outputs)} kept nets, {len(all_cells)} gates in the "
+    print(f"cones: {len(new)} new registers, {len(changed)} changed registers, {len(cone_cells)} gates in the "
           f"patched netlist, {len(gates)} after mapping, {len(inputs)} nets at the boundary")
 
 

@@ -15,6 +15,10 @@ proc ::is_register {inst} {
     return [regexp {^sky130_fd_sc_hd__(s?e?df|dl[xr]|s?dlclkp)} [[$inst getMaster] getName]]
 }
 
+proc ::is_diode {inst} {
+    return [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}]
+}
+
 # Synthesis names as the database keeps them, with escaped brackets.
 proc ::escaped {name} {
     return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
@@ -31,7 +35,6 @@ proc ::centre {inst} {
 
 # NET OF A PATCH REFERENCE
 # reg:NAME:PIN is a register's output, port:NAME an input port past its buffer, eco:NAME a new net.
-# The flags of the patch (kept:NAME) are made before the gates that drive them.
 proc ::resolve {block ref} {
     if {[dict exists $::eco_nets $ref]} {
         return [dict get $::eco_nets $ref]
@@ -69,6 +72,63 @@ proc ::resolve {block ref} {
     }
     dict set ::eco_nets $ref $net
     return $net
+}
+
+# DEAD GATES
+# A net that drives no cell input but antenna diodes is dead, and so is a gate whose outputs are
+# all dead. Registers and cells marked do not touch are kept.
+proc ::sweep {block nets} {
+    set removed {}
+    set names {}
+    foreach net $nets {
+        lappend names [$net getName]
+    }
+    while {[llength $names]} {
+        set net [$block findNet [lindex $names 0]]
+        set names [lrange $names 1 end]
+        if {$net eq "NULL" || [$net getBTermCount] > 0} continue
+        set driver "NULL"
+        set loaded 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {![::is_diode [$iterm getInst]]} {
+                set loaded 1
+            }
+        }
+        if {$loaded} continue
+        if {$driver ne "NULL" && ([::is_register $driver] || [$driver isDoNotTouch])} continue
+        if {$driver ne "NULL"} {
+            set live 0
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+                    set live 1
+                }
+            }
+            if {$live} continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {$inst ne $driver} {
+                lappend removed [$inst getName]
+                odb::dbInst_destroy $inst
+            }
+        }
+        if {$driver ne "NULL"} {
+            foreach iterm [$driver getITerms] {
+                set input [$iterm getNet]
+                if {[$iterm isInputSignal] && $input ne "NULL" && [$input getSigType] eq "SIGNAL"} {
+                    lappend names [$input getName]
+                    ::touch $input
+                }
+            }
+            lappend removed [$driver getName]
+            odb::dbInst_destroy $driver
+        }
+        dict unset ::touched_nets [$net getName]
+        odb::dbNet_destroy $net
+    }
+    return $removed
 }
 
 # FIRST PLACES
@@ -193,6 +253,30 @@ proc ::use_spares {block cells_name} {
     return $used
 }
 
+# Old registers nearest to an instance, scan flops of the frozen database only.
+proc ::nearest_registers {block inst count} {
+    if {![info exists ::register_places]} {
+        set ::register_places {}
+        foreach other [$block getInsts] {
+            if {[string match sky130_fd_sc_hd__sdf* [[$other getMaster] getName]]
+                && ![string match eco_* [[[$other findITerm Q] getNet] getName]]} {
+                lappend ::register_places [concat [::centre $other] [list $other]]
+            }
+        }
+    }
+    lassign [::centre $inst] x y
+    set ranked {}
+    foreach entry $::register_places {
+        lassign $entry other_x other_y other
+        lappend ranked [list [expr {abs($other_x - $x) + abs($other_y - $y)}] $other]
+    }
+    set nearest {}
+    foreach entry [lrange [lsort -integer -index 0 $ranked] 0 [expr {$count - 1}]] {
+        lappend nearest [lindex $entry 1]
+    }
+    return $nearest
+}
+
 # Worst slack of the paths through the new nets.
 proc ::eco_slack {min_max} {
     set paths [find_timing_paths -through [get_nets eco_*] -path_delay $min_max -group_path_count 1]
@@ -201,4 +285,13 @@ proc ::eco_slack {min_max} {
         set worst [expr {min($worst, [get_property $path slack])}]
     }
     return $worst
+}
+
+# Global-route settings of the change, the same in both of its stages.
+proc ::routing_settings {} {
+    set_global_routing_layer_adjustment met1 0.55
+    set_global_routing_layer_adjustment met2 0.25
+    set_global_routing_layer_adjustment met3 0.0
+    set_global_routing_layer_adjustment met4 0.0
+    set_routing_layers -signal met1-met4 -clock met3-met4
 }
