@@ -41,10 +41,10 @@ a session that loads its corner alone.
      - ``func`` and ``shift``
      - ``func`` and ``shift``, with the partition port budgets
 
-The views are those of release 1.0 (commit 31e8fa3), the design with the late
-change: ``make handoff`` takes every view from its databases once the change
-is built. The main line after it does not build the change to a routed
-database yet, so its ``make handoff`` gives the frozen design's views.
+The views are those of the design with the late change, as in release 1.0
+(commit 31e8fa3) and release 1.1, which make the change with the same ECO
+stages: ``make handoff`` takes every view from its databases once the change
+is built.
 The changed partition keeps its outline, pins and pin order, and the top keeps
 its die, pins and clock tree, so the block's footprint and ports are those of
 the frozen design. Both levels of the changed design passed sign-off and the

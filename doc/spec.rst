@@ -443,10 +443,9 @@ seed on each side that has support, which may be both sides, one or neither.
 
 The test uses the E7 window counts that the sums use and adds no port and no
 stage, so the latency stays at 17 clocks. ``trg_neighbor`` flags each of the
-80 terms that is not zero and tests, for each own patch, whether two or more of
-its neighbor terms are flagged. The test joins the largest-count register, the
-only register that it changes, and ``trg_classify`` reads that register into
-the seed as before.
+80 terms that is not zero and registers, for each own patch, whether two or
+more of its neighbor terms are flagged. ``trg_classify`` takes the flag into
+the seed ahead of the E9 tallies.
 
 .. list-table::
    :header-rows: 1
@@ -456,11 +455,10 @@ the seed as before.
      - bits
      - edge
      - set when
-   * - ``largest`` in ``trg_neighbor``
+   * - ``supported`` in ``trg_neighbor``
      - 48
      - E8
-     - no neighbor term is greater than the own patch's, and two or more
-       neighbor terms of the own patch are not zero
+     - two or more neighbor terms of the own patch are not zero
 
 The frozen sources do not contain the rule. It is kept as patches in ``eco/``,
 and ``make eco-sources`` applies them to a copy in ``build/eco/src``, where the
@@ -468,8 +466,9 @@ patched generator also writes the cases ``eco_lone``, ``eco_support``,
 ``eco_ties`` and ``eco_ties_one``. The configurations
 ``signoff/trg_sector_eco.toml`` and ``signoff/trg_top_eco.toml`` sign off that
 copy. Synthesized with the partition's flow settings, the change takes the
-partition from 29,219 to 29,705 cells and adds no flop. For the ECO the flags
-and the tests are mapped on their own, into 789 gates.
+partition from 29,219 to 29,954 cells, and 48 of the new cells are flops. The
+fan-in cone of ``supported`` holds 1,291 cells, 668 of which feed nothing else,
+and the cone of the seed tallies grows from 364 to 379 cells.
 
 
 Partition report
@@ -1097,33 +1096,26 @@ The late change adds a third condition to the seed: at least two neighbors
 whose window count is not zero, so that one flashing tube cannot make a
 cluster. Section Seed support gives the rule. Every input that it needs, the
 own and mirror window counts, is present at E7, so the change stays inside
-``trg_neighbor``. Each of the 80 terms gets one nonzero flag, kept as a net of
-its own so that it is formed once and shared by every patch that reads it, and
-each own patch a test for two or more flags among its neighbors. The result
-joins the largest-count register at E8, which then holds "largest count of
-its neighborhood and supported". Only the seed reads that register, so
-``trg_classify`` is unchanged. The change adds no port and no flop, and does
-not change the latency.
+``trg_neighbor`` (a nonzero flag per neighbor term and a test for two or more,
+registered at E8 beside ``largest``) and ``trg_classify`` (one more term in the
+seed). It adds no port and does not change the latency.
 
 The change is made as an ECO on the frozen routed partition database
-(``make eco-sector``). The outline, the pins and their order, the placement of
-every old cell and the clock tree stay as they are, and no old cell is removed
-or sized. An AND gate beside each of the 48 largest-count registers takes the
-frozen next state and the support. The other new gates go on spare cells and
-on free sites beside the column of the neighborhood sums, whose horizontal
-tracks the frozen route filled, so that only the support of each patch and
-the window-count bits that gain a load reach into it. Every signal net is
-then routed again from a global route, with the frozen clock wires held but
-for the clock nets that run a met1 wire over a new cell, which are routed again
-too, as are the clock nets in a violation that a routing round leaves. The
-four instances then go back into the closed top with views written from the
-ECO database (``make eco-top``), which repairs only the endpoints that the new
-views leave below the target and touches no register and no clock net.
-
-Routing only the nets whose pins change, with every other net keeping its
-frozen wires and vias, did not clear its violations: the window-count bits
-that gain a load lose their frozen wires and must pass through the full column
-again. That route stays selectable (``ECO_REROUTE = changed``), and the miss
-is an open item. Release 1.0 made the same change with the support as a
-register of its own and every net of the partition routed again, and was
-signed off at both levels to the same limits as the frozen design.
+(``make eco-sector``), with the outline, the pins and their order, the
+placement of the old cells and the clock tree unchanged. The new cones take
+spare cells and the whitespace left near those two units, the 48 ``supported``
+flops join old clock leaves, and gates of the old seed tallies that drive
+nothing are removed. Every signal and clock net is routed again around the
+locked old cells, because routing only the nets whose pins change over the
+frozen wires did not converge. Repair after routing may add buffers, size old
+cells where their row has room (they keep their place) and add antenna diodes.
+The four instances then go back into the closed top with views written from
+the ECO database (``make eco-top``), which repairs only the endpoints that the
+new views leave below the target and touches no register and no clock net.
+Both levels are signed off to the same limits as the frozen design, and
+release 1.0 is the design with this change. Release 1.1 keeps the same
+change and the same ECO stages. A smaller patch that folds the support into
+the largest-count register (850 cells added, no flop, no old cell removed or
+sized) was placed beside the full column of the neighborhood sums and routed
+with the frozen wires kept, and then with every signal net routed again; no
+placement of it that was tried reached a clean route, so it was not taken.

@@ -20,21 +20,18 @@ reassembled top `trg_top_eco`, with every own script passing on both designs, an
 passed at both ECO levels. That ECO routed every net of the partition again (19,018 nets rerouted), and its
 stages took 4 to 5.5 hours.
 
-**Not signed off at this commit.** The main line holds the work toward release 1.1, and its ECO does not
-complete yet. The patch (`eco/rtl.patch`) now folds the support into the largest-count register, so that no
-flop is added and no old cell is removed, sized or moved (850 cells added). The route stage places the
-patch's gates beside the column of the neighborhood sums, whose tracks the frozen route filled
-(`flow/eco/place_change.py`). Routing only the 1,463 nets with a changed pin, with every other net keeping
-its frozen wires, ended with 1,166 violations (`make-signoff-8`), so the stage now routes every signal net
-again with the frozen clock wires held (`flow/eco/held_route.py`, `ECO_REROUTE = all`). In `make-signoff-9`,
-from an empty cache, every step of the frozen levels passed again, and that route stood level at about 175
-violations after 21 passes (185 minutes) when it was stopped, where the frozen partition's own route reaches
-none. The change adds 15% to the global route's length. 94 new cells sat under held clock wires on met1, so
-the stage now routes those 39 clock nets again too, and each round's violations release their clock nets. In
-`make-signoff-10`, from an empty cache at f0ef2e0, every step of the frozen levels passed again with the same
-figures, and the route reached 176 violations after 14 passes instead of 16 before it was stopped at 117
-minutes. Held rounds on the violations' nets after a first round of 14 passes (`eco-reroute-9`) took it to 169, 102, 61, 64 and 70 violations in five rounds, level at about 65. Neither ECO level is signed off here: `signoff/pending` says so, and
-`runs/eco_incremental.rst` records the runs.
+**Release 1.1** (this line) keeps the late change and its ECO stages as release 1.0 made them: the stage
+hashes of `eco-sector` and `eco-top` are 1.0's, so the change rebuilds to 1.0's databases and figures. It
+adds `make signoff` in two lanes (independent steps side by side), the reassembled top's picture drawn from
+its merged GDS, and the record of the work toward an incremental ECO (`runs/eco_incremental.rst`). That work
+did not land. A smaller patch that folds the support into the largest-count register (850 cells added, no
+flop, no old cell removed or sized) was placed beside the column of the neighborhood sums, whose tracks the
+frozen route filled. Routing only its 1,463 nets with a changed pin around the frozen wires ended with 1,166
+violations (`make-signoff-8`), and routing every signal net of it again stayed level at about 175 violations
+(`make-signoff-9`, `make-signoff-10`) and at about 65 after held rounds (`eco-reroute-9`), where the frozen
+partition's own route reaches none. So release 1.1 still routes every net of the partition again (19,018
+nets), its ECO stages take about four hours at 8 threads, and `make signoff` from an empty cache takes about
+six hours with two lanes; `signoff/pending` lists these misses. RUN11
 
 The frozen sources stay as they are; the change is the patches in `eco/`, which `make` applies to a copy.
 
@@ -49,7 +46,7 @@ top, with the partitions as abstracts, is in `runs/trg_top_routed.png`, and the 
 ## Targets and results
 
 Figures are those of release 1.0, the design with the late change, from `make-signoff-7` (commits 8c6eb94 to
-b2de250) unless the row names another run; runs are those of `runs/index.rst`. Top figures rest on the SRAMs'
+b2de250) unless the row names another run; release 1.1 builds the same design with the same stages; runs are those of `runs/index.rst`. Top figures rest on the SRAMs'
 typical view with a 10% derate, so they are estimates. The frozen design's figures (partition +0.108 ns setup,
 +0.039 ns hold; top +0.516 ns, +0.080 ns) were repeated exactly by the same run, and again by `make-signoff-8`
 from an empty cache at commit a2ae2b0, by `make-signoff-9` at commits 6e18b97 to 0fad30a and by
@@ -66,7 +63,7 @@ from an empty cache at commit a2ae2b0, by `make-signoff-9` at commits 6e18b97 to
 | testbench | all runs pass, coverage 90% | top 16 of 16 runs, 100% lines, 99.2% branches; partition 15 of 15, 100% lines and branches | `make-signoff-7` |
 | partition outline | 1.25:1, 52% starting utilization, 433,300 to 437,700 um2 | 737.84 x 590.24 um (435,503 um2, 1.2501:1), 52.0% at the start, 62.2% after the change | `sector-route-5`, `make-signoff-7` |
 | partition pins | top-facing groups on the north half of the W edge | 126 pins from 5 um above the middle of the W edge, checked in CI; the change keeps pins and order | `check-floorplan-sector`, `frozen` check |
-| partition ECO | on the frozen routed database, outline and pins unchanged | 1,236 cells added, 367 removed, 41 old cells sized in place, 0 moved, 19,018 nets rerouted; this commit's change (850 cells added, none removed, sized or moved) ended at 1,166 violations routing only its 1,463 changed nets, at 175 violations after 21 passes routing every signal net, and at 176 after 14 passes with the clock nets over new cells routed too | `make-signoff-7`, `make-signoff-8`, `make-signoff-9`, `make-signoff-10` |
+| partition ECO | on the frozen routed database, outline and pins unchanged | 1,236 cells added, 367 removed, 41 old cells sized in place, 0 moved, 19,018 nets rerouted (every net of the partition; the incremental route of about 3,000 nets is not met, see above) | `make-signoff-7` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` PASS, 30 | `make-signoff-7` |
 | top routing | met1 to met5, power on met4 and met5 | 0 violations, DRC and LVS clean, 0 antenna nets | `make-signoff-7` |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release` PASS, 32 | `make-signoff-7` |
