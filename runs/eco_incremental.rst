@@ -8,10 +8,13 @@ ECO stages took 4 to 5.5 hours. Release 1.1 set out to keep the frozen wires
 and vias of every net whose connections the change does not alter. Three
 things were built for that: a patch that touches fewer nets, a placement that
 keeps the new cells out of the column that the frozen route had filled, and a
-route that holds every other net. The first two are in release 1.1. The held
-route did not converge over eight placements and the route methods below, so release
-1.1 routes every signal net again with the clock wires held (section Route of
-release 1.1), and the incremental route is an open item.
+route that holds every other net. The held route did not converge over eight
+placements and the route methods below, and routing every signal net of the
+smaller patch again did not converge either (sections Route of release 1.1 to
+Rounds after a shorter first route). Release 1.1 therefore keeps release 1.0's
+patch and ECO stages (section Release 1.1 on release 1.0's ECO stages); the
+smaller patch, its placement and the held route stay in the history up to
+commit 36c6fec, and the incremental route is an open item.
 
 The runs below started from the frozen partition database of
 ``make-signoff-7`` (commit 31e8fa3 and on, 8 threads unless a row says 4), and
@@ -605,3 +608,119 @@ and ended at 176 violations on 77 nets (about 115 minutes). Then:
 Rounds 4 and 5 left 64 violations on 45 nets and 70 on 48, so the rounds
 stayed level at about 65 and the stage ended at its six rounds with
 violations left. Each round took about six to eight minutes. The default stays at 25 passes for the first round.
+
+
+Release 1.1 on release 1.0's ECO stages
+=======================================
+
+Commit 5afbe3e takes back release 1.0's patch and ECO stages (``eco/rtl.patch``,
+``flow/eco.mk`` and the scripts of ``flow/eco``, and the ``nets_rerouted`` goal
+of ``signoff/trg_sector_eco.toml``), so that ``make signoff`` can sign off the
+ECO levels again. The stage hashes of the partition's ECO (route
+``48029971d6e45faf``, scan ``0de884ea9283395e``, finish ``13891b5ad03d33d9``,
+sector ``2e94a387581d4aca``) and of ``eco-top`` (``c47740d3751b4c11``) are those
+of release 1.0. What release 1.1 keeps of the work above is ``make signoff`` in
+two lanes and the reassembled top's picture drawn from its merged GDS.
+
+Run ``make-signoff-11``: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh
+clone at commit 5afbe3e with an empty ``build/``, two lanes and 8 threads a flow
+session, with no stamp set by hand, started at 14:56; a script then runs
+``signoff run --release`` at both ECO levels (5 and 6 jobs, each in its own
+output folder) and ``make handoff``. Commits after 5afbe3e touch only
+documents and records. A CI run of ``.ci/run`` on a fresh clone at 6661e5e
+shared the machine for its first 15 minutes (22 passed, 0 failed).
+
+The frozen levels' steps all passed, and ended about 134 minutes after the
+start:
+
+.. code-block:: text
+
+   step                 status   minutes
+   sector-synth         PASS           0
+   sector-floorplan     PASS           1
+   sector-place         PASS           3
+   sector-cts           PASS           1
+   sector-route         PASS          52
+   sector-final         PASS           1
+   sector-abstract      PASS           0
+   top-synth            PASS           0
+   top-floorplan        PASS           0
+   top-place            PASS           3
+   top-cts              PASS           1
+   top-route            PASS          29
+   top-final            PASS           1
+   signoff-sector       PASS           7
+   signoff-top          PASS          15
+   scan-shift-sector    PASS           0
+   scan-shift-top       PASS           3
+   xcheck               PASS           0
+   check-scan-inputs    PASS           0
+   check-floorplan      PASS           0
+   flat-timing          PASS          10
+   check-routed         PASS           0
+   check-ir-split       PASS           0
+
+They gave SIGNOFF PASS at ``trg_sector`` (28 checks passed, 6 not applicable)
+and ``trg_top`` (30 passed, 4 not applicable) with the figures of the four runs
+before it: partition setup +0.108 ns and hold +0.039 ns, top +0.516 ns and
++0.080 ns, 24.98 mW and 176.91 mW. Flat timing gave +0.401 ns setup and
++0.086 ns hold, the IR split 0.0735% (VDD) and 0.0996% (VSS) of the supply.
+
+``eco-sector`` began at 15:57, beside the frozen top's flow. Its route stage
+took 134 minutes and repeated release 1.0's (``eco-sector-8``) pass for pass,
+24,944, 15,729, 14,447, 7,738, 3,916 ... 21, 20, 2, and ended after its 26th
+pass at 2 violations: 48 registers added and 15 rewired, 1,118 gates and 20
+repair buffers added (8 on spares), 378 gates removed, 32,020 nets touched,
+chains of 891 flops. The scan-enable stage moved the 48 new flops to 30 nets of
+the old tree, and the router went from 1,054 to 0 in 13 passes (37 minutes).
+The finish stage started at 18:50; its round 0 repeated ``eco-sector-10``'s
+counts (8,302, 3,325, 2,854 ... 1, 0), and its round 1 read -0.073 ns with
+scan_en free and stopped on RSZ-0074 as that run did. The finish, clean-up and
+the ECO levels' steps were still running when this record was written, so
+release 1.1's sign-off of the ECO levels, ``--release`` and ``make handoff``
+are not recorded here.
+
+Before and after. Release 1.1's design figures are 1.0's by construction (the
+same stage hashes, and the same counts pass for pass as far as this record
+reaches); they are not yet measured by a run of 1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - release 1.0 (``make-signoff-7``)
+     - release 1.1 (``make-signoff-11``)
+   * - cells added, removed, resized
+     - 1,236, 367, 41 (0 moved)
+     - same stages; not measured at this commit
+   * - nets rerouted
+     - 19,018
+     - every net of the partition, as 1.0 (32,020 touched by the route stage)
+   * - ECO stage time, 8 threads
+     - 4 to 5.5 hours
+     - route 134 minutes, scan-enable move 37; finish still running
+   * - setup, hold (partition, top)
+     - +0.057, +0.042; +0.548, +0.080 ns
+     - not reached at this commit
+   * - power (top)
+     - 179.1 mW
+     - not reached at this commit
+   * - routed utilization (partition)
+     - 62.2%
+     - not reached at this commit
+   * - make signoff
+     - split over two clones (about 2.7 and 4.1 hours)
+     - two lanes in one clone; frozen steps 134 minutes, ECO steps running
+
+Run ``eco-finish-trial-1`` (a working copy at 6661e5e, 6 threads) ran the
+finish stage on ``make-signoff-11``'s scan-enable database with one change:
+it times repair with sign-off's functional constraints, where scan_en and
+test_mode are held at 0 by case analysis, instead of the flow's, which leave
+them free. Its round 0 repaired much as the record's did (37 old cells sized
+in place, 29 old drivers buffered, diodes on 92 nets, 560 nets routed again,
+router 8,281 to 0 in 14 passes), and round 1 then read +0.087 ns with no pin
+over a slew or capacitance limit, so repair stopped after one round and
+RSZ-0074 did not come up; the first antenna round put diodes on 16 nets. The
+shift mode, which that finish no longer times, and the run's sign-off were not
+reached when this record was written.

@@ -695,6 +695,34 @@ threads, the count that the Makefile fixes. The earlier runs used 6 to 8, and
      - 55
      - 70
      - 850 cells added, none removed
+   * - ``make-signoff-11``
+     - 5afbe3e
+     - 8
+     - all four levels
+     - ``make signoff SIGNOFF_FLAGS=--record`` from an empty cache, two lanes,
+       release 1.0's ECO stages: frozen levels SIGNOFF PASS with every own
+       check (134 minutes); ECO route stage repeated ``eco-sector-8`` pass for
+       pass (134 minutes, 2 violations), scan-enable move 37 minutes; finish
+       and ECO levels running when recorded
+     - +0.108 partition, +0.516 top (frozen, sign-off, func ss)
+     - n/a
+     - +0.039 partition, +0.080 top (frozen, sign-off, func ff)
+     - n/a
+     - 0 (frozen); 0 after the scan-enable move (ECO)
+     - 4 x 29,219 + 9,183 cells after synthesis
+   * - ``eco-finish-trial-1``
+     - 6661e5e (working copy)
+     - 6
+     - trg_sector ECO
+     - finish stage timed with sign-off's functional constraints, on
+       ``make-signoff-11``'s scan-enable database; one repair round, then the
+       antenna rounds; running when recorded
+     - +0.087 (flow, func case analysis, after round 0)
+     - n/a
+     - n/a
+     - n/a
+     - 0 after round 0's route
+     - 37 sized, 29 buffered, diodes on 92 nets
 
 Records:
 
@@ -709,4 +737,4 @@ Records:
 * ``make-signoff-1`` to ``make-signoff-6``, ``route-repair-1``, ``eco-sector-1`` to ``eco-sector-8``, ``eco-rehearsal-8``, ``signoff-sector-eco-1``, ``eco-repair-trial-1`` to ``eco-repair-trial-5``, ``eco-sector-9``, ``eco-top-rehearsal-9``, ``eco-sector-10``, ``make-signoff-7``: make_signoff.rst
 * ``top-cts-6``: top_clock_tree.rst
 * ``mutants-top-1``, ``mutants-top-2``: top_mutants.rst
-* ``eco-held-1`` to ``eco-held-18``, ``eco-sector-11``, ``make-signoff-8``, ``eco-reroute-1`` to ``eco-reroute-9``, ``make-signoff-9``, ``make-signoff-10``: eco_incremental.rst
+* ``eco-held-1`` to ``eco-held-18``, ``eco-sector-11``, ``make-signoff-8``, ``eco-reroute-1`` to ``eco-reroute-9``, ``make-signoff-9``, ``make-signoff-10``, ``make-signoff-11``, ``eco-finish-trial-1``: eco_incremental.rst

@@ -31,7 +31,12 @@ violations (`make-signoff-8`), and routing every signal net of it again stayed l
 (`make-signoff-9`, `make-signoff-10`) and at about 65 after held rounds (`eco-reroute-9`), where the frozen
 partition's own route reaches none. So release 1.1 still routes every net of the partition again (19,018
 nets), its ECO stages take about four hours at 8 threads, and `make signoff` from an empty cache takes about
-six hours with two lanes; `signoff/pending` lists these misses. RUN11
+six hours with two lanes; `signoff/pending` lists these misses. Run `make-signoff-11`
+(`make signoff` from an empty cache at 5afbe3e, two lanes, 8 threads) passed every step of the frozen levels
+with their recorded figures in about 134 minutes, and its ECO route repeated release 1.0's pass for pass (134
+minutes to 2 violations, then the scan-enable move 37 minutes); its finish and the ECO levels' steps were
+still running when this commit was written, so 1.1's sign-off of the ECO levels is not recorded here
+(`runs/eco_incremental.rst`, section Release 1.1 on release 1.0's ECO stages).
 
 The frozen sources stay as they are; the change is the patches in `eco/`, which `make` applies to a copy.
 
