@@ -622,16 +622,24 @@ sector ``2e94a387581d4aca``) and of ``eco-top`` (``c47740d3751b4c11``) are those
 of release 1.0. What release 1.1 keeps of the work above is ``make signoff`` in
 two lanes and the reassembled top's picture drawn from its merged GDS.
 
-Run ``make-signoff-11``: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh
-clone at commit 5afbe3e with an empty ``build/``, two lanes and 8 threads a flow
-session, with no stamp set by hand, started at 14:56; a script then runs
-``signoff run --release`` at both ECO levels (5 and 6 jobs, each in its own
-output folder) and ``make handoff``. Commits after 5afbe3e touch only
-documents and records. A CI run of ``.ci/run`` on a fresh clone at 6661e5e
-shared the machine for its first 15 minutes (22 passed, 0 failed).
+Run ``make-signoff-11`` (``make signoff SIGNOFF_FLAGS=--record`` in a fresh
+clone at 5afbe3e, empty ``build/``, two lanes, 8 threads a flow session,
+started at 14:56) passed every step of the frozen levels with the figures
+below, and its ECO route and scan-enable stages repeated release 1.0's pass for
+pass (route 134 minutes, 24,944 ... 2 violations after 26 passes; scan-enable
+move 37 minutes, 1,054 to 0 in 13 passes). It was stopped at 20:02 with every
+process on the machine, in the finish's second repair round, so it recorded no
+ECO sign-off.
 
-The frozen levels' steps all passed, and ended about 134 minutes after the
-start:
+Run ``make-signoff-12`` is the clean record of release 1.1: ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_CORES=6`` in a fresh clone at commit 680928d
+with an empty ``build/`` (a link to an empty folder), two lanes, 8 threads a
+flow session, 6 jobs a sign-off run, no stamp set by hand, started at 20:19. A
+script ran ``signoff run --release`` at each ECO level (4 and 6 jobs, each in
+its own output folder) as soon as that level's sign-off step had passed, and
+``make handoff`` after ``make signoff``. Commits after 5afbe3e touch only
+documents and records, so its stage hashes are 1.0's. The step table, in the
+order of ``flow/release.mk``:
 
 .. code-block:: text
 
@@ -645,82 +653,124 @@ start:
    sector-abstract      PASS           0
    top-synth            PASS           0
    top-floorplan        PASS           0
-   top-place            PASS           3
+   top-place            PASS           4
    top-cts              PASS           1
-   top-route            PASS          29
+   top-route            PASS          30
    top-final            PASS           1
    signoff-sector       PASS           7
-   signoff-top          PASS          15
+   signoff-top          PASS          10
    scan-shift-sector    PASS           0
-   scan-shift-top       PASS           3
+   scan-shift-top       PASS           2
    xcheck               PASS           0
    check-scan-inputs    PASS           0
    check-floorplan      PASS           0
-   flat-timing          PASS          10
+   flat-timing          PASS           6
    check-routed         PASS           0
    check-ir-split       PASS           0
+   eco-sector           PASS         227
+   eco-sector-abstract  PASS           0
+   eco-top              PASS           2
+   signoff-sector-eco   PASS           7
+   signoff-top-eco      PASS          10
+   scan-sector-eco      PASS           0
+   scan-top-eco         PASS           1
+   xcheck-eco           PASS           0
+   flat-timing-eco      PASS           6
+   check-routed-eco     PASS           0
+   check-ir-split-eco   PASS           0
+   every step passed
+   wall time 312 minutes with 2 lanes
 
-They gave SIGNOFF PASS at ``trg_sector`` (28 checks passed, 6 not applicable)
-and ``trg_top`` (30 passed, 4 not applicable) with the figures of the four runs
-before it: partition setup +0.108 ns and hold +0.039 ns, top +0.516 ns and
-+0.080 ns, 24.98 mW and 176.91 mW. Flat timing gave +0.401 ns setup and
-+0.086 ns hold, the IR split 0.0735% (VDD) and 0.0996% (VSS) of the supply.
+The frozen levels' steps ended at 22:24, 125 minutes after the start;
+``eco-sector`` began at 21:20, after ``sector-final``, beside the frozen top's
+flow. Its stages, from the file times of their logs:
 
-``eco-sector`` began at 15:57, beside the frozen top's flow. Its route stage
-took 134 minutes and repeated release 1.0's (``eco-sector-8``) pass for pass,
-24,944, 15,729, 14,447, 7,738, 3,916 ... 21, 20, 2, and ended after its 26th
-pass at 2 violations: 48 registers added and 15 rewired, 1,118 gates and 20
-repair buffers added (8 on spares), 378 gates removed, 32,020 nets touched,
-chains of 891 flops. The scan-enable stage moved the 48 new flops to 30 nets of
-the old tree, and the router went from 1,054 to 0 in 13 passes (37 minutes).
-The finish stage started at 18:50; its round 0 repeated ``eco-sector-10``'s
-counts (8,302, 3,325, 2,854 ... 1, 0), and its round 1 read -0.073 ns with
-scan_en free and stopped on RSZ-0074 as that run did. The finish, clean-up and
-the ECO levels' steps were still running when this record was written, so
-release 1.1's sign-off of the ECO levels, ``--release`` and ``make handoff``
-are not recorded here.
+.. code-block:: text
 
-Before and after. Release 1.1's design figures are 1.0's by construction (the
-same stage hashes, and the same counts pass for pass as far as this record
-reaches); they are not yet measured by a run of 1.1:
+   synthesis and cones                   21:20 to 21:22
+   route (placement, full detailed route) 21:22 to 23:10   108 minutes
+   scan-enable move                      23:10 to 23:37    27 minutes
+   finish (repair, antennas, fill)       23:37 to 00:59    82 minutes
+   clean-up                              00:59 to 01:07     8 minutes
+   final report and GDS                  01:07 to 01:08     1 minute
+
+Every count of the stages repeated release 1.0's: the route's 24,944, 15,729,
+14,447, 7,738 ... 2 violations in 26 passes (48 registers added, 15 rewired,
+1,126 gates added, 378 removed, 8 spares used, 20 repair buffers, chains of
+891 flops); the scan-enable move's 1,054 to 0; the finish's round 0 (setup
+-0.255 ns, 41 old cells sized, 31 old drivers buffered, diodes on 92 nets, 570
+nets routed again), round 1 (-0.073 ns, RSZ-0074, placement estimates), three
+fix rounds left at 2 violations and FLW-0959 as in ``eco-sector-10``; the
+clean-up's one buffer, which routed clean. The report reads a design area of
+262,090 um2, 62.2% of the core. The route stage ran 26 minutes shorter than in
+``make-signoff-11``, where a CI run and ``eco-finish-trial-1`` shared the
+machine.
+
+The ECO levels' steps and the runs after them gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS trg_sector_eco: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+   SIGNOFF PASS trg_top_eco: 31 passed; not applicable: rebuilt, faults, record
+   trg_sector_eco  setup +0.057 ns, hold +0.042 ns, 25.5 mW; frozen PASS: 1,236 added,
+                   367 removed, 41 resized, 0 moved, 19,018 nets rerouted
+   trg_top_eco     setup +0.548 ns, hold +0.080 ns, 179.05 mW
+   flat (ECO)      func ss setup +0.349 ns, ff hold +0.078 ns; across the boundary +0.578 and +0.505 ns
+   IR split (ECO)  VDD 0.0439% + 0.0297%, VSS 0.0478% + 0.0520%
+   --release       trg_sector_eco PASS, 30 passed (01:16 to 01:25)
+                   trg_top_eco PASS, 32 passed (01:26 to 01:35)
+   make handoff    rc 0, hand-off of the changed design (01:32 to 01:33)
+
+``make signoff`` ended at 01:32, 312 minutes after the start; the last of the
+runs after it at 01:35. Every figure equals release 1.0's.
+
+Before and after. Release 1.1's design is release 1.0's, rebuilt from an empty
+cache by one ``make signoff``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 30 35 35
 
    * - figure
      - release 1.0 (``make-signoff-7``)
-     - release 1.1 (``make-signoff-11``)
+     - release 1.1 (``make-signoff-12``)
    * - cells added, removed, resized
      - 1,236, 367, 41 (0 moved)
-     - same stages; not measured at this commit
+     - 1,236, 367, 41 (0 moved)
    * - nets rerouted
      - 19,018
-     - every net of the partition, as 1.0 (32,020 touched by the route stage)
+     - 19,018
    * - ECO stage time, 8 threads
-     - 4 to 5.5 hours
-     - route 134 minutes, scan-enable move 37; finish still running
-   * - setup, hold (partition, top)
+     - 4 to 5.5 hours (rebuild at release: about 4.1)
+     - 227 minutes (route 108, scan-enable 27, finish 82, clean-up 8)
+   * - setup, hold (partition; top)
      - +0.057, +0.042; +0.548, +0.080 ns
-     - not reached at this commit
-   * - power (top)
-     - 179.1 mW
-     - not reached at this commit
+     - +0.057, +0.042; +0.548, +0.080 ns
+   * - power (partition; top)
+     - 25.5 mW; 179.1 mW
+     - 25.5 mW; 179.05 mW
    * - routed utilization (partition)
      - 62.2%
-     - not reached at this commit
+     - 62.2% (262,090 um2)
    * - make signoff
-     - split over two clones (about 2.7 and 4.1 hours)
-     - two lanes in one clone; frozen steps 134 minutes, ECO steps running
+     - on stamped stages; rebuild split over two clones (about 2.7 and 4.1 hours)
+     - one clone, empty cache, two lanes: 312 minutes, every step passed
+   * - --release, handoff
+     - PASS (30, 32)
+     - PASS (30, 32), make handoff rc 0
 
-Run ``eco-finish-trial-1`` (a working copy at 6661e5e, 6 threads) ran the
-finish stage on ``make-signoff-11``'s scan-enable database with one change:
-it times repair with sign-off's functional constraints, where scan_en and
-test_mode are held at 0 by case analysis, instead of the flow's, which leave
-them free. Its round 0 repaired much as the record's did (37 old cells sized
-in place, 29 old drivers buffered, diodes on 92 nets, 560 nets routed again,
-router 8,281 to 0 in 14 passes), and round 1 then read +0.087 ns with no pin
-over a slew or capacitance limit, so repair stopped after one round and
-RSZ-0074 did not come up; the first antenna round put diodes on 16 nets. The
-shift mode, which that finish no longer times, and the run's sign-off were not
-reached when this record was written.
+Run ``eco-finish-trial-2`` took ``eco-finish-trial-1`` (a working copy at
+6661e5e, 6 threads, finish timed with sign-off's functional constraints, where
+scan_en and test_mode are held at 0) again from ``make-signoff-11``'s
+scan-enable database, beside ``make-signoff-12``'s ECO lane, to its end. Round 0
+repaired 37 old cells in place and buffered 29 drivers (setup -0.201 ns before
+it), round 1 read +0.087 ns with no pin over a limit, so repair stopped there
+with no RSZ-0074; three antenna rounds put diodes on 16, 3 and 1 nets and left
+0 violations and 0 antenna nets (70 minutes). The clean-up buffered 3 nets in
+two electrical rounds (19 minutes). ``signoff run
+signoff/trg_sector_eco.toml -j 4`` in its own folder gave SIGNOFF PASS, 30
+checks passed (the shift mode's included), setup +0.062 ns, hold +0.042 ns,
+25.5 mW. So repair in the functional case analysis met sign-off in both modes
+on this database, but it saved no time (89 minutes for the finish and clean-up
+at 6 threads, against 90 at 8 for release 1.0's) and it has no top or
+``make signoff`` run; release 1.1 keeps 1.0's finish.

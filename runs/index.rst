@@ -702,8 +702,8 @@ threads, the count that the Makefile fixes. The earlier runs used 6 to 8, and
      - ``make signoff SIGNOFF_FLAGS=--record`` from an empty cache, two lanes,
        release 1.0's ECO stages: frozen levels SIGNOFF PASS with every own
        check (134 minutes); ECO route stage repeated ``eco-sector-8`` pass for
-       pass (134 minutes, 2 violations), scan-enable move 37 minutes; finish
-       and ECO levels running when recorded
+       pass (134 minutes, 2 violations), scan-enable move 37 minutes; stopped
+       in the finish's second repair round
      - +0.108 partition, +0.516 top (frozen, sign-off, func ss)
      - n/a
      - +0.039 partition, +0.080 top (frozen, sign-off, func ff)
@@ -715,14 +715,41 @@ threads, the count that the Makefile fixes. The earlier runs used 6 to 8, and
      - 6
      - trg_sector ECO
      - finish stage timed with sign-off's functional constraints, on
-       ``make-signoff-11``'s scan-enable database; one repair round, then the
-       antenna rounds; running when recorded
+       ``make-signoff-11``'s scan-enable database; stopped in its third
+       antenna round
      - +0.087 (flow, func case analysis, after round 0)
      - n/a
      - n/a
      - n/a
      - 0 after round 0's route
      - 37 sized, 29 buffered, diodes on 92 nets
+   * - ``make-signoff-12``
+     - 680928d
+     - 8
+     - all four levels
+     - ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=6`` from an empty
+       cache, two lanes, release 1.0's ECO stages: every step passed in
+       312 minutes, SIGNOFF PASS at all four levels, ``--release`` PASS
+       at both ECO levels, ``make handoff``; ECO stages 227 minutes
+     - +0.057 partition, +0.548 top (ECO, sign-off, func ss)
+     - n/a
+     - +0.042 partition, +0.080 top (ECO, sign-off, func ff)
+     - n/a
+     - 0
+     - 1,236 cells added, 367 removed, 41 sized; 19,018 nets rerouted
+   * - ``eco-finish-trial-2``
+     - 6661e5e (working copy)
+     - 6
+     - trg_sector ECO
+     - ``eco-finish-trial-1`` again to its end, clean-up, report, GDS and
+       sign-off of the partition: SIGNOFF PASS (30 checks), 89 minutes for
+       finish and clean-up
+     - +0.062 (sign-off, func ss)
+     - n/a
+     - +0.042 (sign-off, func ff)
+     - n/a
+     - 0
+     - 37 sized, 29 buffered in repair; 3 buffers in clean-up
 
 Records:
 
@@ -737,4 +764,4 @@ Records:
 * ``make-signoff-1`` to ``make-signoff-6``, ``route-repair-1``, ``eco-sector-1`` to ``eco-sector-8``, ``eco-rehearsal-8``, ``signoff-sector-eco-1``, ``eco-repair-trial-1`` to ``eco-repair-trial-5``, ``eco-sector-9``, ``eco-top-rehearsal-9``, ``eco-sector-10``, ``make-signoff-7``: make_signoff.rst
 * ``top-cts-6``: top_clock_tree.rst
 * ``mutants-top-1``, ``mutants-top-2``: top_mutants.rst
-* ``eco-held-1`` to ``eco-held-18``, ``eco-sector-11``, ``make-signoff-8``, ``eco-reroute-1`` to ``eco-reroute-9``, ``make-signoff-9``, ``make-signoff-10``, ``make-signoff-11``, ``eco-finish-trial-1``: eco_incremental.rst
+* ``eco-held-1`` to ``eco-held-18``, ``eco-sector-11``, ``make-signoff-8``, ``eco-reroute-1`` to ``eco-reroute-9``, ``make-signoff-9``, ``make-signoff-10``, ``make-signoff-11``, ``eco-finish-trial-1``, ``make-signoff-12``, ``eco-finish-trial-2``: eco_incremental.rst

@@ -30,13 +30,13 @@ frozen route filled. Routing only its 1,463 nets with a changed pin around the f
 violations (`make-signoff-8`), and routing every signal net of it again stayed level at about 175 violations
 (`make-signoff-9`, `make-signoff-10`) and at about 65 after held rounds (`eco-reroute-9`), where the frozen
 partition's own route reaches none. So release 1.1 still routes every net of the partition again (19,018
-nets), its ECO stages take about four hours at 8 threads, and `make signoff` from an empty cache takes about
-six hours with two lanes; `signoff/pending` lists these misses. Run `make-signoff-11`
-(`make signoff` from an empty cache at 5afbe3e, two lanes, 8 threads) passed every step of the frozen levels
-with their recorded figures in about 134 minutes, and its ECO route repeated release 1.0's pass for pass (134
-minutes to 2 violations, then the scan-enable move 37 minutes); its finish and the ECO levels' steps were
-still running when this commit was written, so 1.1's sign-off of the ECO levels is not recorded here
-(`runs/eco_incremental.rst`, section Release 1.1 on release 1.0's ECO stages).
+nets), its ECO stages take 227 minutes at 8 threads against one hour, and `make signoff` from an empty
+cache takes 312 minutes with two lanes against five hours; `signoff/pending` lists these misses. Run `make-signoff-12`
+(`make signoff` in a fresh clone at 680928d with an empty `build/`, two lanes, 8 threads a flow session, no
+stamp set by hand) passed every step in 312 minutes and gave SIGNOFF PASS at all four levels with release 1.0's
+figures; `signoff run --release` passed at both ECO levels and `make handoff` wrote the hand-off of the changed
+design (`runs/eco_incremental.rst`, section Release 1.1 on release 1.0's ECO stages, with the step table and
+the before-and-after table).
 
 The frozen sources stay as they are; the change is the patches in `eco/`, which `make` applies to a copy.
 
@@ -51,7 +51,7 @@ top, with the partitions as abstracts, is in `runs/trg_top_routed.png`, and the 
 ## Targets and results
 
 Figures are those of release 1.0, the design with the late change, from `make-signoff-7` (commits 8c6eb94 to
-b2de250) unless the row names another run; release 1.1 builds the same design with the same stages; runs are those of `runs/index.rst`. Top figures rest on the SRAMs'
+b2de250) unless the row names another run; release 1.1 builds the same design with the same stages, and `make-signoff-12` (680928d, from an empty cache) repeated every sign-off figure of this table; runs are those of `runs/index.rst`. Top figures rest on the SRAMs'
 typical view with a 10% derate, so they are estimates. The frozen design's figures (partition +0.108 ns setup,
 +0.039 ns hold; top +0.516 ns, +0.080 ns) were repeated exactly by the same run, and again by `make-signoff-8`
 from an empty cache at commit a2ae2b0, by `make-signoff-9` at commits 6e18b97 to 0fad30a and by
