@@ -18,8 +18,11 @@ module trg_map
   logic              port0_enable;
   logic [CHAN_W-1:0] port0_address;
 
+  // The address follows the lookup valid, which is 0 throughout a map access and
+  // stays 0 through a trigger reset. That reset can then only cancel a write,
+  // never move it to another channel.
   assign port0_enable = cfg_select || lane_valid[0];
-  assign port0_address = cfg_select ? cfg_chan : lane_chan[CHAN_W-1:0];
+  assign port0_address = lane_valid[0] ? lane_chan[CHAN_W-1:0] : cfg_chan;
 
   // MAP SRAM
   trg_map_ram u_ram (
