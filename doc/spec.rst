@@ -711,6 +711,15 @@ reset. The held address, write data and response carry no reset, so a reset of
 either domain cannot change a transfer that the other side is still using, and
 a transfer caught by a reset lands whole or not at all.
 
+Port 0 of a map SRAM takes the bridge's held channel as its address whenever
+slot 0 of the link carries no hit. Slot 0 carries none throughout a MAP
+access, because RUN is 0, and a trigger reset keeps it so. A trigger reset
+inside the access cycle of a MAP write can therefore drop only chip select and
+write enable, so the written entry keeps its old code or takes the new one and
+no other entry changes. The history's write address returns to 0 with a
+trigger reset, but every word that can be read after that reset is written
+after it.
+
 The SRAM contents survive both resets. What each reset does alone, its minimum
 length with the derivation and the first access after it are given in the
 interface description, section Resets.
