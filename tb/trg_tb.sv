@@ -52,6 +52,11 @@ module trg_tb;
   localparam int PAIR_FIRST [16] = '{1, 2, 1, 2, 3, 1, 3, 2, 4, 3, 2, 6, 4, 5, 1, 3};     // hits on the inner patch
   localparam int PAIR_SECOND [16] = '{2, 1, 1, 2, 1, 3, 2, 3, 3, 4, 6, 2, 4, 1, 5, 3};    // hits on its neighbor
 
+  // Map writes met by trig_rst_n: the written channel and the channel left in the lane register of slot 0
+  localparam bit [9:0] MEETING_CHANNEL [4] = '{10'h02B, 10'h12B, 10'h22B, 10'h32B};
+  localparam bit [9:0] LANE_CHANNEL [4] = '{10'h2CA, 10'h3CA, 10'h0CA, 10'h1CA};
+  localparam bit [7:0] DROPPED_CODE = 8'h3C;       // face slot 3, so the router drops its hits
+
   // Traffic modes of the background driver
   localparam int TRAFFIC_IDLE = 0;
   localparam int TRAFFIC_PROBE = 1;
@@ -2129,6 +2134,66 @@ module trg_tb;
     check_configuration();
   endtask
 
+  // Leaves LANE_CHANNEL in the channel register of slot 0 on every link. The register is loaded only by hits
+  // taken with RUN = 1 and keeps its value through a trigger reset.
+  task automatic load_lane_channels();
+    bit [79:0]   chan;
+    int unsigned e0;
+
+    chan = random_channels();
+    for (int link = 0; link < 4; link++) begin
+      chan[20 * link +: 10] = LANE_CHANNEL[link];
+    end
+    set_run(1);
+    set_traffic(TRAFFIC_EXTERNAL);
+    drive_row(8'h55, chan, e0);
+    drive_row(8'h00, random_channels(), e0);
+    set_traffic(TRAFFIC_IDLE);
+    set_run(0);
+  endtask
+
+  // Asserts trig_rst_n at a fraction of the trig_clk cycle in which the trigger domain presents a map write to
+  // the SRAM. The request rises at the fab_clk edge that ends the address phase and is seen two trig_clk edges
+  // later, which opens that cycle. The write may land or not, but the lane channel's entry must keep its code.
+  task automatic trig_reset_in_map_write(input int link, input real fraction);
+    bit [9:0]  channel;
+    bit [7:0]  old_value;
+    bit [7:0]  new_value;
+    bit [15:0] address;
+    bit [31:0] data;
+    bit        landed;
+    int        id;
+    int        response;
+
+    channel = MEETING_CHANNEL[link];
+    old_value = map_code[link * 1024 + channel];
+    new_value = old_value ^ 8'hFF;
+    address = map_address(link, channel);
+
+    // The last handshake must be idle again, or the request would rise later than the address phase shows.
+    wait_fab(8);
+    #3;
+    queue_access(address, 1'b1, {24'($urandom), new_value}, WORD, EITHER, 1'b0, 0, 0, id);
+
+    // Access cycle
+    do begin
+      @(negedge fab_clk);
+    end while (!(ahb_hsel && ahb_htrans[1] && ahb_hready && ahb_haddr == address));
+    wait_fab(2);
+    wait_cycles(2);
+    #(fraction * trig_period);
+    start_trig_reset();
+
+    u_manager.wait_done(id);
+    landed = u_manager.resp[id % u_manager.SLOTS] == OKAY;
+    wait (trig_rst_n);
+    wait_trig_up();
+    access(address, 1'b0, 0, WORD, OKAY, 1'b1, {24'b0, new_value}, {24'b0, landed ? new_value : old_value},
+           response, data);
+    map_code[link * 1024 + channel] = data[7:0];
+    check_map(link, LANE_CHANNEL[link]);
+  endtask
+
   task automatic run_crossings();
     int unsigned freeze_cycle;
     int unsigned e0;
@@ -2157,6 +2222,18 @@ module trg_tb;
       trig_reset_in_transfer(1, cycle, cycle % 2 ? 0.75 : 0.3, 0, 0);
     end
 
+    // trig_rst_n early, midway and late in the access cycle of a map write on each link
+    for (int link = 0; link < 4; link++) begin
+      write_map(link, MEETING_CHANNEL[link], 8'h41 + 8'(link));
+      write_map(link, LANE_CHANNEL[link], DROPPED_CODE);
+    end
+    load_lane_channels();
+    for (int link = 0; link < 4; link++) begin
+      for (int step = 0; step < 3; step++) begin
+        trig_reset_in_map_write(link, 0.1 + 0.35 * step);
+      end
+    end
+
     // trig_rst_n in each cycle of a history read
     for (int cycle = -4; cycle < 8; cycle++) begin
       write_configuration(7'd0, 8'd0, 8'd1, 7'd1);
@@ -2174,6 +2251,13 @@ module trg_tb;
     // trig_rst_n just before a fab_clk edge while an access waits on the bridge
     reset_waiting_access(1'b0);
     reset_waiting_access(1'b1);
+
+    // Every map entry that the bench has written
+    foreach (map_known[index]) begin
+      if (map_known[index]) begin
+        check_map(index / 1024, index % 1024);
+      end
+    end
   endtask
 
   // RUNS

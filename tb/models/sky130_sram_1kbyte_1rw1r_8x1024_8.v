@@ -38,6 +38,43 @@ module sky130_sram_1kbyte_1rw1r_8x1024_8 (
     din0_q <= din0;
   end
 
+  // PORT 0 WRITE INPUT CHECK
+  // While a write is selected, address, data and mask may change only at a rising clk0 edge. The select is
+  // taken from 1 ps before the change, because csb0 and web0 can change in the same time step as the address.
+  localparam ARM_EDGES = 16;
+
+  wire       write_select = !csb0 && !web0;
+  wire       write_select_before;
+  wire [9:0] addr0_before;
+  reg  [4:0] idle_edges = 0;
+  realtime   last_rise = -1.0;
+  realtime   change_time;
+  reg  [9:0] old_address;
+
+  assign #0.001 write_select_before = write_select;
+  assign #0.001 addr0_before = addr0;
+
+  // Arm only after 16 consecutive deselected edges, which every trigger reset gives, so that power-up state
+  // before the first reset is never judged.
+  always @(posedge clk0) begin
+    last_rise = $realtime;
+    if (idle_edges < ARM_EDGES) begin
+      idle_edges <= csb0 === 1'b1 ? idle_edges + 1 : 0;
+    end
+  end
+
+  always @(addr0 or din0 or wmask0) begin
+    if (idle_edges == ARM_EDGES && write_select_before === 1'b1) begin
+      change_time = $realtime;
+      old_address = addr0_before;
+      #0.001;
+      if (last_rise != change_time) begin
+        $error("port 0 inputs changed at %0.3f ns between clk0 edges during a write, addr0 0x%03h to 0x%03h",
+               change_time, old_address, addr0);
+      end
+    end
+  end
+
   // PORT 1 INPUT REGISTERS
   reg       csb1_q;
   reg [9:0] addr1_q;
