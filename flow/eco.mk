@@ -150,6 +150,18 @@ eco-sector-clean: $(ECO_LAYOUT_WORK)/eco/eco_finish.odb $(ECO_LAYOUT_WORK)/eco/f
 eco-sector-final:
 	$(ECO_ORFS) do-6_report do-gds
 
+# The frozen check of the changed partition excepts exactly the cells that the ECO stage removed and
+# the new flops. The list is committed, so make signoff compares it with the stage's own record.
+ECO_FROZEN_LIST = python3 scripts/frozen_except.py --removed $(ECO_LAYOUT_WORK)/eco/removed_cells.txt \
+  --out signoff/trg_sector_eco_frozen.toml
+
+.PHONY: eco-frozen-list eco-frozen-check
+eco-frozen-list:
+	$(ECO_FROZEN_LIST)
+
+eco-frozen-check:
+	$(ECO_FROZEN_LIST) --check
+
 # The chains of the ECO database, with the new flops in them, shift like those of the partition.
 .PHONY: eco-scan-shift
 eco-scan-shift:

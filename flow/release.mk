@@ -76,6 +76,7 @@ $(eval $(call signoff_rule,eco-sector-abstract,eco-sector,$$(SIGNOFF_MAKE) eco-s
 $(eval $(call signoff_rule,eco-top,eco-sector-abstract top-final,$$(SIGNOFF_MAKE) eco-top))
 $(eval $(call signoff_rule,signoff-sector-eco,eco-sector,signoff run signoff/trg_sector_eco.toml -j $$(SIGNOFF_CORES) $$(SIGNOFF_FLAGS) --out build/signoff/trg_sector_eco))
 $(eval $(call signoff_rule,signoff-top-eco,eco-top,signoff run signoff/trg_top_eco.toml -j $$(SIGNOFF_CORES) $$(SIGNOFF_FLAGS) --out build/signoff/trg_top_eco,signoff-sector-eco))
+$(eval $(call signoff_rule,check-frozen-list,eco-sector,$$(SIGNOFF_MAKE) eco-frozen-check))
 $(eval $(call signoff_rule,scan-sector-eco,eco-sector,$$(SIGNOFF_MAKE) scan-shift-sector SCAN_SECTOR_ODB=$$(ECO_SECTOR_RESULTS)/6_final.odb))
 $(eval $(call signoff_rule,scan-top-eco,eco-top,$$(SIGNOFF_MAKE) scan-shift-top SCAN_SECTOR_ODB=$$(ECO_SECTOR_RESULTS)/6_final.odb SCAN_TOP_ODB=$$(ECO_TOP_RESULTS)/6_final.odb))
 $(eval $(call signoff_rule,xcheck-eco,eco-sector,$$(SIGNOFF_MAKE) xcheck-eco))

@@ -26,6 +26,12 @@ model_group() {
   check neighbor_table python3 scripts/gen_neighbor_table.py --check rtl/trg_neighbor_pkg.sv
   check cases python3 scripts/gen_cases.py --check
   check model_tests python3 -m pytest -q tests/test_model.py
+  check frozen_list_other bash -c 'out=$(python3 scripts/frozen_except.py --check \
+      --removed tests/cases/removed_cells_other.txt --out signoff/trg_sector_eco_frozen.toml 2>&1)
+    status=$?; echo "$out"; [ $status -ne 0 ] && grep -q "does not list the cells" <<< "$out"'
+  check frozen_list_pattern bash -c 'out=$(python3 scripts/frozen_except.py \
+      --removed tests/cases/removed_cells_pattern.txt --out build/ci/frozen_pattern.toml 2>&1)
+    status=$?; echo "$out"; [ $status -ne 0 ] && grep -q "is not a cell name" <<< "$out"'
 }
 
 # FUNCTION AT BOTH LEVELS

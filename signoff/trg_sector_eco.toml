@@ -1,4 +1,4 @@
-include = "signoff/trg_sector.limits.toml"
+include = ["signoff/trg_sector.limits.toml", "signoff/trg_sector_eco_frozen.toml"]
 design = "build/eco/src/designs/trg_sector_eco.json"
 patience = 2
 
@@ -14,34 +14,32 @@ synth = "$eco_work/results/1_synth.v"
 odb = "$eco_work/results/6_final.odb"
 gds = "$eco_work/results/6_final.gds"
 
+# FROZEN
 # The four copies are placed at the top as before, so the routed partition keeps its outline, its pins
 # and their order on each edge, and gains no port. The ECO moves no cell of the start database, and
-# its clock tree keeps its buffers and places. The exceptions are the old seed tally gates with the
-# repair buffers on their nets, which the ECO removes once they drive nothing (378), and the 48 new
-# `supported` flops, which are new sinks of old clock leaves. No antenna diode of the start is removed.
-# Metal is not kept: every signal and clock net is routed again around the locked old cells, because
-# routing only the changed nets over the frozen wires did not converge.
-[frozen]
-start = "$frozen"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_classify/_*_", "place*", "u_neighbor/supported*"]
-reason = "dead gates of the old seed tallies are removed, and the new supported flops join old clock leaves"
+# its clock tree keeps its buffers and places. The [frozen] table is generated into
+# signoff/trg_sector_eco_frozen.toml (make eco-frozen-list), whose exceptions are exactly the cells
+# that the ECO stage removes, by name, and the 48 new `supported` flops, which are new sinks of old
+# clock leaves. The stage also removes the 11 antenna diodes on the dead nets, which the check does
+# not count. Metal is not kept: every signal and clock net is routed again around the locked old
+# cells, because routing only the changed nets over the frozen wires did not converge.
 
 # ECO BOUNDS
 # The change adds 1,118 gates for the new cones (8 more go on spares), 20 slew repair buffers and 48
-# flops, 1,186 cells, and removes the 378 gates and buffers of the old seed tallies. Repair after
+# flops, 1,186 cells, and removes the 367 gates and buffers of the old seed tallies. Repair after
 # routing adds buffers (50 in eco-sector-10: 18 by repair, 31 on old drivers, 1 in the clean-up)
 # and sizes old cells where their row has room (41 there), so the bounds leave room for about
-# three times that. Antenna diodes are not counted among added cells. No old cell moves. Every
-# signal and clock net is routed again (see the [frozen] table), so the bound on rerouted nets is
-# the count of such nets in the changed partition, 32,040.
+# three times that. Cells are removed only as the [frozen] table lists them. Antenna diodes are not
+# counted among added or removed cells. No old cell moves. Every signal and clock net is routed
+# again (see the [frozen] table), so the bound on rerouted nets is the count of such nets in the
+# changed partition, 32,040.
 [[goal]]
 figure = "cells_added"
 max = 1350
 
 [[goal]]
 figure = "cells_removed"
-max = 420
+max = 367
 
 [[goal]]
 figure = "cells_moved"
