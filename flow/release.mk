@@ -54,7 +54,8 @@ $(eval $(call signoff_rule,top-floorplan,top-synth,$$(SIGNOFF_MAKE) top-floorpla
 $(eval $(call signoff_rule,top-place,top-floorplan,$$(SIGNOFF_MAKE) top-place))
 $(eval $(call signoff_rule,top-cts,top-place,$$(SIGNOFF_MAKE) top-cts))
 $(eval $(call signoff_rule,top-route,top-cts,$$(SIGNOFF_MAKE) top-route))
-$(eval $(call signoff_rule,top-final,top-route,$$(SIGNOFF_MAKE) top-final))
+$(eval $(call signoff_rule,top-route-clean,top-route,$$(SIGNOFF_MAKE) top-route-clean))
+$(eval $(call signoff_rule,top-final,top-route-clean,$$(SIGNOFF_MAKE) top-final))
 # SIGN-OFF COMMAND
 # The top's run reads the partition's report, so the partition goes first.
 $(eval $(call signoff_rule,signoff-sector,sector-final,signoff run signoff/trg_sector.toml -j $$(SIGNOFF_CORES) $$(SIGNOFF_FLAGS) --out build/signoff/trg_sector))

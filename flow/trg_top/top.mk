@@ -21,7 +21,7 @@ TOP_SRAMS = sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8
 TOP_SRAM_VIEWS = $(foreach sram,$(TOP_SRAMS),$(TOP_KIT)/$(sram).lef $(TOP_KIT)/$(sram)_TT_1p8V_25C.lib)
 
 .PHONY: top-views top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route \
-  top-final top-placed-image top-routed-image top-clock-check top-clean check-floorplan check-floorplan-top \
+  top-route-clean top-final top-placed-image top-routed-image top-clock-check top-clean check-floorplan check-floorplan-top \
   check-floorplan-sector
 
 # RUN-TIME VIEWS
@@ -53,7 +53,9 @@ TOP_PLACE_HASH := $(call top_hash,$(TOP_FLOORPLAN_HASH),PLACEMENT,$(addprefix $(
 TOP_CTS_HASH := $(call top_hash,$(TOP_PLACE_HASH),CLOCK TREE AND TIMING REPAIR,$(addprefix $(TOP_FLOW)/, \
   clock_trunk.tcl clock_procs.tcl clock_balance.tcl post_cts.tcl))
 TOP_ROUTE_HASH := $(call top_hash,$(TOP_CTS_HASH),ROUTING,$(TOP_FLOW)/post_grt.tcl $(TOP_FLOW)/detail_route.tcl)
-TOP_FINAL_HASH := $(call top_hash,$(TOP_ROUTE_HASH),FINISH,$(wildcard $(TOP_PROJECT)/build/trg_sector/results/6_final.gds))
+TOP_CLEAN_HASH := $(call top_hash,$(TOP_ROUTE_HASH),ROUTING,$(TOP_FLOW)/route_clean.tcl \
+  $(TOP_PROJECT)/flow/eco/finish_procs.tcl)
+TOP_FINAL_HASH := $(call top_hash,$(TOP_CLEAN_HASH),FINISH,$(wildcard $(TOP_PROJECT)/build/trg_sector/results/6_final.gds))
 
 define top_restart
 	mkdir -p $(TOP_STAMPS)
@@ -86,10 +88,26 @@ $(TOP_STAMPS)/cts-$(TOP_CTS_HASH): | $(TOP_STAMPS)/place-$(TOP_PLACE_HASH)
 
 $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH): | $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
 	$(call top_restart,route finish)
+	rm -f $(TOP_STAMPS)/clean-*
 	$(TOP_ORFS) do-route
+	cp $(TOP_WORK)/results/5_route.odb $(TOP_WORK)/objects/5_route_router.odb
+	cp $(TOP_WORK)/reports/5_route_drc.rpt $(TOP_WORK)/objects/5_route_router_drc.rpt
 	touch $@
 
-$(TOP_STAMPS)/finish-$(TOP_FINAL_HASH): | $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
+# The router can leave a few violations after its last iteration. The clean-up stage routes the nets
+# around them again, always from the router's own database, and replaces the routed stage.
+$(TOP_STAMPS)/clean-$(TOP_CLEAN_HASH): | $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
+	$(call top_restart,finish)
+	rm -f $(TOP_STAMPS)/clean-*
+	test -f $(TOP_WORK)/objects/5_route_router.odb \
+	  || { cp $(TOP_WORK)/results/5_route.odb $(TOP_WORK)/objects/5_route_router.odb \
+	       && cp $(TOP_WORK)/reports/5_route_drc.rpt $(TOP_WORK)/objects/5_route_router_drc.rpt; }
+	rm -f $(TOP_WORK)/results/5_route.odb
+	TOP_PROJECT=$(TOP_PROJECT) $(TOP_ORFS) RUN_SCRIPT=$(TOP_FLOW)/route_clean.tcl RUN_LOG_NAME_STEM=5_4_route_clean run
+	test -f $(TOP_WORK)/results/5_route.odb
+	touch $@
+
+$(TOP_STAMPS)/finish-$(TOP_FINAL_HASH): | $(TOP_STAMPS)/clean-$(TOP_CLEAN_HASH)
 	$(call top_restart,finish)
 	$(TOP_ORFS) do-finish do-gds
 	touch $@
@@ -105,6 +123,7 @@ top-floorplan: $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_HASH)
 top-place: $(TOP_STAMPS)/place-$(TOP_PLACE_HASH)
 top-cts: $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
 top-route: $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
+top-route-clean: $(TOP_STAMPS)/clean-$(TOP_CLEAN_HASH)
 top-final: $(TOP_STAMPS)/finish-$(TOP_FINAL_HASH)
 
 top-global-place: top-floorplan
