@@ -1,7 +1,8 @@
 # Last routing violations of the top, on the router's database (kept as 5_route_router.odb with
 # its report, so that the stage always starts from it). Every signal and clock net with a pin within
 # a margin of a violation is routed again, and the margin grows from round to round. No cell
-# moves. The stage fails if a violation or an antenna net is left.
+# moves. Antenna nets that the router's rounds left get diodes. The stage fails if a violation or an
+# antenna net is left.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(TOP_PROJECT)/flow/eco/finish_procs.tcl
 
@@ -18,10 +19,24 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
 set report $::env(REPORTS_DIR)/5_route_clean_drc.rpt
 file copy -force $::env(OBJECTS_DIR)/5_route_router_drc.rpt $report
 set route_arguments [list -output_drc $report -droute_end_iter 20 -verbose 1]
+set start_violations [regexp -all -line {^violation type:} [exec cat $report]]
+
+# ANTENNAS
+# The router's last antenna round may leave nets over the ratio. Diodes need room, so the fillers go
+# before the repair and come back after the route.
+set antenna_nets [check_antennas]
+if {$antenna_nets > 0} {
+    utl::info FLW 985 "$antenna_nets antenna nets: diodes added and routed."
+    remove_fillers
+    repair_antennas
+    global_connect
+    detailed_route {*}$route_arguments
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+}
 
 # ROUNDS
 set violations [regexp -all -line {^violation type:} [exec cat $report]]
-set start_violations $violations
 set rounds 0
 foreach margin {2 5 10} {
     if {$violations == 0} break
