@@ -22,15 +22,48 @@ set route_arguments [list -output_drc $report -droute_end_iter 20 -verbose 1]
 set start_violations [regexp -all -line {^violation type:} [exec cat $report]]
 
 # ANTENNAS
-# The router's last antenna round may leave nets over the ratio. Diodes need room, so the fillers go
-# before the repair and come back after the route.
-set antenna_nets [check_antennas]
-if {$antenna_nets > 0} {
-    utl::info FLW 985 "$antenna_nets antenna nets: diodes added and routed."
+# The router's last antenna round may leave nets over the ratio, where the diode that it added
+# reaches the long met1 piece only through met2. Each round adds diodes and routes those nets again
+# from new guides. Diodes need room, so the fillers go first and come back after the last round.
+proc ::antenna_nets {report} {
+    check_antennas -report_file $report
+    set names {}
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+            lappend names $name
+        }
+    }
+    close $stream
+    return $names
+}
+
+set antenna_report $::env(REPORTS_DIR)/5_route_clean_antennas.log
+set antenna_names [::antenna_nets $antenna_report]
+set antenna_rounds 0
+if {[llength $antenna_names]} {
     remove_fillers
+}
+while {[llength $antenna_names] && $antenna_rounds < 3} {
+    utl::info FLW 985 "Antenna round $antenna_rounds: [join $antenna_names {, }] over the ratio."
     repair_antennas
     global_connect
+    global_route -start_incremental -allow_congestion
+    foreach name $antenna_names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 986 "The antenna check names net $name, which is not in the design."
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -allow_congestion
     detailed_route {*}$route_arguments
+    set antenna_names [::antenna_nets $antenna_report]
+    incr antenna_rounds
+}
+if {$antenna_rounds > 0} {
     filler_placement $::env(FILL_CELLS)
     global_connect
 }
@@ -80,8 +113,8 @@ foreach margin {2 5 10} {
     incr rounds
 }
 
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_route_clean_antennas.log]
-utl::info FLW 983 "After $rounds clean rounds: $start_violations violations before, $violations after,\
+set antenna_nets [llength [::antenna_nets $antenna_report]]
+utl::info FLW 983 "After $antenna_rounds antenna and $rounds clean rounds: $start_violations violations before, $violations after,\
     $antenna_nets antenna nets."
 if {$violations > 0 || $antenna_nets > 0} {
     utl::error FLW 984 "The top is not routed clean: $violations violations, $antenna_nets antenna nets."
