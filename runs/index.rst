@@ -751,6 +751,78 @@ threads, the count that the Makefile fixes. The earlier runs used 6 to 8, and
      - 0
      - 37 sized, 29 buffered in repair; 3 buffers in clean-up
 
+   * - ``bench-map-reset-1``
+     - a8beeff with the new bench (working copy)
+     - n/a
+     - trg_top RTL
+     - bench with the map-write reset trials on the RTL before the port-0
+       change: ``test=crossings`` fails, 12 of 12 new trials reported
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``bench-map-reset-2``
+     - 86a70ed
+     - n/a
+     - trg_top RTL
+     - the same bench with the change: 16 of 16 items pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``frozen-except-probe``
+     - 60e919d
+     - n/a
+     - trg_sector ECO
+     - frozen check on a copy of the frozen database with one unlisted
+       gate removed: FAIL naming only that gate
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``signoff-sector-13``
+     - 35ede6b (stages), 86a70ed (bench)
+     - 8
+     - trg_sector
+     - rebuilt from an empty folder, SIGNOFF PASS, 29 checks
+     - +0.108 (sign-off, func ss)
+     - 0
+     - +0.039 (sign-off, func ff)
+     - n/a
+     - 0
+     - 24.984 mW
+   * - ``top-route-9``
+     - 86a70ed (route), cacb9d7 (clean-up)
+     - 8
+     - trg_top
+     - routed with 0 violations after four router rounds in 215 minutes;
+       clean-up stage fails on one antenna net, not signed off
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0, 1 antenna net
+     - n/a
+   * - ``signoff-sector-eco-13``
+     - 60e919d (exceptions), 35ede6b (stages)
+     - 8
+     - trg_sector ECO
+     - ECO stages rebuilt (277 minutes), sign-off with the exceptions by name:
+       SIGNOFF PASS, 30 checks, frozen PASS with 367 removed cells and 48
+       clock sinks allowed by name
+     - +0.057 (sign-off, func ss)
+     - 0
+     - +0.042 (sign-off, func ff)
+     - n/a
+     - 0
+     - n/a
+
 Records:
 
 * ``depth-sweep``: window_depth.rst
@@ -765,3 +837,4 @@ Records:
 * ``top-cts-6``: top_clock_tree.rst
 * ``mutants-top-1``, ``mutants-top-2``: top_mutants.rst
 * ``eco-held-1`` to ``eco-held-18``, ``eco-sector-11``, ``make-signoff-8``, ``eco-reroute-1`` to ``eco-reroute-9``, ``make-signoff-9``, ``make-signoff-10``, ``make-signoff-11``, ``eco-finish-trial-1``, ``make-signoff-12``, ``eco-finish-trial-2``: eco_incremental.rst
+* ``bench-map-reset-1``, ``bench-map-reset-2``, ``frozen-except-probe``, ``signoff-sector-13``, ``top-route-9``, ``signoff-sector-eco-13``: map_reset.rst

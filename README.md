@@ -20,7 +20,7 @@ reassembled top `trg_top_eco`, with every own script passing on both designs, an
 passed at both ECO levels. That ECO routed every net of the partition again (19,018 nets rerouted), and its
 stages took 4 to 5.5 hours.
 
-**Release 1.1** (this line) keeps the late change and its ECO stages as release 1.0 made them: the stage
+**Release 1.1** (commit a8beeff) keeps the late change and its ECO stages as release 1.0 made them: the stage
 hashes of `eco-sector` and `eco-top` are 1.0's, so the change rebuilds to 1.0's databases and figures. It
 adds `make signoff` in two lanes (independent steps side by side), the reassembled top's picture drawn from
 its merged GDS, and the record of the work toward an incremental ECO (`runs/eco_incremental.rst`). That work
@@ -37,6 +37,26 @@ stamp set by hand) passed every step in 312 minutes and gave SIGNOFF PASS at all
 figures; `signoff run --release` passed at both ECO levels and `make handoff` wrote the hand-off of the changed
 design (`runs/eco_incremental.rst`, section Release 1.1 on release 1.0's ECO stages, with the step table and
 the before-and-after table).
+
+**Release 1.2** (this line) mends the map SRAMs' port 0 at the top. A trigger reset inside the access cycle of
+a MAP write cleared the bridge's request flops and moved the SRAM's address from the written channel to slot
+0's lane channel between clock edges, so the write could land in another channel's entry, which the map keeps
+until power-up. Port 0 now takes the bridge's held channel unless slot 0 carries a hit (specification, section
+Resets), and `+test=crossings` asserts the reset early, midway and late in that cycle on each link while the
+map SRAM's model reports any write input that moves between clock edges. The top is built again from its RTL,
+with a clean-up stage after routing (`make top-route-clean`) that routes the nets around the router's last
+violations again; the partitions, frozen and changed, keep release 1.1's stage hashes. The frozen check of
+`trg_sector_eco` now excepts by name exactly the 367 cells that the ECO stage removes, with the 48 new
+`supported` flops. **The top with this change is not signed off.** Its rebuild (`top-route-9`) routed with 0
+violations, but one net (`strip_west_foot_1281_out`) stays over the met1 side-area antenna ratio (943 against
+400) after the router's three diode rounds and the clean-up stage's three more, so `trg_top` and `trg_top_eco`
+have not been signed off again; `signoff/pending` lists it (`top-rebuild`). The rebuilt partitions passed:
+`trg_sector` gave SIGNOFF PASS with release 1.1's figures (`signoff-sector-13`), and `trg_sector_eco` was
+signed off with the narrowed exceptions (`signoff-sector-eco-13`). The record is `runs/map_reset.rst`. No
+script or patch of an ECO on the old top is left over, because the top is rebuilt from its RTL.
+
+The top rows of the table below are those of release 1.1's top, built from the RTL before the port-0 change.
+They are not figures of the current RTL.
 
 The frozen sources stay as they are; the change is the patches in `eco/`, which `make` applies to a copy.
 
@@ -106,7 +126,7 @@ The landing checks are `make ci` (called by `.ci/run`): generated files against 
 model tests, `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,bench,coverage`
 at the partition, the partition through global placement with its floorplan and scan check and
 `signoff run --early`, the top placed on the partition's outline with its floorplan check, the top's
-netlist with `signoff run --early`, the four-state check, the scan shift of both levels, and three runs that
+netlist with `signoff run --early`, the four-state check, the scan shift of both levels, and five runs that
 must fail on bad inputs.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff` on each, and then the
@@ -114,7 +134,9 @@ project's own checks: scan shift through every chain of both levels, the four-st
 check (`make check-scan-inputs`), the floorplan
 and routed-layout checks, flat timing (`make flat-timing`) and the IR split (`make check-ir-split`). Then it
 makes the late change (`make eco-sector`, `make eco-sector-abstract`, `make eco-top`) and runs `signoff`
-and the same own checks on both ECO levels. Independent steps run two at a time (`SIGNOFF_LANES`), so the
+and the same own checks on both ECO levels, and compares the changed partition's frozen exceptions
+(`signoff/trg_sector_eco_frozen.toml`, written by `make eco-frozen-list`) with the cells that the ECO stage
+removed (`make eco-frozen-check`). Independent steps run two at a time (`SIGNOFF_LANES`), so the
 partition's ECO runs beside the top's flow. It prints a table of every step and fails unless all pass. It
 needs `HOME` set, because Magic in the LVS check of `signoff` crashes at start-up without it. `make signoff
 SIGNOFF_FLAGS=--record` also writes each level's figures to `runs/signoff.csv`. `make handoff`
