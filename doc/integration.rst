@@ -208,7 +208,7 @@ What the chip must provide
 * ``fab_rst_n`` low for at least 8 ``fab_clk`` cycles, released on the
   ``fab_clk`` edge that releases the AHB manager and reaching the port within
   10 ns of that edge.
-* Both clocks running during either reset.
+* Both clocks running continuously.
 * One supply at 1.80 V nominal, joined to every met5 strap of ``VDD`` and
   ``VSS``. The drop of the chip's grid up to those straps is the chip's own
   budget.

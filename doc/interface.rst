@@ -172,8 +172,9 @@ FAB_STATUS:
 * ``trig_down`` is 1 while the trigger domain is in reset as the fabric sees it.
   ``trig_rst_n`` reaches it through a ``trg_reset_sync`` on ``fab_clk``, which
   asserts at once, and then a two-flop ``trg_sync``. It rises within 3
-  ``fab_clk`` cycles of the assertion of ``trig_rst_n`` and falls 4 to 5 cycles
-  after its release, when the trigger domain has already left reset.
+  ``fab_clk`` cycles of the assertion of ``trig_rst_n``, and the fourth or
+  fifth ``fab_clk`` edge after its release loads 0, when the trigger domain has
+  already left reset.
 * ``frozen_view`` is the trigger domain's frozen flag through a two-flop
   ``trg_sync``, forced to 0 from the moment the fabric issues a re-arm until
   that transfer's handshake is back to idle.
@@ -216,10 +217,13 @@ Responses
      - 1
      - OKAY
 
-The checks are made in the order of the table. A transfer that waits and sees
-``trig_down`` = 1 at the end of any of its wait states ends with ERROR in the
-following cycles, so no access waits on a reset of unbounded length. This
-holds for bridge transfers and for the wait state of a history read.
+The checks are made in the order of the table. A transfer is decided on
+``trig_down`` and ``frozen_view`` as they stand before the edge that takes it,
+and a FAB_STATUS read returns them as they stand after that edge. A transfer
+that waits and sees ``trig_down`` = 1 at the end of any of its wait states ends
+with ERROR in the following cycles, so no access waits on a reset of unbounded
+length. This holds for bridge transfers and for the wait state of a history
+read.
 
 Trigger registers and MAP are reached through ``trg_cfg_bridge``, one transfer
 at a time. The fabric raises a request with the held address and data, the
@@ -482,7 +486,7 @@ during a trigger reset.
 Minimum lengths
 ---------------
 
-Both clocks must run during either reset.
+Both clocks must run continuously, in operation and during either reset.
 
 ``trig_rst_n`` must stay low for at least 32 ``trig_clk`` cycles (400 ns):
 

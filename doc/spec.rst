@@ -290,7 +290,7 @@ Window and widths
 =================
 
 ``WINDOW_DEPTH`` (package ``trg_pkg``) is the number of clocks in the window, 6
-to 10, now 8. The window count of a patch is the sum of its last
+to 10, now 6 (75 ns). The window count of a patch is the sum of its last
 ``WINDOW_DEPTH`` per-clock counts. No other code may assume the depth.
 
 At most eight hits arrive per clock. Any sum of window counts (a patch, a
@@ -1089,13 +1089,15 @@ exactly the 176 flops a step:
      - 216,845
 
 The partition's estimate is 17,000 cells (34,000 as the sign-off's planned
-size), and depth 6 comes nearest to it, so ``WINDOW_DEPTH`` is 6 (75 ns). With the present window unit the step is
-324 flops and depth 6 is still the nearest. The flow maps for delay and counts about 1.8 cells for each cell of an area
-mapping (19,439 cells at depth 8 with an area mapping), which is why the count
-lies above the estimate at every depth. The top holds 9,192 cells with the
-partitions and SRAMs as black boxes, so the whole design has about 126,000 (with the present window unit)
-cells against the estimate of 82,000. We neither pad nor cut the design to
-reach the estimate.
+size), and depth 6 comes nearest to it, which is the reason for the depth that
+section Window and widths gives. With the present window unit the step is 324
+flops and depth 6 is still the nearest. The flow maps for delay and counts
+about 1.8 cells for each cell of an area mapping (19,439 cells at depth 8 with
+an area mapping), which is why the count lies above the estimate at every
+depth. The top holds 9,192 cells with the partitions and SRAMs as black boxes,
+so the whole design has about 126,000 (with the present window unit) cells
+against the estimate of 82,000. We neither pad nor cut the design to reach the
+estimate.
 
 
 Late change
