@@ -180,10 +180,12 @@ if {$changed_count == 0 && ![llength $crossing_nets]} {
 }
 
 # ROUTING
-# The nets of changed cells get new guides. The router then starts again from the guides of every
-# net, because on the routed top it stopped on 66 old wires that it read back as non-orthogonal
-# (DRT-1010), and crashed once the incremental global route was left out. Routed from the guides,
-# a one-cell repair of the top came back clean in 25 minutes at 4 threads.
+# The nets of changed cells and the nets that cross the new obstructions lose their wires; every
+# other net keeps its own. The incremental global route then closes, and a global route of the
+# whole top gives guides to exactly the nets without wires, which the router routes around the
+# kept ones. A global route read from the database's guides is not available, since the top comes
+# through DEF (top_master.tcl), and the incremental route alone gave no guides to nets whose wires
+# were taken off by hand.
 set routed {}
 foreach name [lsort -unique [concat [dict get $change nets] $crossing_nets]] {
   set net [$block findNet $name]
@@ -193,11 +195,17 @@ foreach name [lsort -unique [concat [dict get $change nets] $crossing_nets]] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+global_route -end_incremental -allow_congestion
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+set unrouted 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
+      && ![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
   }
+}
+if {$unrouted} {
+  utl::error FLW 993 "$unrouted nets have neither wires nor guides after the global route."
 }
 
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
@@ -207,7 +215,7 @@ append_env_var route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 detailed_route {*}$route_arguments
 
 # ANTENNAS
-# Every net is routed again, so repair and routing repeat while any net breaks the ratio.
+# Routed nets can break the ratio, so repair and routing repeat while any net breaks it.
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas

@@ -31,9 +31,11 @@ if {$master eq "NULL"} {
 }
 
 # OBSTRUCTION CHECK
-# Top wires that reach into a partition copy's new obstructions beyond its old ones are listed.
-# Their nets lose their wires and are routed again by the ECO stage. Wires onto the partition's
-# pins lay inside the old obstructions too.
+# Top wires that come nearer to a partition copy's new obstructions than the layer's spacing, where
+# they were not that near to its old ones, are listed. Each obstruction counts grown by that spacing,
+# since a wire beside it breaks the rule as well as one across it. Their nets lose their wires and
+# are routed again by the ECO stage. Wires onto the partition's pins lay inside the old obstructions
+# too.
 set old_boxes {}
 foreach line [::read_lines [file rootname $database].obstructions] {
   if {[llength $line] == 5} {
@@ -54,7 +56,15 @@ foreach inst [$block getInsts] {
   foreach {boxes list} {new_boxes obstructions old_boxes old_obstructions} {
     foreach pair [set $boxes] {
       lassign $pair layer rect
-      lappend $list [list [$inst getName] $layer {*}[::placed_box $inst $rect]]
+      # Layers that carry no wire (wells) are kept at their size.
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      set spacing 0
+      if {$tech_layer ne "NULL" && [$tech_layer getType] eq "ROUTING"} {
+        set spacing [$tech_layer getSpacing]
+      }
+      lassign [::placed_box $inst $rect] x1 y1 x2 y2
+      lappend $list [list [$inst getName] $layer [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] \
+        [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]
     }
   }
 }
