@@ -247,8 +247,31 @@ puts $summary "antenna_check_failed $antenna_over"
 puts $summary "route_violations $violations"
 
 # FILL
+# The top comes through DEF, which keeps no global connection rules, so global_connect alone would
+# leave the new fillers and diodes off the supplies. The rules are read again from the grid script.
+set rules 0
+foreach line [split [exec cat $::env(PDN_TCL)] "\n"] {
+  if {[string match "add_global_connection *" $line]} {
+    eval $line
+    incr rules
+  }
+}
+if {$rules == 0} {
+  utl::error FLW 994 "No add_global_connection in $::env(PDN_TCL)."
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected} {
+  utl::error FLW 995 "$unconnected supply pins are on no net after global_connect."
+}
 check_placement -verbose
 
 # RESULTS
