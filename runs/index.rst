@@ -822,6 +822,61 @@ threads, the count that the Makefile fixes. The earlier runs used 6 to 8, and
      - n/a
      - 0
      - n/a
+   * - ``top-route-10``
+     - dc61797
+     - 8
+     - trg_top
+     - clean-up stage on ``top-route-9``'s router database: two diodes under
+       the met1 wire of ``strip_west_foot_1281_out``, one round, 5 minutes;
+       ``make top-final``
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0, 0 antenna nets
+     - n/a
+   * - ``make-signoff-13``
+     - dc61797
+     - 8
+     - all four levels
+     - ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=6``, flow stages
+       from their stamps: 35 of 36 steps passed in 37 minutes; trg_top
+       SIGNOFF PASS, 30 checks; trg_top_eco FAIL in routing (met3 and met4
+       spacing of ``_05447_`` to ``u_sector0``), the ECO top unchanged
+     - +0.389 top (sign-off, func ss)
+     - 0
+     - +0.067 top (sign-off, func ff)
+     - n/a
+     - 4 (trg_top_eco routing check)
+     - 9,175 top cells after synthesis
+   * - ``make-signoff-14``
+     - e4c51c4
+     - 8
+     - all four levels
+     - as ``make-signoff-13``, with the ECO top's spacing-aware crossing list:
+       one net routed again, routing check passed; 35 of 36 steps passed in
+       27 minutes; trg_top_eco FAIL in grid (773,352 filler supply pins on no
+       net)
+     - +0.389 top
+     - 0
+     - +0.067 top
+     - n/a
+     - 0
+     - n/a
+   * - ``make-signoff-15``
+     - ad2a653
+     - 8
+     - all four levels
+     - as ``make-signoff-14``, with the ECO top's fillers joined to the
+       supplies: every step passed in 36 minutes, SIGNOFF PASS at all four
+       levels (28, 30, 29 and 31 checks); flat timing PASS on both designs
+     - +0.108 partition, +0.057 ECO partition, +0.389 top, +0.421 ECO top
+       (sign-off, func ss)
+     - 0
+     - +0.039, +0.042, +0.067, +0.067 (sign-off, func ff)
+     - n/a
+     - 0
+     - 4 x 29,954 + 9,175 cells after synthesis (ECO design)
 
 Records:
 
@@ -837,4 +892,4 @@ Records:
 * ``top-cts-6``: top_clock_tree.rst
 * ``mutants-top-1``, ``mutants-top-2``: top_mutants.rst
 * ``eco-held-1`` to ``eco-held-18``, ``eco-sector-11``, ``make-signoff-8``, ``eco-reroute-1`` to ``eco-reroute-9``, ``make-signoff-9``, ``make-signoff-10``, ``make-signoff-11``, ``eco-finish-trial-1``, ``make-signoff-12``, ``eco-finish-trial-2``: eco_incremental.rst
-* ``bench-map-reset-1``, ``bench-map-reset-2``, ``frozen-except-probe``, ``signoff-sector-13``, ``top-route-9``, ``signoff-sector-eco-13``: map_reset.rst
+* ``bench-map-reset-1``, ``bench-map-reset-2``, ``frozen-except-probe``, ``signoff-sector-13``, ``top-route-9``, ``signoff-sector-eco-13``, ``top-route-10``, ``make-signoff-13``, ``make-signoff-14``, ``make-signoff-15``: map_reset.rst

@@ -5,7 +5,7 @@ Map writes under trigger reset, and frozen exceptions
 Release 1.2 changes the top's RTL in one line and narrows the frozen check of
 the changed partition. The partitions, frozen and changed, are built by the
 same stages as in release 1.1, whose stage hashes they keep. The top is built
-again from its RTL, and is not yet signed off.
+again from its RTL.
 
 Map port 0 under trigger reset
 ==============================
@@ -68,9 +68,10 @@ the four-state check passed. The crossings run simulates 167 us against
 149 us before. The sign-off's RTL simulation time of all twelve runs went
 from 6.2 s to 6.7 s. The same twelve runs passed from three random starts and
 from all ones in Verilator, and the gate simulation of run
-``signoff-sector-13`` passed on both netlists of the partition. No gate
-simulation of the top has run with the model's check, because the top is not
-signed off (below).
+``signoff-sector-13`` passed on both netlists of the partition. In
+``make-signoff-13`` the gate simulation of ``trg_top`` ran ``+test=crossings``
+on the synthesized and the routed netlist from four starts each, with the
+project's SRAM model and its check, and passed.
 
 What the test does not see:
 
@@ -146,36 +147,111 @@ antenna net::
 
 A clean-up stage after the route (``make top-route-clean``,
 ``flow/trg_top/route_clean.tcl``) was added for the last violations and
-antenna nets. Its three antenna rounds each added a diode and routed the net
-again from new guides, and the net stayed at the same ratio. The required
-ratio of 400 shows that no diode is counted on the met1 piece: the diodes
-reach it only through met2. The stage fails, so ``make top-final`` stops
-there, and ``trg_top``, ``trg_top_eco``, flat timing and the top's own checks
-have not run on the current RTL. ``signoff/pending`` lists this as
-``top-rebuild``.
+antenna nets. In its first form, each of three antenna rounds ran
+``repair_antennas`` and routed the net again from new guides, and the net
+stayed at the same ratio. The net runs 330 um on met1 from
+``strip_west_foot_1281`` to ``strip_west_band_outer_1282``, and the diodes
+that the repair put 13 um beyond the buffer were joined through met2, so no
+diode was on the met1 piece while it is etched (the required ratio of 400 is
+the one without a diode).
 
-Not tried for lack of time: a diode placed beside the buffer's input and
-joined on met1, a repeater that splits the met1 run, or routing that net
-above met1.
+Run ``top-route-10`` is the clean-up stage at dc61797 on the router's database
+of ``top-route-9``. Each pin over the ratio now gets two diodes on free sites
+under the net's own wire on the violated layer, nearest the pin, and the net is
+routed again. The diodes stood 22 um west of the buffer, under the met1 run,
+and the router joined them by a contact to that run. One round ended with 0
+routing violations and 0 antenna nets, and the stage took 5 minutes. On a
+copy, the same diodes with the net's wires kept were left unjoined by the
+router, so the stage takes the wires off.
+
+Run ``make-signoff-13`` (``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_CORES=6`` at dc61797, two lanes, every flow stage but the ECO top from
+its stamp) passed 35 of 36 steps in 37 minutes. ``trg_top`` gave SIGNOFF PASS,
+30 checks: setup +0.389 ns, hold +0.067 ns, 176.55 mW, 9,175 cells after
+synthesis. Flat timing, scan shift (8 chains, 2,765 shift cycles), the scan
+input, floorplan, routed-layout and IR checks passed on both levels.
+``trg_top_eco`` failed one check::
+
+   FAIL  routing      5 of 7 items passed, 285 s
+           fail rules/Metal_Spacing/met3: 2 in .../routing/violations.txt:
+             _05447_ and inst:u_sector0 at 1040.655 1174.950 um, ...
+           fail rules/Metal_Spacing/met4: 2 in ...
+
+The changed partition's abstract has its met3 and met4 obstructions from
+0.01 um above its south edge, where the frozen one starts at 0.155 um. A via of
+``_05447_`` stood 0.185 um below ``u_sector0``'s south-east corner: clear of
+the frozen obstruction by more than the 0.3 um spacing, too near the new one.
+The ECO stage's list of top nets to route again counted only wires that
+overlap a new obstruction, so it listed none, and the stage left the top as it
+was. The list now counts every wire nearer than the layer's spacing (commit
+e4c51c4). Its routing, which took the wires off every net and routed the top
+again from guides, ran in none of the recorded ``make signoff`` runs, whose
+ECO top took 0 to 3 minutes and changed nothing. It would most likely have
+stopped: the top comes through DEF, that database has no guides, and on a copy
+the incremental global route gave none to a net whose wires were taken off by
+hand, so the router stopped (DRT-0626). The stage now takes off only the wires
+of changed and crossing nets, and a global route of the whole top gives guides
+to exactly those. On this top it listed and routed one net, with 0 violations and 0
+antenna nets, in 2 minutes; sign-off's routing check of ``trg_top_eco`` then
+passed alone (``signoff run ... --only routing``).
+
+Run ``make-signoff-14`` (the same command at e4c51c4) then passed the routing
+check of ``trg_top_eco`` but failed its grid check: 773,352 supply pins of
+fillers were on no net. With a net to route again, the ECO stage took the
+fillers out and put them back, and the database that comes through DEF keeps no
+global connection rules, so its ``global_connect`` after fill joined nothing. The stage now reads the rules
+again from the top's grid script, and fails itself if any supply pin is left on
+no net; on the failing database that count is the same 773,352 (commit
+ad2a653).
+
+Run ``make-signoff-15`` (the same command at ad2a653) passed every step in 36
+minutes, with SIGNOFF PASS at all four levels:
+
+.. code-block:: text
+
+   trg_sector      SIGNOFF PASS, 28 checks  setup +0.108 ns  hold +0.039 ns   24.98 mW
+   trg_top         SIGNOFF PASS, 30 checks  setup +0.389 ns  hold +0.067 ns  176.55 mW
+   trg_sector_eco  SIGNOFF PASS, 29 checks  setup +0.057 ns  hold +0.042 ns   25.52 mW
+   trg_top_eco     SIGNOFF PASS, 31 checks  setup +0.421 ns  hold +0.067 ns  178.70 mW
+
+Flat timing passed on both designs: setup +0.345 ns and hold +0.075 ns on the
+frozen top, +0.437 ns and +0.075 ns after the change, with +0.497 ns and
++0.501 ns of hold across the partition boundary and the partitions' clock
+means 0.215 ns apart at ss. The IR split gave 0.063% (VDD) and 0.100% (VSS) of
+the supply after the change. Every scan chain of all four levels shifted (top
+8 chains, 2,765 shift cycles frozen and 2,801 after the change). The mutant
+check of both tops left mutants 15 and 97 alive, as in ``runs/top_mutants.rst``;
+with the port-0 change the extra reads of mutant 15 outside a hit or a MAP
+access go to the bridge's held channel instead of the lane channel. The
+masking argument of that record still applies by the same reasoning; sign-off
+proved neither mutant. Under mutant 15 the map SRAM is never deselected, so the
+model's write check never arms on that link.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.1 (``make-signoff-12``)
-     - release 1.2
+     - release 1.2 (``make-signoff-15``)
    * - port-0 address under trigger reset
      - moves to the lane channel
      - held at the written channel
    * - top route stage
      - 30 minutes, 0 violations, 0 antenna nets
-     - 215 minutes, 0 violations, 1 antenna net (``top-route-9``)
-   * - trg_top, trg_top_eco
-     - SIGNOFF PASS
-     - not run
-   * - trg_sector
-     - SIGNOFF PASS, +0.108 ns, +0.039 ns
-     - SIGNOFF PASS, +0.108 ns, +0.039 ns (``signoff-sector-13``)
+     - 215 minutes and a 5-minute clean-up, 0 violations, 0 antenna nets
+       (``top-route-9``, ``top-route-10``)
+   * - trg_top setup, hold, power
+     - +0.516 ns, +0.080 ns, 176.91 mW
+     - +0.389 ns, +0.067 ns, 176.55 mW
+   * - trg_top_eco setup, hold, power
+     - +0.548 ns, +0.080 ns, 179.05 mW
+     - +0.421 ns, +0.067 ns, 178.70 mW
+   * - ECO top
+     - unchanged (no endpoint below target, no crossing net)
+     - one net routed again, new fillers joined to the supplies
+   * - trg_sector, trg_sector_eco
+     - +0.108 / +0.039 ns, +0.057 / +0.042 ns
+     - the same
    * - frozen exceptions of trg_sector_eco
      - every gate of ``u_classify``, every ``place*`` buffer
      - 367 cells by name and the new flops

@@ -9,7 +9,8 @@ hits. Two SRAMs keep the last 1,024 trigger words, frozen on an accepted word an
 
 ![trg_top with the late change, after routing](runs/trg_top_eco_routed.png)
 
-The global-route congestion map of the top is in `runs/trg_top_congestion.png`.
+The global-route congestion map of the top (`top-route-9`, `make top-congestion-map`) is in
+`runs/trg_top_congestion.png`.
 
 **Release 1.0** (commit 31e8fa3, which builds it) is the signed-off design with the late change: a seed
 also needs at least two neighbors whose window count is not zero. The change was taken as an engineering
@@ -43,20 +44,18 @@ a MAP write cleared the bridge's request flops and moved the SRAM's address from
 0's lane channel between clock edges, so the write could land in another channel's entry, which the map keeps
 until power-up. Port 0 now takes the bridge's held channel unless slot 0 carries a hit (specification, section
 Resets), and `+test=crossings` asserts the reset early, midway and late in that cycle on each link while the
-map SRAM's model reports any write input that moves between clock edges. The top is built again from its RTL,
-with a clean-up stage after routing (`make top-route-clean`) that routes the nets around the router's last
-violations again; the partitions, frozen and changed, keep release 1.1's stage hashes. The frozen check of
-`trg_sector_eco` now excepts by name exactly the 367 cells that the ECO stage removes, with the 48 new
-`supported` flops. **The top with this change is not signed off.** Its rebuild (`top-route-9`) routed with 0
-violations, but one net (`strip_west_foot_1281_out`) stays over the met1 side-area antenna ratio (943 against
-400) after the router's three diode rounds and the clean-up stage's three more, so `trg_top` and `trg_top_eco`
-have not been signed off again; `signoff/pending` lists it (`top-rebuild`). The rebuilt partitions passed:
-`trg_sector` gave SIGNOFF PASS with release 1.1's figures (`signoff-sector-13`), and `trg_sector_eco` was
-signed off with the narrowed exceptions (`signoff-sector-eco-13`). The record is `runs/map_reset.rst`. No
-script or patch of an ECO on the old top is left over, because the top is rebuilt from its RTL.
-
-The top rows of the table below are those of release 1.1's top, built from the RTL before the port-0 change.
-They are not figures of the current RTL.
+map SRAM's model reports any write input that moves between clock edges. The top is built again from its RTL.
+A clean-up stage after routing (`make top-route-clean`) routes the nets around the router's last violations
+again, and gives each pin still over the antenna ratio two diodes under its net's own wire. The partitions,
+frozen and changed, keep release 1.1's stage hashes. The ECO top routes again every top net that comes nearer
+to the changed partition's obstructions than the layer's spacing (one net on this top), and joins its new
+fillers to the supplies. The frozen check of `trg_sector_eco` excepts by name exactly the 367 cells that the
+ECO stage removes, with the 48 new `supported` flops. Run `make-signoff-15` (`make signoff
+SIGNOFF_FLAGS=--record` at commit ad2a653, flow stages from their stamps, two lanes) passed every step in 36
+minutes and gave SIGNOFF PASS at all four levels. The rebuilt top's route stage took 215 minutes
+(`top-route-9`) against 30 for release 1.1's, and `make signoff` from an empty cache has not been timed on it.
+The record is `runs/map_reset.rst`. No script or patch of an ECO on the old top is left over, because the top
+is rebuilt from its RTL.
 
 The frozen sources stay as they are; the change is the patches in `eco/`, which `make` applies to a copy.
 
@@ -64,45 +63,46 @@ The RTL is frozen at commit 00d3703, with one change under the freeze for revisi
 `fab_rst_n` reaches the fabric flops directly, because a transfer in the first cycles after the bus reset was
 lost. The routed ECO partition of release 1.0 is drawn in `runs/trg_sector_eco_routed.png`, and its reassembled
 top in `runs/trg_top_eco_routed.png` (the picture above), which `make eco-top-image` draws from the top's
-merged GDS of `make-signoff-7`, with the changed partition's layout in each copy (met2 and above). The frozen
-top, with the partitions as abstracts, is in `runs/trg_top_routed.png`, and the frozen partition in
+merged GDS of `make-signoff-15`, with the changed partition's layout in each copy (met2 and above). The frozen
+top of `make-signoff-15`, with the partitions as abstracts, is in `runs/trg_top_routed.png` (`make
+top-routed-image`), and the frozen partition in
 `runs/trg_sector_routed.png`.
 
 ## Targets and results
 
-Figures are those of release 1.0, the design with the late change, from `make-signoff-7` (commits 8c6eb94 to
-b2de250) unless the row names another run; release 1.1 builds the same design with the same stages, and `make-signoff-12` (680928d, from an empty cache) repeated every sign-off figure of this table; runs are those of `runs/index.rst`. Top figures rest on the SRAMs'
-typical view with a 10% derate, so they are estimates. The frozen design's figures (partition +0.108 ns setup,
-+0.039 ns hold; top +0.516 ns, +0.080 ns) were repeated exactly by the same run, and again by `make-signoff-8`
-from an empty cache at commit a2ae2b0, by `make-signoff-9` at commits 6e18b97 to 0fad30a and by
-`make-signoff-10` at f0ef2e0.
+Figures are those of release 1.2, the design with the late change, from `make-signoff-15` (commit ad2a653)
+unless the row names another run; runs are those of `runs/index.rst`. Partition figures are the same as
+release 1.0's (`make-signoff-7`) and 1.1's (`make-signoff-12`), since the partitions keep their stage hashes.
+Top figures rest on the SRAMs' typical view with a 10% derate, so they are estimates. The frozen top of this
+release gave setup +0.389 ns, hold +0.067 ns and 176.55 mW, and flat timing +0.345 ns and +0.075 ns, in
+the same run.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| trigger clock | 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.35 ns | partition +0.057 ns; top +0.548 ns | `make-signoff-7` |
-| hold | at ff, 0.05 ns | partition +0.042 ns; top +0.080 ns | `make-signoff-7` |
-| fabric clock | 50 MHz, asynchronous | met in both modes at every corner, crossings pass | `make-signoff-7` |
+| trigger clock | 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.35 ns | partition +0.057 ns; top +0.421 ns | `make-signoff-15` |
+| hold | at ff, 0.05 ns | partition +0.042 ns; top +0.067 ns | `make-signoff-15` |
+| fabric clock | 50 MHz, asynchronous | met in both modes at every corner, crossings pass | `make-signoff-15` |
 | throughput | 8 hits and 1 word a clock | 8 hits, 1 word a clock | bench `test=workload`, both levels |
-| latency | at most 18 clocks | 17 clocks | bench `test=workload` |
+| latency | at most 18 clocks | 17 clocks | bench `test=workload`, `make-signoff-15` |
 | late change | two nonzero neighbors for a seed, in `trg_neighbor` and `trg_classify`, no new port, within 17 clocks | patches in `eco/`; directed cases pass; 17 clocks | `make-signoff-7` |
-| testbench | all runs pass, coverage 90% | top 16 of 16 runs, 100% lines, 99.2% branches; partition 15 of 15, 100% lines and branches | `make-signoff-7` |
+| testbench | all runs pass, coverage 90% | top 16 of 16 runs, 100% lines, 99.2% branches; partition 15 of 15, 100% lines and branches | `make-signoff-7` (top bench 16 of 16 again in `make-signoff-15`) |
 | partition outline | 1.25:1, 52% starting utilization, 433,300 to 437,700 um2 | 737.84 x 590.24 um (435,503 um2, 1.2501:1), 52.0% at the start, 62.2% after the change | `sector-route-5`, `make-signoff-7` |
 | partition pins | top-facing groups on the north half of the W edge | 126 pins from 5 um above the middle of the W edge, checked in CI; the change keeps pins and order | `check-floorplan-sector`, `frozen` check |
 | partition ECO | on the frozen routed database, outline and pins unchanged | 1,236 cells added, 367 removed, 41 old cells sized in place, 0 moved, 19,018 nets rerouted (every net of the partition; the incremental route of about 3,000 nets is not met, see above) | `make-signoff-7` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` PASS, 30 | `make-signoff-7` |
-| top routing | met1 to met5, power on met4 and met5 | 0 violations, DRC and LVS clean, 0 antenna nets | `make-signoff-7` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`make-signoff-15`); `--release` PASS, 30 (`make-signoff-7`) | `make-signoff-15`, `make-signoff-7` |
+| top routing | met1 to met5, power on met4 and met5 | 0 violations, DRC and LVS clean, 0 antenna nets | `make-signoff-15` |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release` PASS, 32 | `make-signoff-7` |
-| long nets | buffered in the side strips and band B | 260 nets and 1 scan exit through 1,621 repeaters; no wire over the array but the ring and polar exchange | `top-route-8` |
-| band B | channels sized from the net count and global route | 110 um channels; 369 and 265 nets at the cuts; no overflow | `top-route-8`, `runs/trg_top_congestion.png` |
+| long nets | buffered in the side strips and band B | 260 nets and 1 scan exit through 1,621 repeaters; no wire over the array but the ring and polar exchange | `top-route-9` (repeaters), `top-route-8` (wires over the array) |
+| band B | channels sized from the net count and global route | 110 um channels; 384 and 264 nets at the cuts; no overflow | `top-route-9`, `runs/trg_top_congestion.png` |
 | channels | at most 40 um | 39.56 um and 38.08 um, no cell | `check-floorplan-top` |
 | keep-out | 150 x 150 um at 40% from east, 35% from south | 1197.91 to 1347.91 by 781.80 to 931.80 um on a 2121.52 x 2448.00 um die | `check-floorplan-top` |
-| scan | mux-D, chains shift at both levels | partition 4 chains of 891; top 8 chains through the 16 partition chains and 1,040 top flops, 2,801 shift cycles | `make-signoff-7` |
-| static IR drop | 3% per rail (1.5% top, 1.5% partition) | VDD: top 0.044% plus partition 0.030%; VSS: 0.048% plus 0.052% | `make-signoff-7` |
-| flat timing | both levels with extracted parasitics | PASS: setup +0.349 ns, hold +0.078 ns; across the boundary +0.578 and +0.505 ns; partitions 0.209 ns apart at ss | `make-signoff-7` |
-| cells | 82,000 estimated | 4 x 29,954 + 9,183 = 128,999 after synthesis, window depth 6 | `make-signoff-7` |
+| scan | mux-D, chains shift at both levels | partition 4 chains of 891; top 8 chains through the 16 partition chains and 1,040 top flops, 2,801 shift cycles | `make-signoff-15` |
+| static IR drop | 3% per rail (1.5% top, 1.5% partition) | VDD: top 0.033% plus partition 0.030%; VSS: 0.048% plus 0.052% | `make-signoff-15` |
+| flat timing | both levels with extracted parasitics | PASS: setup +0.437 ns, hold +0.075 ns; across the boundary +0.437 and +0.501 ns; partitions 0.215 ns apart at ss | `make-signoff-15` |
+| cells | 82,000 estimated | 4 x 29,954 + 9,175 = 128,991 after synthesis, window depth 6 | `make-signoff-15` |
 
 The IR figures feed each supply at every top-level strap, because the chip's bump plan is not given. The
-power figure of the workload is 179.1 mW at typical with 6 mW for each SRAM (`make-signoff-7`), 176.9 mW
+power figure of the workload is 178.7 mW at typical with 6 mW for each SRAM (`make-signoff-15`), 176.6 mW
 before the change.
 
 ## Layout of the repository
