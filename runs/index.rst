@@ -877,6 +877,18 @@ threads, the count that the Makefile fixes. The earlier runs used 6 to 8, and
      - n/a
      - 0
      - 4 x 29,954 + 9,175 cells after synthesis (ECO design)
+   * - ``release-eco-15``
+     - d96f742
+     - 6 (sign-off)
+     - trg_sector_eco, trg_top_eco
+     - ``signoff run --release`` on the outputs of ``make-signoff-15``: SIGNOFF
+       PASS at both ECO levels, 30 and 32 checks
+     - +0.057, +0.421
+     - 0
+     - +0.042, +0.067
+     - n/a
+     - 0
+     - n/a
 
 Records:
 
@@ -892,4 +904,4 @@ Records:
 * ``top-cts-6``: top_clock_tree.rst
 * ``mutants-top-1``, ``mutants-top-2``: top_mutants.rst
 * ``eco-held-1`` to ``eco-held-18``, ``eco-sector-11``, ``make-signoff-8``, ``eco-reroute-1`` to ``eco-reroute-9``, ``make-signoff-9``, ``make-signoff-10``, ``make-signoff-11``, ``eco-finish-trial-1``, ``make-signoff-12``, ``eco-finish-trial-2``: eco_incremental.rst
-* ``bench-map-reset-1``, ``bench-map-reset-2``, ``frozen-except-probe``, ``signoff-sector-13``, ``top-route-9``, ``signoff-sector-eco-13``, ``top-route-10``, ``make-signoff-13``, ``make-signoff-14``, ``make-signoff-15``: map_reset.rst
+* ``bench-map-reset-1``, ``bench-map-reset-2``, ``frozen-except-probe``, ``signoff-sector-13``, ``top-route-9``, ``signoff-sector-eco-13``, ``top-route-10``, ``make-signoff-13``, ``make-signoff-14``, ``make-signoff-15``, ``release-eco-15``: map_reset.rst

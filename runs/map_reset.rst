@@ -214,6 +214,11 @@ minutes, with SIGNOFF PASS at all four levels:
    trg_sector_eco  SIGNOFF PASS, 29 checks  setup +0.057 ns  hold +0.042 ns   25.52 mW
    trg_top_eco     SIGNOFF PASS, 31 checks  setup +0.421 ns  hold +0.067 ns  178.70 mW
 
+Run ``release-eco-15`` (``signoff run signoff/trg_sector_eco.toml --release``
+and ``signoff run signoff/trg_top_eco.toml --release``, each with its own
+``--out``, on the outputs of ``make-signoff-15``) gave SIGNOFF PASS at both ECO
+levels, 30 and 32 checks.
+
 Flat timing passed on both designs: setup +0.345 ns and hold +0.075 ns on the
 frozen top, +0.437 ns and +0.075 ns after the change, with +0.497 ns and
 +0.501 ns of hold across the partition boundary and the partitions' clock

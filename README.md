@@ -52,7 +52,8 @@ to the changed partition's obstructions than the layer's spacing (one net on thi
 fillers to the supplies. The frozen check of `trg_sector_eco` excepts by name exactly the 367 cells that the
 ECO stage removes, with the 48 new `supported` flops. Run `make-signoff-15` (`make signoff
 SIGNOFF_FLAGS=--record` at commit ad2a653, flow stages from their stamps, two lanes) passed every step in 36
-minutes and gave SIGNOFF PASS at all four levels. The rebuilt top's route stage took 215 minutes
+minutes and gave SIGNOFF PASS at all four levels, and `signoff run --release` on its outputs passed at both
+ECO levels (`release-eco-15`). The rebuilt top's route stage took 215 minutes
 (`top-route-9`) against 30 for release 1.1's, and `make signoff` from an empty cache has not been timed on it.
 The record is `runs/map_reset.rst`. No script or patch of an ECO on the old top is left over, because the top
 is rebuilt from its RTL.
@@ -89,9 +90,9 @@ the same run.
 | partition outline | 1.25:1, 52% starting utilization, 433,300 to 437,700 um2 | 737.84 x 590.24 um (435,503 um2, 1.2501:1), 52.0% at the start, 62.2% after the change | `sector-route-5`, `make-signoff-7` |
 | partition pins | top-facing groups on the north half of the W edge | 126 pins from 5 um above the middle of the W edge, checked in CI; the change keeps pins and order | `check-floorplan-sector`, `frozen` check |
 | partition ECO | on the frozen routed database, outline and pins unchanged | 1,236 cells added, 367 removed, 41 old cells sized in place, 0 moved, 19,018 nets rerouted (every net of the partition; the incremental route of about 3,000 nets is not met, see above) | `make-signoff-7` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`make-signoff-15`); `--release` PASS, 30 (`make-signoff-7`) | `make-signoff-15`, `make-signoff-7` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` PASS, 30 | `make-signoff-15`, `release-eco-15` |
 | top routing | met1 to met5, power on met4 and met5 | 0 violations, DRC and LVS clean, 0 antenna nets | `make-signoff-15` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release` PASS, 32 | `make-signoff-7` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release` PASS, 32 | `make-signoff-15`, `release-eco-15` |
 | long nets | buffered in the side strips and band B | 260 nets and 1 scan exit through 1,621 repeaters; no wire over the array but the ring and polar exchange | `top-route-9` (repeaters), `top-route-8` (wires over the array) |
 | band B | channels sized from the net count and global route | 110 um channels; 384 and 264 nets at the cuts; no overflow | `top-route-9`, `runs/trg_top_congestion.png` |
 | channels | at most 40 um | 39.56 um and 38.08 um, no cell | `check-floorplan-top` |
