@@ -889,6 +889,19 @@ threads, the count that the Makefile fixes. The earlier runs used 6 to 8, and
      - n/a
      - 0
      - n/a
+   * - ``eco-top-rehearsal-1``
+     - f6b6636
+     - 4
+     - trg_top ECO (scratch folder)
+     - ``make eco-top-run`` with a hold target of 0.09 ns: one endpoint, one
+       buffer added, 4 nets routed again, 0 violations, 0 antenna nets; not
+       signed off
+     - +0.495 (ECO check, func slow)
+     - n/a
+     - +0.095 (ECO check, func fast)
+     - n/a
+     - 0
+     - n/a
 
 Records:
 
@@ -904,4 +917,4 @@ Records:
 * ``top-cts-6``: top_clock_tree.rst
 * ``mutants-top-1``, ``mutants-top-2``: top_mutants.rst
 * ``eco-held-1`` to ``eco-held-18``, ``eco-sector-11``, ``make-signoff-8``, ``eco-reroute-1`` to ``eco-reroute-9``, ``make-signoff-9``, ``make-signoff-10``, ``make-signoff-11``, ``eco-finish-trial-1``, ``make-signoff-12``, ``eco-finish-trial-2``: eco_incremental.rst
-* ``bench-map-reset-1``, ``bench-map-reset-2``, ``frozen-except-probe``, ``signoff-sector-13``, ``top-route-9``, ``signoff-sector-eco-13``, ``top-route-10``, ``make-signoff-13``, ``make-signoff-14``, ``make-signoff-15``, ``release-eco-15``: map_reset.rst
+* ``bench-map-reset-1``, ``bench-map-reset-2``, ``frozen-except-probe``, ``signoff-sector-13``, ``top-route-9``, ``signoff-sector-eco-13``, ``top-route-10``, ``make-signoff-13``, ``make-signoff-14``, ``make-signoff-15``, ``release-eco-15``, ``eco-top-rehearsal-1``: map_reset.rst

@@ -214,6 +214,15 @@ minutes, with SIGNOFF PASS at all four levels:
    trg_sector_eco  SIGNOFF PASS, 29 checks  setup +0.057 ns  hold +0.042 ns   25.52 mW
    trg_top_eco     SIGNOFF PASS, 31 checks  setup +0.421 ns  hold +0.067 ns  178.70 mW
 
+Run ``eco-top-rehearsal-1`` exercised the ECO stage's new routing with a
+repair as well: ``make eco-top-run ECO_TOP_WORK=<scratch folder>
+ECO_TOP_HOLD_TARGET=0.09`` at f6b6636, on the same inputs, in a folder outside
+the build. One endpoint lay below 0.09 ns of hold, and repair added one
+buffer. The stage routed 4 nets again, ``_05447_`` among them, with 0 violations and 0 antenna nets, in 3 minutes, and the
+stage's own timing check of the result gave hold +0.095 ns at ff with no
+endpoint below the target. That result was not signed off. A run with a target
+of 0.07 ns found no endpoint and routed only ``_05447_``.
+
 Run ``release-eco-15`` (``signoff run signoff/trg_sector_eco.toml --release``
 and ``signoff run signoff/trg_top_eco.toml --release``, each with its own
 ``--out``, on the outputs of ``make-signoff-15``) gave SIGNOFF PASS at both ECO
