@@ -53,10 +53,10 @@ fillers to the supplies. The frozen check of `trg_sector_eco` excepts by name ex
 ECO stage removes, with the 48 new `supported` flops. Run `make-signoff-15` (`make signoff
 SIGNOFF_FLAGS=--record` at commit ad2a653, flow stages from their stamps, two lanes) passed every step in 36
 minutes and gave SIGNOFF PASS at all four levels, and `signoff run --release` on its outputs passed at both
-ECO levels (`release-eco-15`). The rebuilt top's route stage took 215 minutes
-(`top-route-9`) against 30 for release 1.1's, and `make signoff` from an empty cache has not been timed on it.
-The record is `runs/map_reset.rst`. No script or patch of an ECO on the old top is left over, because the top
-is rebuilt from its RTL.
+ECO levels (`release-eco-15`); `make handoff` then wrote the hand-off of the changed design. The rebuilt top's
+route stage took 215 minutes (`top-route-9`) against 30 for release 1.1's, and `make signoff` from an empty
+cache has not been timed on it. The record is `runs/map_reset.rst`. No script or patch of an ECO on the old
+top is left over, because the top is rebuilt from its RTL.
 
 The frozen sources stay as they are; the change is the patches in `eco/`, which `make` applies to a copy.
 
