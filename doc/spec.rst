@@ -24,11 +24,10 @@ sign-off called for no RTL change. A later change to ``rtl/`` needs a reason fro
 a report, a review finding or a failing test, and the late change goes in as an
 ECO on the frozen partition database.
 
-One change was made under the freeze, for revision 2 of the plan: the fabric
-domain takes ``fab_rst_n`` directly, with no reset synchronizer, because a
-transfer in the first cycles after the bus reset was lost. With it, the
-history read port gave up its copy of the AHB wait state, a register that
-synthesis had merged with its equal in ``trg_ahb``.
+Two changes were made under the freeze: the fabric domain takes ``fab_rst_n``
+directly, with no reset synchronizer (revision 2 of the plan), and port 0 of
+each map SRAM takes the bridge's held channel as its address unless slot 0 of
+the link carries a hit (section Resets).
 
 
 Levels and units
@@ -717,8 +716,8 @@ access, because RUN is 0, and a trigger reset keeps it so. A trigger reset
 inside the access cycle of a MAP write can therefore drop only chip select and
 write enable, so the written entry keeps its old code or takes the new one and
 no other entry changes. The history's write address returns to 0 with a
-trigger reset, but every word that can be read after that reset is written
-after it.
+trigger reset, but every valid word after that reset (the HIST_FILL words that
+end at HIST_PTR) is written after it.
 
 The SRAM contents survive both resets. What each reset does alone, its minimum
 length with the derivation and the first access after it are given in the
