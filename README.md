@@ -62,12 +62,12 @@ The frozen sources stay as they are; the change is the patches in `eco/`, which 
 
 The RTL is frozen at commit 00d3703, with two changes under the freeze: `fab_rst_n` reaches the fabric flops
 directly (revision 2 of the plan), and port 0 of each map SRAM takes the bridge's held channel as its address
-unless slot 0 of the link carries a hit (specification, section Resets). The routed ECO partition of release 1.0 is drawn in `runs/trg_sector_eco_routed.png`, and its reassembled
-top in `runs/trg_top_eco_routed.png` (the picture above), which `make eco-top-image` draws from the top's
-merged GDS of `make-signoff-15`, with the changed partition's layout in each copy (met2 and above). The frozen
-top of `make-signoff-15`, with the partitions as abstracts, is in `runs/trg_top_routed.png` (`make
-top-routed-image`), and the frozen partition in
-`runs/trg_sector_routed.png`.
+unless slot 0 of the link carries a hit (specification, section Resets). The routed ECO partition of release
+1.0 is drawn in `runs/trg_sector_eco_routed.png`, and its reassembled top in `runs/trg_top_eco_routed.png`
+(the picture above), which `make eco-top-image` draws from the top's merged GDS of `make-signoff-15`, with the
+changed partition's layout in each copy (met2 and above). The frozen top of `make-signoff-15`, with the
+partitions as abstracts, is in `runs/trg_top_routed.png` (`make top-routed-image`), and the frozen partition
+in `runs/trg_sector_routed.png`.
 
 ## Targets and results
 
