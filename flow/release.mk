@@ -69,6 +69,7 @@ $(eval $(call signoff_rule,check-floorplan,top-place,$$(SIGNOFF_MAKE) check-floo
 $(eval $(call signoff_rule,flat-timing,top-final,$$(SIGNOFF_MAKE) flat-timing,signoff-top))
 $(eval $(call signoff_rule,check-routed,top-final,$$(SIGNOFF_MAKE) check-routed))
 $(eval $(call signoff_rule,check-ir-split,top-final,$$(SIGNOFF_MAKE) check-ir-split,signoff-top))
+$(eval $(call signoff_rule,check-antenna,top-final,$$(SIGNOFF_MAKE) check-antenna ANTENNA_THREADS=$$(SIGNOFF_CORES)))
 # LATE CHANGE
 # eco-sector patches a copy of the sources, synthesizes it and patches the frozen partition
 # database. The top then takes the new partition views.
@@ -84,6 +85,7 @@ $(eval $(call signoff_rule,xcheck-eco,eco-sector,$$(SIGNOFF_MAKE) xcheck-eco))
 $(eval $(call signoff_rule,flat-timing-eco,eco-top,$$(SIGNOFF_MAKE) flat-timing FLAT_TOP_OUT=build/signoff/trg_top_eco FLAT_SECTOR_OUT=build/signoff/trg_sector_eco FLAT_KIT=build/eco/kit FLAT_WORK=build/flat_timing_eco,signoff-top-eco))
 $(eval $(call signoff_rule,check-routed-eco,eco-top,$$(SIGNOFF_MAKE) check-routed ROUTED_SECTOR_ODB=$$(ECO_SECTOR_RESULTS)/6_final.odb ROUTED_TOP_ODB=$$(ECO_TOP_RESULTS)/6_final.odb))
 $(eval $(call signoff_rule,check-ir-split-eco,eco-top,$$(SIGNOFF_MAKE) check-ir-split IR_SECTOR_REPORT=$$(SIGNOFF_DIR)/trg_sector_eco/report.json IR_TOP_REPORT=$$(SIGNOFF_DIR)/trg_top_eco/report.json,signoff-top-eco))
+$(eval $(call signoff_rule,check-antenna-eco,eco-top,$$(SIGNOFF_MAKE) check-antenna ANTENNA_THREADS=$$(SIGNOFF_CORES) ANTENNA_TOP_GDS=$$(ECO_TOP_RESULTS)/6_final.gds ANTENNA_REPORT=$$(ECO_TOP_WORK)/reports/antenna_flat.lyrdb))
 
 # A step that fails leaves its row and lets make go on with the steps that do not need it.
 signoff:

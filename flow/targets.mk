@@ -21,3 +21,29 @@ check-routed: check-routed-sector check-routed-top
 # IR DROP OF BOTH LEVELS
 check-ir-split:
 	python3 $(ROUTED_PROJECT)/scripts/check_ir_split.py --top $(IR_TOP_REPORT) --sector $(IR_SECTOR_REPORT)
+
+# ANTENNAS THROUGH BOTH LEVELS
+# The merged GDS with the partitions' and the SRAMs' own layout, which the top's check_antennas does
+# not see. The case has two gates over the bare ratio on met4, one of them with a diode that only
+# met5 joins, and must fail with exactly those.
+ANTENNA_TLEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+ANTENNA_TOP_GDS ?= $(ROUTED_PROJECT)/build/trg_top/results/6_final.gds
+ANTENNA_REPORT ?= $(ROUTED_PROJECT)/build/trg_top/reports/antenna_flat.lyrdb
+ANTENNA_THREADS ?= 4
+ANTENNA_CASE := $(ROUTED_PROJECT)/build/antenna_case
+
+.PHONY: check-antenna check-antenna-case
+check-antenna:
+	mkdir -p $(dir $(ANTENNA_REPORT))
+	python3 $(ROUTED_PROJECT)/scripts/check_antenna_flat.py --gds $(ANTENNA_TOP_GDS) --top trg_top \
+	  --tlef $(ANTENNA_TLEF) --report $(ANTENNA_REPORT) --threads $(ANTENNA_THREADS)
+
+check-antenna-case:
+	mkdir -p $(ANTENNA_CASE)
+	klayout -b -r $(ROUTED_PROJECT)/scripts/antenna_case.py -rd output=$(ANTENNA_CASE)/case.gds
+	! python3 $(ROUTED_PROJECT)/scripts/check_antenna_flat.py --gds $(ANTENNA_CASE)/case.gds --top antenna_case \
+	  --tlef $(ANTENNA_TLEF) --report $(ANTENNA_CASE)/case.lyrdb > $(ANTENNA_CASE)/case.log
+	cat $(ANTENNA_CASE)/case.log
+	test "$$(grep -c '^FAIL antenna met4 no diffusion: cell antenna_case at (0.55 \(0\|20\).20) (100.60' \
+	  $(ANTENNA_CASE)/case.log)" = 2
+	grep -q '^FAIL antenna: 2 violations in antenna_case' $(ANTENNA_CASE)/case.log

@@ -51,6 +51,7 @@ check_fails() {
 own_group() {
   check xcheck bash scripts/xcheck.sh
   check_fails xcheck_without_reset bash scripts/xcheck.sh +skip_trig_reset
+  check antenna_case make check-antenna-case
 }
 
 # PARTITION THROUGH GLOBAL PLACEMENT, THEN THE TOP PLACED ON ITS OUTLINE
