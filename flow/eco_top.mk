@@ -33,7 +33,8 @@ eco-sector-abstract: $(ECO_SECTOR_RESULTS)/6_final.odb
 	    || { cat views_$$corner.log; exit 1; }; \
 	done
 	tclsh $(TOP_FLOW)/sram_views.tcl $(ECO_KIT).new
-	CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef SECTOR_DB=$(ECO_SECTOR_RESULTS)/6_final.odb \
+	CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef SECTOR_DB=$(ECO_SECTOR_RESULTS)/6_final.odb \
 	  SECTOR_LEF=$(ECO_SECTOR_VIEWS).new/trg_sector.lef OUTPUT_LEF=$(ECO_KIT).new/trg_sector.lef \
 	  $(ECO_OPENROAD) $(TOP_FLOW)/sector_lef.tcl
 	rm -rf $(ECO_SECTOR_VIEWS) $(ECO_KIT)

@@ -28,9 +28,10 @@ TOP_SRAM_VIEWS = $(foreach sram,$(TOP_SRAMS),$(TOP_KIT)/$(sram).lef $(TOP_KIT)/$
 $(TOP_SRAM_VIEWS) &: $(TOP_FLOW)/sram_views.tcl
 	tclsh $< $(TOP_KIT)
 
-# The partition's LEF takes the antenna areas of the cells at its pins from the partition's database.
+# The partition's LEF takes antenna areas for its pins from the partition's own database.
 $(TOP_KIT)/trg_sector.lef: $(TOP_SECTOR_LEF) $(TOP_SECTOR_DB) $(TOP_FLOW)/sector_lef.tcl
-	CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef SECTOR_DB=$(TOP_SECTOR_DB) \
+	CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef SECTOR_DB=$(TOP_SECTOR_DB) \
 	  SECTOR_LEF=$(TOP_SECTOR_LEF) OUTPUT_LEF=$@ openroad -no_splash -exit $(TOP_FLOW)/sector_lef.tcl
 
 top-views: $(TOP_SRAM_VIEWS) $(TOP_KIT)/trg_sector.lef
