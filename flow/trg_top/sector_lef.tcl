@@ -138,10 +138,6 @@ foreach bterm [$block getBTerms] {
 # under half the smallest cell input of the kit, and less where a layer from the pin's up leaves
 # less of the ratio to the top's wires: by the side-area ratio inside, and by the required ratio
 # inside against the one that the pin's diodes give the top.
-# The ring and polar inputs are straight wires from the output of the same name and bit in another
-# copy, whose own wires on the same layers (361 um2 of side area on met4 for polar_out[0]) join the
-# gates once the top's wire joins the two pins. Those wires count against the ratio as well, with
-# the drain of their driver.
 # A database before routing (the landing checks' top) has no wires to count.
 set routed 0
 foreach net [$block getNets] {
@@ -152,24 +148,19 @@ foreach net [$block getNets] {
 }
 set report [file rootname $::env(OUTPUT_LEF)]_antennas.txt
 set reduced 0
+set sides {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getIoType] ne "INPUT"} {
+  if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
   lassign [dict get $pin_area $name] gate diff
-  if {$gate == 0} {
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    lappend sides [list output $name $diff [net_side_areas [$bterm getNet] $units]]
     continue
   }
-  set driver_sides {}
-  set driver_diff 0.0
-  if {[regsub {^(ringh|ringv|polar)_in(\[[0-9]+\])$} $name {\1_out\2} driver]} {
-    set driver_bterm [$block findBTerm $driver]
-    if {$driver_bterm eq "NULL"} {
-      error "$name: no output $driver"
-    }
-    set driver_sides [net_side_areas [$driver_bterm getNet] $units]
-    set driver_diff [lindex [dict get $pin_area $driver] 1]
+  if {[$bterm getIoType] ne "INPUT" || $gate == 0} {
+    continue
   }
 
   set model [expr {min($gate, 0.06)}]
@@ -181,6 +172,7 @@ foreach bterm [$block getBTerms] {
   set pin_level [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getRoutingLevel]
   set ratios [net_side_ratios $name $report]
   set inside ""
+  set layers {}
   foreach layer [$tech getLayers] {
     set layer_name [$layer getName]
     if {[$layer getType] ne "ROUTING" || ![dict exists $side_rule $layer_name]} {
@@ -195,15 +187,9 @@ foreach bterm [$block getBTerms] {
       continue
     }
     lassign $inside partial required
-    set points [dict get $side_rule $layer_name]
-    set top [side_ratio $points $diff]
+    set top [side_ratio [dict get $side_rule $layer_name] $diff]
     set model [expr {min($model, $gate * ($required - $partial) / $top)}]
-    if {[dict exists $driver_sides $layer_name]} {
-      set joined [side_ratio $points [expr {$driver_diff + ($required > [lindex $points 1] ? $diff : 0.0)}]]
-      set top [side_ratio $points [expr {$driver_diff + $diff}]]
-      set left [expr {$joined - $partial - [dict get $driver_sides $layer_name] / $gate}]
-      set model [expr {min($model, $gate * $left / $top)}]
-    }
+    dict set layers $layer_name [list [expr {$partial * $gate}] $required]
   }
   if {$inside eq ""} {
     error "$name: the partition's check gives no side-area ratio"
@@ -215,7 +201,18 @@ foreach bterm [$block getBTerms] {
     incr reduced
   }
   dict set pin_area $name [list $model $diff]
+  lappend sides [list input $name $gate $diff $model $layers]
 }
+
+# OWN WIRES FOR THE TOP
+# A net driven from a partition's output joins that driver's own wires to the top's gates and to
+# the ring and polar inputs of another copy (361 um2 of side area on met4 behind polar_out[0]). No
+# gate area at a pin can stand for those, so the top's clean-up stage reads them from this table:
+# by input, its gate, diode and model areas and, from the pin's layer up, the side area inside and
+# the required ratio inside; by output, its drain and the side area of each layer of its net.
+set channel [open [file rootname $::env(OUTPUT_LEF)]_sides.txt w]
+puts $channel [join $sides "\n"]
+close $channel
 
 set output {}
 set annotated 0
