@@ -54,7 +54,7 @@ TOP_PLACE_HASH := $(call top_hash,$(TOP_FLOORPLAN_HASH),PLACEMENT,$(addprefix $(
 TOP_CTS_HASH := $(call top_hash,$(TOP_PLACE_HASH),CLOCK TREE AND TIMING REPAIR,$(addprefix $(TOP_FLOW)/, \
   clock_trunk.tcl clock_procs.tcl clock_balance.tcl post_cts.tcl))
 TOP_ROUTE_HASH := $(call top_hash,$(TOP_CTS_HASH),ROUTING,$(TOP_FLOW)/post_grt.tcl $(TOP_FLOW)/detail_route.tcl)
-TOP_CLEAN_HASH := $(call top_hash,$(TOP_ROUTE_HASH),ROUTING,$(TOP_FLOW)/route_clean.tcl \
+TOP_CLEAN_HASH := $(call top_hash,$(TOP_ROUTE_HASH),ROUTING,$(TOP_FLOW)/route_clean.tcl $(TOP_FLOW)/antenna_procs.tcl \
   $(TOP_PROJECT)/flow/eco/finish_procs.tcl)
 TOP_FINAL_HASH := $(call top_hash,$(TOP_CLEAN_HASH),FINISH,$(wildcard $(TOP_PROJECT)/build/trg_sector/results/6_final.gds))
 
