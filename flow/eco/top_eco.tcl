@@ -83,7 +83,17 @@ proc finish_unchanged {summary reason} {
 set crossing_nets [lsearch -all -inline -not [::read_lines [file rootname $::env(ECO_START_ODB)].crossing] {}]
 puts $summary "nets_crossing_partition [llength $crossing_nets]"
 
-if {$setup_count + $hold_count == 0 && ![llength $crossing_nets]} {
+# ANTENNAS THROUGH THE PARTITIONS
+# The changed partition has its own wires behind the pins, so the start is checked with them as the
+# frozen top's clean-up stage checks it (antenna_procs.tcl). A pin over gets diodes under its
+# net's wire, and the net is routed again.
+source $::env(ECO_FLOW)/../trg_top/antenna_procs.tcl
+::antenna_setup
+set antenna_pins [::all_antenna_pins $block $::env(REPORTS_DIR)/eco_start_antennas.log \
+  $::env(REPORTS_DIR)/eco_start_antennas_net.log]
+puts $summary "antenna_nets_start [dict size $antenna_pins]"
+
+if {$setup_count + $hold_count == 0 && ![llength $crossing_nets] && ![dict size $antenna_pins]} {
   finish_unchanged $summary "Every endpoint meets its target with the new partition views."
 }
 
@@ -175,7 +185,7 @@ set changed_count 0
 foreach kind {added removed resized moved rewired} {
   incr changed_count [llength [dict get $change $kind]]
 }
-if {$changed_count == 0 && ![llength $crossing_nets]} {
+if {$changed_count == 0 && ![llength $crossing_nets] && ![dict size $antenna_pins]} {
   finish_unchanged $summary "Repair changed no cell."
 }
 
@@ -186,8 +196,9 @@ if {$changed_count == 0 && ![llength $crossing_nets]} {
 # kept ones. A global route read from the database's guides is not available, since the top comes
 # through DEF (top_master.tcl), and the incremental route alone gave no guides to nets whose wires
 # were taken off by hand.
+set antenna_nets [lmap net [::place_antenna_diodes $block $antenna_pins] {$net getName}]
 set routed {}
-foreach name [lsort -unique [concat [dict get $change nets] $crossing_nets]] {
+foreach name [lsort -unique [concat [dict get $change nets] $crossing_nets $antenna_nets]] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
   lappend routed $name
@@ -215,14 +226,34 @@ append_env_var route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 detailed_route {*}$route_arguments
 
 # ANTENNAS
-# Routed nets can break the ratio, so repair and routing repeat while any net breaks it.
+# Routed nets can break the ratio, so repair and routing repeat while any net breaks it. Pins still
+# over by either check then get diodes under their wires, and their nets are routed again.
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas
   detailed_route {*}$route_arguments
   incr rounds
 }
-set antenna_over [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+set antenna_pins [::all_antenna_pins $block $::env(REPORTS_DIR)/eco_antennas.log \
+  $::env(REPORTS_DIR)/eco_antennas_net.log]
+while {[dict size $antenna_pins] && $rounds < 6} {
+  set nets [::place_antenna_diodes $block $antenna_pins]
+  global_route -start_incremental -allow_congestion
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend routed [$net getName]
+  }
+  global_route -end_incremental -allow_congestion
+  global_route -allow_congestion
+  detailed_route {*}$route_arguments
+  set antenna_pins [::all_antenna_pins $block $::env(REPORTS_DIR)/eco_antennas.log \
+    $::env(REPORTS_DIR)/eco_antennas_net.log]
+  incr rounds
+}
+set routed [lsort -unique $routed]
+set antenna_over [dict size $antenna_pins]
 if {$antenna_over} {
   utl::warn FLW 980 "Nets stay over the antenna ratio after $rounds rounds, see eco_antennas.log."
 }

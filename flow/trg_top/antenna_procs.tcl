@@ -312,30 +312,51 @@ proc ::all_antenna_pins {block report flat_report} {
     return $pins
 }
 
-# Rounds of diodes and routing on the pins of both checks, at most three. Reports are written with
-# the given stem. Returns the number of rounds.
-proc ::antenna_rounds {block route_arguments stem} {
+# The partition's table, the smallest antenna cell and its diffusion area.
+proc ::antenna_setup {} {
     ::read_partition_sides
-
-    set diode_master ""
+    set ::diode_master ""
     foreach library [[ord::get_db] getLibs] {
         foreach master [$library getMasters] {
             if {[$master getType] eq "CORE_ANTENNACELL"
-                && ($diode_master eq "" || [$master getWidth] < [$diode_master getWidth])} {
-                set diode_master $master
+                && ($::diode_master eq "" || [$master getWidth] < [$::diode_master getWidth])} {
+                set ::diode_master $master
             }
         }
     }
-    if {$diode_master eq ""} {
+    if {$::diode_master eq ""} {
         utl::error FLW 990 "No antenna cell in the libraries."
     }
-
-    set diode_key [$diode_master getName]/[[lindex [$diode_master getMTerms] 0] getName]
-    if {![dict exists $::cell_diff $diode_key]} {
-        utl::error FLW 969 "No diffusion area for $diode_key."
+    set key [$::diode_master getName]/[[lindex [$::diode_master getMTerms] 0] getName]
+    if {![dict exists $::cell_diff $key]} {
+        utl::error FLW 969 "No diffusion area for $key."
     }
-    set ::diode_diff [dict get $::cell_diff $diode_key]
+    set ::diode_diff [dict get $::cell_diff $key]
+}
 
+# Diodes for every pin over, by net. Returns the nets.
+proc ::place_antenna_diodes {block antenna_pins} {
+    set nets {}
+    dict for {name entries} $antenna_pins {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 986 "The antenna check names net $name, which is not in the design."
+        }
+        foreach entry $entries {
+            lassign $entry pin layer count
+            set placed [::diodes_under_wire $block $net $pin $layer $::diode_master $count]
+            utl::info FLW 991 "$pin ($layer): [llength $placed] diodes under the wire\
+                ([join [lmap inst $placed {$inst getName}] {, }])."
+        }
+        lappend nets $net
+    }
+    return $nets
+}
+
+# Rounds of diodes and routing on the pins of both checks, at most three. Reports are written with
+# the given stem. Returns the number of rounds.
+proc ::antenna_rounds {block route_arguments stem} {
+    ::antenna_setup
     set antenna_report ${stem}_antennas.log
     set flat_report ${stem}_antennas_net.log
     set antenna_pins [::all_antenna_pins $block $antenna_report $flat_report]
@@ -345,20 +366,7 @@ proc ::antenna_rounds {block route_arguments stem} {
     }
     while {[dict size $antenna_pins] && $antenna_rounds < 3} {
         utl::info FLW 985 "Antenna round $antenna_rounds: [join [dict keys $antenna_pins] {, }] over the ratio."
-        set nets {}
-        dict for {name entries} $antenna_pins {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                utl::error FLW 986 "The antenna check names net $name, which is not in the design."
-            }
-            foreach entry $entries {
-                lassign $entry pin layer count
-                set placed [::diodes_under_wire $block $net $pin $layer $diode_master $count]
-                utl::info FLW 991 "$pin ($layer): [llength $placed] diodes under the wire\
-                    ([join [lmap inst $placed {$inst getName}] {, }])."
-            }
-            lappend nets $net
-        }
+        set nets [::place_antenna_diodes $block $antenna_pins]
         global_connect
         global_route -start_incremental -allow_congestion
         foreach net $nets {
