@@ -1,10 +1,10 @@
 # ANTENNAS
 # The router's antenna rounds can leave a net over the ratio where its diodes reach the long piece
 # only through a higher layer, as the pieces are etched one layer after another. Here each pin over
-# the ratio gets two diodes on free sites under the net's own wire on the layer that the check
-# names, nearest the pin, and the net is routed again from new guides; the router then joins the
-# diodes by a contact to the wire above them. Diodes need room, so the fillers go first and come
-# back after the last round.
+# the ratio gets diodes (two, or as many as the check through the partitions asks) on free sites
+# under the net's own wire on the layer that the check names, nearest the pin, and the net is
+# routed again from new guides; the router then joins the diodes by a contact to the wire above
+# them. Diodes need room, so the fillers go first and come back after the last round.
 proc ::antenna_pins {report} {
     check_antennas -report_file $report
     set pins {}
@@ -253,8 +253,10 @@ proc ::site_free {block x0 y0 x1 y1} {
     return 1
 }
 
-# Places up to count diodes for a pin, each with its pin wholly across a wire box of the net on the
-# layer, nearest the pin first, and joins them to the net. Returns the new instances.
+# Places up to count diodes for a pin, each with its pin under a wire box of the net on the layer,
+# nearest the pin first, and joins them to the net. Where no row lies under that layer's
+# wires (over a channel, beside a macro), the wires of the layers below take the rest. Returns the
+# new instances.
 proc ::diodes_under_wire {block net pin_name layer_name master count} {
     set iterm [$block findITerm $pin_name]
     if {$iterm eq "NULL"} {
@@ -265,38 +267,49 @@ proc ::diodes_under_wire {block net pin_name layer_name master count} {
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set width [$master getWidth]
     set terminal [[lindex [$master getMTerms] 0] getName]
-    set candidates {}
-    foreach wire [::net_layer_boxes $net $layer_name] {
-        lassign $wire wx0 wy0 wx1 wy1
-        foreach row [$block getRows] {
-            set row_box [$row getBBox]
-            if {$wy1 <= [$row_box yMin] || $wy0 >= [$row_box yMax]} continue
-            set site [[$row getSite] getWidth]
-            set first [expr {[$row_box xMin] + (max($wx0 - $width, [$row_box xMin]) - [$row_box xMin]) / $site * $site}]
-            for {set x $first} {$x <= $wx1 && $x + $width <= [$row_box xMax]} {incr x $site} {
-                set distance [expr {abs($x + $width / 2 - $pin_x) + abs(([$row_box yMin] + [$row_box yMax]) / 2 - $pin_y)}]
-                lappend candidates [list $distance $x [$row_box yMin] [$row_box yMax] [$row getOrient] $wire]
-            }
+    set level [[[[ord::get_db] getTech] findLayer $layer_name] getRoutingLevel]
+    set layers {}
+    foreach layer [[[ord::get_db] getTech] getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] < $level} {
+            set layers [linsert $layers 0 [$layer getName]]
         }
     }
+    set layers [linsert $layers 0 $layer_name]
     set placed {}
-    foreach candidate [lsort -integer -index 0 $candidates] {
+    foreach layer_name $layers {
         if {[llength $placed] >= $count} break
-        lassign $candidate distance x y0 y1 orient wire
-        if {![::site_free $block $x $y0 [expr {$x + $width}] $y1]} continue
-        set inst [odb::dbInst_create $block $master "ANTENNA_WIRE_[$net getId]_[llength $placed]_[incr ::diode_index]"]
-        $inst setOrient $orient
-        $inst setLocation $x $y0
-        set box [[$inst findITerm $terminal] getBBox]
-        lassign $wire wx0 wy0 wx1 wy1
-        if {[$box xMin] < $wx0 || [$box xMax] > $wx1 || [$box yMin] > $wy0 || [$box yMax] < $wy1} {
-            odb::dbInst_destroy $inst
-            continue
+        set candidates {}
+        foreach wire [::net_layer_boxes $net $layer_name] {
+            lassign $wire wx0 wy0 wx1 wy1
+            foreach row [$block getRows] {
+                set row_box [$row getBBox]
+                if {$wy1 <= [$row_box yMin] || $wy0 >= [$row_box yMax]} continue
+                set site [[$row getSite] getWidth]
+                set first [expr {[$row_box xMin] + (max($wx0 - $width, [$row_box xMin]) - [$row_box xMin]) / $site * $site}]
+                for {set x $first} {$x <= $wx1 && $x + $width <= [$row_box xMax]} {incr x $site} {
+                    set distance [expr {abs($x + $width / 2 - $pin_x) + abs(([$row_box yMin] + [$row_box yMax]) / 2 - $pin_y)}]
+                    lappend candidates [list $distance $x [$row_box yMin] [$row_box yMax] [$row getOrient] $wire]
+                }
+            }
         }
-        $inst setPlacementStatus FIRM
-        [$inst findITerm $terminal] connect $net
-        dict lappend ::row_cells $y0 [list $x $y0 [expr {$x + $width}] $y1]
-        lappend placed $inst
+        foreach candidate [lsort -integer -index 0 $candidates] {
+            if {[llength $placed] >= $count} break
+            lassign $candidate distance x y0 y1 orient wire
+            if {![::site_free $block $x $y0 [expr {$x + $width}] $y1]} continue
+            set inst [odb::dbInst_create $block $master "ANTENNA_WIRE_[$net getId]_[llength $placed]_[incr ::diode_index]"]
+            $inst setOrient $orient
+            $inst setLocation $x $y0
+            set box [[$inst findITerm $terminal] getBBox]
+            lassign $wire wx0 wy0 wx1 wy1
+            if {[$box xMax] <= $wx0 || [$box xMin] >= $wx1 || [$box yMax] <= $wy0 || [$box yMin] >= $wy1} {
+                odb::dbInst_destroy $inst
+                continue
+            }
+            $inst setPlacementStatus FIRM
+            [$inst findITerm $terminal] connect $net
+            dict lappend ::row_cells $y0 [list $x $y0 [expr {$x + $width}] $y1]
+            lappend placed $inst
+        }
     }
     return $placed
 }

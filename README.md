@@ -127,13 +127,15 @@ The landing checks are `make ci` (called by `.ci/run`): generated files against 
 model tests, `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,bench,coverage`
 at the partition, the partition through global placement with its floorplan and scan check and
 `signoff run --early`, the top placed on the partition's outline with its floorplan check, the top's
-netlist with `signoff run --early`, the four-state check, the scan shift of both levels, and five runs that
-must fail on bad inputs.
+netlist with `signoff run --early`, the four-state check, the scan shift of both levels, the flat antenna
+check on a drawn case with two faults that it must find (`make check-antenna-case`), and six runs that must
+fail on bad inputs.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff` on each, and then the
 project's own checks: scan shift through every chain of both levels, the four-state check, the scan input
 check (`make check-scan-inputs`), the floorplan
-and routed-layout checks, flat timing (`make flat-timing`) and the IR split (`make check-ir-split`). Then it
+and routed-layout checks, flat timing (`make flat-timing`), the IR split (`make check-ir-split`) and the flat
+antenna check of the merged GDS (`make check-antenna`). Then it
 makes the late change (`make eco-sector`, `make eco-sector-abstract`, `make eco-top`) and runs `signoff`
 and the same own checks on both ECO levels, and compares the changed partition's frozen exceptions
 (`signoff/trg_sector_eco_frozen.toml`, written by `make eco-frozen-list`) with the cells that the ECO stage
