@@ -208,6 +208,7 @@ foreach name [lsort -unique [concat [dict get $change nets] $crossing_nets $ante
 }
 global_route -end_incremental -allow_congestion
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+::move_guides_off
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
@@ -247,6 +248,7 @@ while {[dict size $antenna_pins] && $rounds < 6} {
   }
   global_route -end_incremental -allow_congestion
   global_route -allow_congestion
+  ::move_guides_off
   detailed_route {*}$route_arguments
   set antenna_pins [::all_antenna_pins $block $::env(REPORTS_DIR)/eco_antennas.log \
     $::env(REPORTS_DIR)/eco_antennas_net.log]

@@ -39,7 +39,9 @@ proc ::antenna_pins {report} {
 # A net driven from a partition's output joins the driver's own wires to its gates, which the
 # top's check does not see. The partition's table gives those wires by layer, and each gate on such
 # a net is checked again with them: the top's side area (its ratio times the model gate areas of the
-# net), the driver's and, for a partition input, its own wires inside, over the gate's real area.
+# net), the driver's where the top joins the gate to it on that layer (its drain then shows in the
+# required ratio, past what the pin's own and the top's diodes give) and, for a partition input,
+# its own wires inside, over the gate's real area.
 # The required ratio is the top's, less the credit of a partition diode that its layer inside does
 # not join. A pin over gets diodes enough to lift the required ratio over its ratio.
 proc ::read_partition_sides {} {
@@ -147,10 +149,15 @@ proc ::flat_antenna_pins {block report} {
             if {$net eq "NULL" || ![$driver isOutputSignal]} continue
             set driver_sides [lindex [dict get $::partition_outputs [[$driver getMTerm] getName]] 1]
 
-            # gates of the net, as the top's check models them and as they are
+            # gates of the net, as the top's check models them and as they are, and the top's diodes
             set model 0.0
             set real {}
+            set top_diodes 0.0
             foreach iterm [$net getITerms] {
+                set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+                if {[string match *__diode_* $key] && [dict exists $::cell_diff $key]} {
+                    set top_diodes [expr {$top_diodes + [dict get $::cell_diff $key]}]
+                }
                 if {![$iterm isInputSignal]} continue
                 set key [[$iterm getMTerm] getName]
                 if {[[[$iterm getInst] getMaster] getName] eq "trg_sector"} {
@@ -175,7 +182,8 @@ proc ::flat_antenna_pins {block report} {
                 }
                 lassign [dict get $real $pin] gate diff layers
                 set side [expr {$partial * $model}]
-                if {[dict exists $driver_sides $layer]} {
+                if {[dict exists $driver_sides $layer]
+                    && $required > [::side_ratio $layer [expr {$diff + $top_diodes}]] + 1.0} {
                     set side [expr {$side + [dict get $driver_sides $layer]}]
                 }
                 if {[dict exists $layers $layer]} {
@@ -192,7 +200,7 @@ proc ::flat_antenna_pins {block report} {
                 set count [expr {max(2, int(ceil(($ratio - $required) / [::diode_step $layer])))}]
                 utl::info FLW 971 [format "%s at %s, %s: %.0f through the partitions against %.0f, %d diodes." \
                     [$net getName] $pin $layer $ratio $required $count]
-                dict lappend pins [$net getName] [list $pin $layer $count]
+                dict lappend pins [$net getName] [list $pin $layer $count through]
             }
         }
     }
@@ -356,14 +364,47 @@ proc ::place_antenna_diodes {block antenna_pins} {
             utl::error FLW 986 "The antenna check names net $name, which is not in the design."
         }
         foreach entry $entries {
-            lassign $entry pin layer count
+            lassign $entry pin layer count through
             set placed [::diodes_under_wire $block $net $pin $layer $::diode_master $count]
             utl::info FLW 991 "$pin ($layer): [llength $placed] diodes under the wire\
                 ([join [lmap inst $placed {$inst getName}] {, }])."
+            if {![llength $placed] && $through ne ""} {
+                lappend ::guide_moves [list $net $layer]
+            }
         }
         lappend nets $net
     }
     return $nets
+}
+
+# A net through the partitions with no row under its wires (in the channels between the copies)
+# takes no diode, so its new guides on the layer over are moved two layers down, the same
+# direction, and the top's wire no longer joins the driver's own wires on that layer.
+proc ::move_guides_off {} {
+    if {![info exists ::guide_moves]} {
+        return
+    }
+    set tech [[ord::get_db] getTech]
+    foreach move $::guide_moves {
+        lassign $move net layer_name
+        set level [[$tech findLayer $layer_name] getRoutingLevel]
+        set target [$tech findRoutingLayer [expr {$level > 2 ? $level - 2 : $level + 2}]]
+        set guides [$net getGuides]
+        if {![llength $guides]} {
+            utl::error FLW 968 "[$net getName] has no guides to move off $layer_name."
+        }
+        foreach guide $guides {
+            set layer [$guide getLayer]
+            set via [$guide getViaLayer]
+            set box [$guide getBox]
+            set rect [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            odb::dbGuide_create $net [expr {[$layer getName] eq $layer_name ? $target : $layer}] \
+                [expr {$via ne "NULL" && [$via getName] eq $layer_name ? $target : $via}] $rect [$guide isCongested]
+            odb::dbGuide_destroy $guide
+        }
+        utl::info FLW 967 "[$net getName]: guides on $layer_name moved to [$target getName]."
+    }
+    set ::guide_moves {}
 }
 
 # Rounds of diodes and routing on the pins of both checks, at most three. Reports are written with
@@ -388,6 +429,7 @@ proc ::antenna_rounds {block route_arguments stem} {
             }
         }
         global_route -end_incremental -allow_congestion
+        ::move_guides_off
         detailed_route {*}$route_arguments
         set antenna_pins [::all_antenna_pins $block $antenna_report $flat_report]
         incr antenna_rounds
