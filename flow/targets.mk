@@ -24,8 +24,8 @@ check-ir-split:
 
 # ANTENNAS THROUGH BOTH LEVELS
 # The merged GDS with the partitions' and the SRAMs' own layout, which the top's check_antennas does
-# not see. The case has two gates over the bare ratio on met4, one of them with a diode that only
-# met5 joins, and must fail with exactly those.
+# not see. The case has three gates over the bare ratio on met4, one with a diode that only met5
+# joins and one whose wire meets its contact on the pin datatype, and must fail with exactly those.
 ANTENNA_TLEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 ANTENNA_TOP_GDS ?= $(ROUTED_PROJECT)/build/trg_top/results/6_final.gds
 ANTENNA_REPORT ?= $(ROUTED_PROJECT)/build/trg_top/reports/antenna_flat.lyrdb
@@ -44,6 +44,6 @@ check-antenna-case:
 	! python3 $(ROUTED_PROJECT)/scripts/check_antenna_flat.py --gds $(ANTENNA_CASE)/case.gds --top antenna_case \
 	  --tlef $(ANTENNA_TLEF) --report $(ANTENNA_CASE)/case.lyrdb > $(ANTENNA_CASE)/case.log
 	cat $(ANTENNA_CASE)/case.log
-	test "$$(grep -c '^FAIL antenna met4 no diffusion: cell antenna_case at (0.55 \(0\|20\).20) (100.60' \
-	  $(ANTENNA_CASE)/case.log)" = 2
-	grep -q '^FAIL antenna: 2 violations in antenna_case' $(ANTENNA_CASE)/case.log
+	test "$$(grep -c '^FAIL antenna met4 no diffusion: cell antenna_case at (0.55 \(0\|20\|60\).20) (100.60' \
+	  $(ANTENNA_CASE)/case.log)" = 3
+	grep -q '^FAIL antenna: 3 violations in antenna_case' $(ANTENNA_CASE)/case.log

@@ -1,14 +1,15 @@
-# Three gates on 100 um of met4, drawn on sky130 layers, for the flat antenna check:
+# Four gates on 100 um of met4, drawn on sky130 layers, for the flat antenna check:
 #   bare    no diffusion on the net, so the ratio of about 2,550 is over the bare limit of 400
 #   late    a diode that met5 alone joins, so it does not count at met4
 #   joined  the same diode joined on li1, which lifts the limit to 3,400
+#   pin     as bare, with the wire joined to the gate's contact by a shape on the pin datatype
 #   klayout -b -r antenna_case.py -rd output=GDS
 import klayout.db as db
 
 LAYERS = {
     "diff": (65, 20), "poly": (66, 20), "licon": (66, 44), "li1": (67, 20), "mcon": (67, 44),
     "met1": (68, 20), "via": (68, 44), "met2": (69, 20), "via2": (69, 44), "met3": (70, 20),
-    "via3": (70, 44), "met4": (71, 20), "via4": (71, 44), "met5": (72, 20),
+    "via3": (70, 44), "met4": (71, 20), "via4": (71, 44), "met5": (72, 20), "met4_pin": (71, 16),
 }
 STACK = ["li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4"]
 
@@ -29,7 +30,7 @@ def stack(cell, x, y, last="met4"):
         box(cell, name, x - size / 2, y - size / 2, x + size / 2, y + size / 2)
 
 
-def gate_cell(name, diode):
+def gate_cell(name, diode, pin=False):
     cell = layout.create_cell(name)
 
     # transistor: 0.15 x 0.42 um of gate, its poly contacted at the top
@@ -38,7 +39,11 @@ def gate_cell(name, diode):
     box(cell, "poly", 0.6, 0.2, 0.9, 0.6)
     box(cell, "licon", 0.665, 0.315, 0.835, 0.485)
     stack(cell, 0.75, 0.4)
-    box(cell, "met4", 0.6, 0.25, 100.6, 0.55)
+    if pin:
+        box(cell, "met4_pin", 0.9, 0.25, 2.0, 0.55)
+        box(cell, "met4", 2.0, 0.25, 100.6, 0.55)
+    else:
+        box(cell, "met4", 0.6, 0.25, 100.6, 0.55)
 
     # diode: a diffusion 2 x 1 um, contacted to li1
     if diode:
@@ -55,8 +60,9 @@ def gate_cell(name, diode):
     return cell
 
 
-for number, (name, diode) in enumerate([("bare", None), ("late", "late"), ("joined", "joined")]):
-    cell = gate_cell(name, diode)
+cases = [("bare", None, False), ("late", "late", False), ("joined", "joined", False), ("pin", None, True)]
+for number, (name, diode, pin) in enumerate(cases):
+    cell = gate_cell(name, diode, pin)
     top.insert(db.DCellInstArray(cell.cell_index(), db.DTrans(0.0, number * 20.0)))
 
 layout.write(output)

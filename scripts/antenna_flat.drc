@@ -39,10 +39,12 @@ end
 diff = input(65, 20)
 poly = input(66, 20)
 licon = input(66, 44)
-drawn = {
-  "li1" => input(67, 20), "met1" => input(68, 20), "met2" => input(69, 20),
-  "met3" => input(70, 20), "met4" => input(71, 20), "met5" => input(72, 20)
-}
+# The flow's GDS draws block pins on the pin datatype (16) alone, where the top's wire meets the
+# partition's own, so each metal takes its pins too.
+drawn = {}
+{ "li1" => 67, "met1" => 68, "met2" => 69, "met3" => 70, "met4" => 71, "met5" => 72 }.each do |name, number|
+  drawn[name] = input(number, 20) + input(number, 16)
+end
 cuts = { "met1" => input(67, 44), "met2" => input(68, 44), "met3" => input(69, 44),
          "met4" => input(70, 44), "met5" => input(71, 44) }
 

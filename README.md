@@ -128,7 +128,7 @@ model tests, `signoff run --only lock,design,bench,coverage,mutants` at the top 
 at the partition, the partition through global placement with its floorplan and scan check and
 `signoff run --early`, the top placed on the partition's outline with its floorplan check, the top's
 netlist with `signoff run --early`, the four-state check, the scan shift of both levels, the flat antenna
-check on a drawn case with two faults that it must find (`make check-antenna-case`), and six runs that must
+check on a drawn case with three faults that it must find (`make check-antenna-case`), and six runs that must
 fail on bad inputs.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff` on each, and then the
