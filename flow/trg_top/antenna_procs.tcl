@@ -261,10 +261,10 @@ proc ::site_free {block x0 y0 x1 y1} {
     return 1
 }
 
-# Places up to count diodes for a pin, each with its pin under a wire box of the net on the layer,
-# nearest the pin first, and joins them to the net. Where no row lies under that layer's
-# wires (over a channel, beside a macro), the wires of the layers below take the rest. Returns the
-# new instances.
+# Places up to count diodes for a pin, each with its pin under a wire box of the net on the layer
+# (the metal below, for a cut), nearest the pin first, and joins them to the net. Where no row lies
+# under that layer's wires (over a channel, beside a macro), the wires of the layers below take the
+# rest. Returns the new instances.
 proc ::diodes_under_wire {block net pin_name layer_name master count} {
     set iterm [$block findITerm $pin_name]
     if {$iterm eq "NULL"} {
@@ -275,7 +275,12 @@ proc ::diodes_under_wire {block net pin_name layer_name master count} {
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set width [$master getWidth]
     set terminal [[lindex [$master getMTerms] 0] getName]
-    set level [[[[ord::get_db] getTech] findLayer $layer_name] getRoutingLevel]
+    set named [[[ord::get_db] getTech] findLayer $layer_name]
+    if {[$named getType] eq "CUT"} {
+        set named [$named getLowerLayer]
+        set layer_name [$named getName]
+    }
+    set level [$named getRoutingLevel]
     set layers {}
     foreach layer [[[ord::get_db] getTech] getLayers] {
         if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] < $level} {
