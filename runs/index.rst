@@ -902,6 +902,138 @@ threads, the count that the Makefile fixes. The earlier runs used 6 to 8, and
      - n/a
      - 0
      - n/a
+   * - ``signoff-sector-16``
+     - 03abdde
+     - 4 (sign-off)
+     - trg_sector
+     - ``signoff run`` on the partition rebuilt from an empty cache: SIGNOFF PASS, 28 checks, release 1.2's figures
+     - +0.108
+     - 0
+     - +0.039
+     - n/a
+     - 0
+     - n/a
+   * - ``top-route-11``
+     - 19ae6ee
+     - 8
+     - trg_top
+     - global route with the driving copy's wires in the ring and polar gate areas: ``polar_in[0]`` over on met2 (48,776 against 12,337); stopped in detailed routing
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - ``top-route-12``
+     - fbecda9
+     - 8
+     - trg_top
+     - synthesis to detailed route with inputs of 0.06 um2 or less: 717 jumpers and 2,251 diodes, 0 violations after 102 minutes
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+   * - ``top-clean-1``
+     - 5272f12
+     - 8
+     - trg_top
+     - clean-up through the partitions: no diode under the vertical wires, 5 antenna nets, stage failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - ``top-clean-2``
+     - 017eb27
+     - 8
+     - trg_top
+     - clean-up: driver's wires counted without the join, four polar nets in the channels, 4 antenna nets, stage failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - ``top-clean-3``
+     - 03abdde
+     - 8
+     - trg_top
+     - clean-up: 8 diodes on three nets, ``polar_out[45]`` moved off met4; 0 violations, 0 antenna nets; final and GDS (repeated at 8d56b7b, same log and GDS size)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - ``signoff-top-16``
+     - 03abdde
+     - 6 (sign-off)
+     - trg_top
+     - ``signoff run`` on ``top-clean-3``: SIGNOFF PASS, 30 checks, 176.63 mW
+     - +0.492
+     - 0
+     - +0.073
+     - n/a
+     - 0
+     - n/a
+   * - ``antenna-flat-1``
+     - 03abdde
+     - 4
+     - trg_top
+     - ``make check-antenna`` before it read the pin datatype: 79 faults at gates behind partition outputs, from the check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``antenna-flat-2``
+     - 00af831
+     - 4
+     - trg_top
+     - ``make check-antenna``: PASS, 0 faults in 12 rules, 6 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - ``eco-top-1``
+     - 00af831
+     - 4
+     - trg_top ECO
+     - start over on via4 at ``u_sector2/patch_code[41]``; repair rounds grew to 1,292 violations; stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,292
+     - n/a
+   * - ``eco-top-2``
+     - 8d56b7b
+     - 4
+     - trg_top ECO
+     - two diodes for that pin; first route 8 violations, repair rounds grew to 320; stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 320
+     - n/a
+   * - ``own-checks-16``
+     - 8d56b7b
+     - 8 (flat timing), 4 (antenna)
+     - trg_sector, trg_top
+     - the frozen levels' own checks by hand on ``top-clean-3``: scan shift, scan inputs, floorplan, four-state, flat timing, routed layout, IR split, flat antenna; all PASS
+     - +0.429 (flat, func ss)
+     - n/a
+     - +0.078 (flat, func ff)
+     - n/a
+     - 0
+     - n/a
 
 Records:
 
@@ -918,3 +1050,4 @@ Records:
 * ``mutants-top-1``, ``mutants-top-2``: top_mutants.rst
 * ``eco-held-1`` to ``eco-held-18``, ``eco-sector-11``, ``make-signoff-8``, ``eco-reroute-1`` to ``eco-reroute-9``, ``make-signoff-9``, ``make-signoff-10``, ``make-signoff-11``, ``eco-finish-trial-1``, ``make-signoff-12``, ``eco-finish-trial-2``: eco_incremental.rst
 * ``bench-map-reset-1``, ``bench-map-reset-2``, ``frozen-except-probe``, ``signoff-sector-13``, ``top-route-9``, ``signoff-sector-eco-13``, ``top-route-10``, ``make-signoff-13``, ``make-signoff-14``, ``make-signoff-15``, ``release-eco-15``, ``eco-top-rehearsal-1``: map_reset.rst
+* ``signoff-sector-16``, ``top-route-11``, ``top-route-12``, ``top-clean-1`` to ``top-clean-3``, ``signoff-top-16``, ``antenna-flat-1``, ``antenna-flat-2``, ``eco-top-1``, ``eco-top-2``, ``own-checks-16``: antenna_flat.rst

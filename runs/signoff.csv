@@ -40,19 +40,19 @@ trg_top,bench_latency_clocks,17
 trg_top,bench_words_per_clock,1
 trg_top,bench_workload_end_ns,66234.4
 trg_top,bench_workload_start_ns,47468.8
-trg_top,cell_area_um2,131669
+trg_top,cell_area_um2,132767
 trg_top,core_area_um2,5.09821e+06
 trg_top,die_area_um2,5.19348e+06
 trg_top,excepted_endpoints,1048
 trg_top,exceptions,23
-trg_top,hold_slack_ns,0.066677
+trg_top,hold_slack_ns,0.0734
 trg_top,max_delays_ns,10
 trg_top,period_ns,12.5
-trg_top,power_mw,176.554
-trg_top,setup_slack_ns,0.388807
+trg_top,power_mw,176.627
+trg_top,setup_slack_ns,0.491605
 trg_top,synth_cells,9175
 trg_top,timed_endpoints,6878
-trg_top,wire_length_um,1.41034e+06
+trg_top,wire_length_um,1.41162e+06
 trg_top_eco,bench_hits_per_clock,8
 trg_top_eco,bench_latency_clocks,17
 trg_top_eco,bench_words_per_clock,1

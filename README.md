@@ -58,6 +58,19 @@ route stage took 215 minutes (`top-route-9`) against 30 for release 1.1's, and `
 cache has not been timed on it. The record is `runs/map_reset.rst`. No script or patch of an ECO on the old
 top is left over, because the top is rebuilt from its RTL.
 
+**Antennas through the partitions** (after release 1.2). A check of the merged GDS found net `polar_out[0]`
+over the met4 antenna ratio at `u_sector2/polar_in[0]` on both tops (4,004 against 3,130), which sign-off
+passed, because the top's `check_antennas` sees a partition only through its LEF. The top's partition LEF now
+gives each input a gate area of 0.06 um2 or less, the top's clean-up stage checks every gate on a net from a
+partition output again with the partition's own wires, and `make check-antenna` checks the merged GDS through
+every level in KLayout. The frozen top, routed again with these (`top-route-12`, `top-clean-3`), gave SIGNOFF
+PASS (`signoff-top-16`: setup +0.492 ns, hold +0.073 ns, 176.63 mW) and 0 faults in the flat check
+(`antenna-flat-2`), and the frozen levels' own checks passed on it (`own-checks-16`: flat timing +0.429 ns
+and +0.078 ns, IR split 0.063% and 0.100%, 8 scan chains of 2,765 shift cycles). The ECO top is not built on it yet. With the changed partition's LEF its start has one
+input over on via4 (`u_sector2/patch_code[41]`), and the stage's repair rounds grew the routing violations
+instead of clearing them (`eco-top-1`, `eco-top-2`), so `make eco-top` and the ECO steps of `make signoff` fail
+at this commit. The record is `runs/antenna_flat.rst`.
+
 The frozen sources stay as they are; the change is the patches in `eco/`, which `make` applies to a copy.
 
 The RTL is frozen at commit 00d3703, with two changes under the freeze: `fab_rst_n` reaches the fabric flops
@@ -91,7 +104,7 @@ the same run.
 | partition pins | top-facing groups on the north half of the W edge | 126 pins from 5 um above the middle of the W edge, checked in CI; the change keeps pins and order | `check-floorplan-sector`, `frozen` check |
 | partition ECO | on the frozen routed database, outline and pins unchanged | 1,236 cells added, 367 removed, 41 old cells sized in place, 0 moved, 19,018 nets rerouted (every net of the partition; the incremental route of about 3,000 nets is not met, see above) | `make-signoff-7` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` PASS, 30 | `make-signoff-15`, `release-eco-15` |
-| top routing | met1 to met5, power on met4 and met5 | 0 violations, DRC and LVS clean, 0 antenna nets | `make-signoff-15` |
+| top routing | met1 to met5, power on met4 and met5 | 0 violations, DRC and LVS clean, 0 antenna nets; in the merged GDS one net over (`polar_out[0]`, 4,004 against 3,130 on met4), 0 after the frozen top was routed again | `make-signoff-15`; `top-clean-3`, `antenna-flat-2` |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release` PASS, 32 | `make-signoff-15`, `release-eco-15` |
 | long nets | buffered in the side strips and band B | 260 nets and 1 scan exit through 1,621 repeaters; no wire over the array but the ring and polar exchange | `top-route-9` (repeaters), `top-route-8` (wires over the array) |
 | band B | channels sized from the net count and global route | 110 um channels; 384 and 264 nets at the cuts; no overflow | `top-route-9`, `runs/trg_top_congestion.png` |
