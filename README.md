@@ -78,8 +78,9 @@ directly (revision 2 of the plan), and port 0 of each map SRAM takes the bridge'
 unless slot 0 of the link carries a hit (specification, section Resets). The routed ECO partition of release
 1.0 is drawn in `runs/trg_sector_eco_routed.png`, and its reassembled top in `runs/trg_top_eco_routed.png`
 (the picture above), which `make eco-top-image` draws from the top's merged GDS of `make-signoff-15`, with the
-changed partition's layout in each copy (met2 and above). The frozen top of `make-signoff-15`, with the
-partitions as abstracts, is in `runs/trg_top_routed.png` (`make top-routed-image`), and the frozen partition
+changed partition's layout in each copy (met2 and above). The frozen top routed again for antennas
+(`top-clean-3`), with the partitions as abstracts, is in `runs/trg_top_routed.png` (`make top-routed-image`),
+and the frozen partition
 in `runs/trg_sector_routed.png`.
 
 ## Targets and results
