@@ -152,6 +152,11 @@ Not run or not checked
   ``check_antennas``, which sees a partition's cuts only through the LEF.
 * Gate areas in the flat check are drawn areas (poly over diffusion), so they
   can differ from the cells' ``ANTENNAGATEAREA``.
+* The flat check of a GDS streamed from the router's database before the
+  clean-up (``antenna-flat-3``) was stopped after 48 minutes on one thread
+  with no result, so the check has not been seen to find the polar fault in
+  a real layout. The drawn case and the clean-up stage's own check, which
+  flagged the four polar inputs, are the evidence.
 * ``make signoff`` was not run, since its ECO steps fail. The frozen levels'
   own checks were run by hand on the rebuilt top (table below).
 
