@@ -1034,6 +1034,17 @@ threads, the count that the Makefile fixes. The earlier runs used 6 to 8, and
      - n/a
      - 0
      - n/a
+   * - ``antenna-flat-3``
+     - 00af831
+     - 2
+     - trg_top
+     - ``check_antenna_flat.py`` on a GDS streamed from the router's database before the clean-up; stopped after 48 minutes on one thread, no result
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records:
 
@@ -1050,4 +1061,4 @@ Records:
 * ``mutants-top-1``, ``mutants-top-2``: top_mutants.rst
 * ``eco-held-1`` to ``eco-held-18``, ``eco-sector-11``, ``make-signoff-8``, ``eco-reroute-1`` to ``eco-reroute-9``, ``make-signoff-9``, ``make-signoff-10``, ``make-signoff-11``, ``eco-finish-trial-1``, ``make-signoff-12``, ``eco-finish-trial-2``: eco_incremental.rst
 * ``bench-map-reset-1``, ``bench-map-reset-2``, ``frozen-except-probe``, ``signoff-sector-13``, ``top-route-9``, ``signoff-sector-eco-13``, ``top-route-10``, ``make-signoff-13``, ``make-signoff-14``, ``make-signoff-15``, ``release-eco-15``, ``eco-top-rehearsal-1``: map_reset.rst
-* ``signoff-sector-16``, ``top-route-11``, ``top-route-12``, ``top-clean-1`` to ``top-clean-3``, ``signoff-top-16``, ``antenna-flat-1``, ``antenna-flat-2``, ``eco-top-1``, ``eco-top-2``, ``own-checks-16``: antenna_flat.rst
+* ``signoff-sector-16``, ``top-route-11``, ``top-route-12``, ``top-clean-1`` to ``top-clean-3``, ``signoff-top-16``, ``antenna-flat-1`` to ``antenna-flat-3``, ``eco-top-1``, ``eco-top-2``, ``own-checks-16``: antenna_flat.rst
