@@ -33,7 +33,8 @@ if {$master eq "NULL"} {
 # OBSTRUCTION CHECK
 # Top wires that come nearer to a partition copy's new obstructions than the layer's spacing, where
 # they were not that near to its old ones, are listed. Each obstruction counts grown by that spacing,
-# since a wire beside it breaks the rule as well as one across it. Their nets lose their wires and
+# since a wire beside it breaks the rule as well as one across it. An obstruction is far wider than
+# a wire, so the spacing is the layer's table row for its width (0.28 um on met1, not 0.14 um). Their nets lose their wires and
 # are routed again by the ECO stage. Wires onto the partition's pins lay inside the old obstructions
 # too.
 set old_boxes {}
@@ -60,7 +61,7 @@ foreach inst [$block getInsts] {
       set tech_layer [[ord::get_db_tech] findLayer $layer]
       set spacing 0
       if {$tech_layer ne "NULL" && [$tech_layer getType] eq "ROUTING"} {
-        set spacing [$tech_layer getSpacing]
+        set spacing [$tech_layer getSpacing [expr {min([$rect dx], [$rect dy])}] 0]
       }
       lassign [::placed_box $inst $rect] x1 y1 x2 y2
       lappend $list [list [$inst getName] $layer [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] \
