@@ -78,7 +78,7 @@ ECO_PLATFORM_LEF = $(FLOW_HOME)/platforms/sky130hd/lef
 # closed top's stages, the top's constraints and flow, the view scripts and the ECO scripts.
 ECO_TOP_INPUTS := $(sort $(filter-out %/image.tcl %/image.py %/congestion_image.tcl %/congestion_view.tcl, \
   $(wildcard constraints/trg_top_*.sdc $(TOP_FLOW)/*))) $(SECTOR_FLOW)/abstract.tcl \
-  $(addprefix flow/eco/,helpers.tcl top_check.tcl top_eco.tcl top_master.tcl top_procs.tcl)
+  $(addprefix flow/eco/,finish_procs.tcl helpers.tcl top_check.tcl top_eco.tcl top_master.tcl top_procs.tcl)
 ECO_TOP_HASH := $(shell (echo $(ECO_SECTOR_HASH) $(TOP_FINAL_HASH) $(ECO_TOP_THREADS) $(ECO_TOP_SETUP_TARGET) \
   $(ECO_TOP_HOLD_TARGET); cat $(ECO_TOP_INPUTS)) | sha256sum | cut -c1-16)
 

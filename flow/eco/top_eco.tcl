@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ECO_FLOW)/top_procs.tcl
+source $::env(ECO_FLOW)/finish_procs.tcl
 set start_time [clock seconds]
 
 # CLOSED TOP
@@ -227,41 +228,39 @@ append_env_var route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 detailed_route {*}$route_arguments
 
 # ANTENNAS
-# Routed nets can break the ratio, so repair and routing repeat while any net breaks it. Pins still
-# over by either check then get diodes under their wires, and their nets are routed again.
+# Routed nets can break the ratio. Pins over by either check get diodes under their wires and their
+# nets are routed again, at most three rounds, as in the frozen top's clean-up stage.
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
-  detailed_route {*}$route_arguments
-  incr rounds
-}
 set antenna_pins [::all_antenna_pins $block $::env(REPORTS_DIR)/eco_antennas.log \
   $::env(REPORTS_DIR)/eco_antennas_net.log]
-while {[dict size $antenna_pins] && $rounds < 6} {
+while {[dict size $antenna_pins] && $rounds < 3} {
+  utl::info FLW 999 "Antenna round $rounds: [join [dict keys $antenna_pins] {, }] over the ratio."
   set nets [::place_antenna_diodes $block $antenna_pins]
-  global_route -start_incremental -allow_congestion
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend routed [$net getName]
-  }
-  global_route -end_incremental -allow_congestion
-  global_route -allow_congestion
-  ::move_guides_off
-  detailed_route {*}$route_arguments
+  lappend routed {*}[lmap net $nets {$net getName}]
+  ::route_again $nets $route_arguments
   set antenna_pins [::all_antenna_pins $block $::env(REPORTS_DIR)/eco_antennas.log \
     $::env(REPORTS_DIR)/eco_antennas_net.log]
   incr rounds
+}
+
+# LAST VIOLATIONS
+# Violations that the router leaves are cleared by rounds on the nets near them. A net routed
+# again can break the ratio, so both checks run once more.
+set violation_rounds [::violation_rounds $block $::env(REPORTS_DIR)/eco_route_drc.rpt $route_arguments routed]
+if {$violation_rounds} {
+  set antenna_pins [::all_antenna_pins $block $::env(REPORTS_DIR)/eco_antennas.log \
+    $::env(REPORTS_DIR)/eco_antennas_net.log]
 }
 set routed [lsort -unique $routed]
 set antenna_over [dict size $antenna_pins]
 if {$antenna_over} {
   utl::warn FLW 980 "Nets stay over the antenna ratio after $rounds rounds, see eco_antennas.log."
 }
-set violations 0
-if {[file exists $::env(REPORTS_DIR)/eco_route_drc.rpt]} {
-  set violations [llength [lsearch -all [::read_lines $::env(REPORTS_DIR)/eco_route_drc.rpt] "*violation type*"]]
+set violations [::report_violations $::env(REPORTS_DIR)/eco_route_drc.rpt]
+if {$violations || $antenna_over} {
+  write_db $::env(ECO_WORK)/unfinished.odb
+  utl::error FLW 992 "The top is not routed clean: $violations violations, $antenna_over antenna nets\
+    (database in unfinished.odb)."
 }
 
 # CHANGES
@@ -276,6 +275,7 @@ foreach kind {added removed resized moved rewired} {
 close $channel
 puts $summary "nets_rerouted [llength $routed]"
 puts $summary "antenna_rounds $rounds"
+puts $summary "violation_rounds $violation_rounds"
 puts $summary "antenna_check_failed $antenna_over"
 puts $summary "route_violations $violations"
 
@@ -291,6 +291,17 @@ foreach line [split [exec cat $::env(PDN_TCL)] "\n"] {
 }
 if {$rules == 0} {
   utl::error FLW 994 "No add_global_connection in $::env(PDN_TCL)."
+}
+# The placer keeps the cells of its last run, and filler_placement fills the sites of cells added
+# since (the diodes) as free. A run of the placer with every cell locked reads the cells again.
+set status {}
+foreach inst [$block getInsts] {
+  dict set status [$inst getName] [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+dict for {name old} $status {
+  [$block findInst $name] setPlacementStatus $old
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

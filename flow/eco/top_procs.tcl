@@ -186,3 +186,75 @@ proc ::placed_box {inst rect} {
   return [list [expr {[$place xMin] + $x1}] [expr {[$place yMin] + $y1}] \
     [expr {[$place xMin] + $x2}] [expr {[$place yMin] + $y2}]]
 }
+
+# ROUTING AGAIN
+# The nets lose their wires and are routed again around the kept ones. The incremental global
+# route closes around them, and a global route of the whole top gives them their guides (the top
+# comes through DEF, so the incremental route alone gives none to nets whose wires were taken off by
+# hand). Nets through the partitions with no diode site get their guides moved off the layer over.
+proc ::route_again {nets route_arguments} {
+  global_route -start_incremental -allow_congestion
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  global_route -allow_congestion
+  ::move_guides_off
+  detailed_route {*}$route_arguments
+}
+
+proc ::report_violations {report} {
+  if {![file exists $report]} {
+    utl::error FLW 996 "The router wrote no report $report."
+  }
+  return [regexp -all -line {^violation type:} [exec cat $report]]
+}
+
+# Rounds on the router's last violations, as in the frozen top's clean-up stage: every signal and
+# clock net with a pin within a margin of a violation is routed again, and the margin grows from
+# round to round. No cell moves. The names of the nets are added to the list named routed_name.
+# Returns the number of rounds.
+proc ::violation_rounds {block report route_arguments routed_name} {
+  upvar $routed_name routed
+  set units [$block getDbUnitsPerMicron]
+  set violations [::report_violations $report]
+  set rounds 0
+  foreach margin {2 5 10} {
+    if {$violations == 0} break
+    set nets {}
+    foreach net [::violation_nets $block $report] {
+      dict set nets [$net getName] $net
+    }
+    set boxes [::violation_boxes $block $report]
+    if {![llength $boxes]} {
+      utl::error FLW 997 "The router report names $violations violations and no box."
+    }
+    set reach [expr {round($margin * $units)}]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isFiller]} continue
+      set box [$inst getBBox]
+      foreach violation $boxes {
+        lassign $violation x1 y1 x2 y2
+        if {[$box xMax] >= $x1 - $reach && [$box xMin] <= $x2 + $reach
+            && [$box yMax] >= $y1 - $reach && [$box yMin] <= $y2 + $reach} {
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+              dict set nets [$net getName] $net
+            }
+          }
+          break
+        }
+      }
+    }
+    utl::info FLW 998 "Violation round $rounds: $violations violations, [dict size $nets] nets within\
+      $margin um routed again."
+    lappend routed {*}[dict keys $nets]
+    ::route_again [dict values $nets] $route_arguments
+    set violations [::report_violations $report]
+    incr rounds
+  }
+  return $rounds
+}
