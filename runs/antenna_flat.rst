@@ -127,7 +127,11 @@ The changed partition and the ECO top
 inputs under 0.06 um2, among them ``patch_code[41]`` at 0.0131 um2, and eight
 pins whose antenna areas differ from the frozen LEF. The ECO top's start,
 checked through the changed partition's wires, had no net over, but the top's
-own check with the new LEF found ``u_sector2/patch_code[41]`` over on via4.
+own check with the new LEF found ``u_sector2/patch_code[41]`` (net
+``strip_east_channel_401_out``) over on via4, 48.85 against 21.65. Over the
+gate's real area of 0.126 um2 the same cut gives 5.1: the LEF has one gate
+area for every layer, so the bound of the tightest layer (met3 inside the
+partition) holds the cuts above it too.
 
 * Run ``eco-top-1`` (commit 00af831, 4 threads) placed no diode for that pin,
   since a cut has no wire to lie under. The net was routed again, the check
@@ -138,11 +142,96 @@ own check with the new LEF found ``u_sector2/patch_code[41]`` over on via4.
   violations, the check again found one net, and the repair rounds grew to
   320 violations. The run was stopped.
 
-So ``trg_top_eco`` has not been built on the rerouted top, and it has no
-sign-off or flat antenna run in this work. ``make eco-top`` fails at this
-commit, and so do the ECO steps of ``make signoff``. The cause of the growing
-violations was not found. The repair loop of the stage, which the frozen
-top's clean-up stage does not use, is the first suspect.
+Cause of the violations
+-----------------------
+
+The violations that the last report of ``eco-top-2`` lists lay near the
+south-east corner of ``u_sector0``, over 1 mm from the antenna net. Run
+``eco-drt-probe`` (a script outside the flow, 4 threads) read the ECO top's
+start, routed the antenna net again with no diode and ran three router
+iterations: 9 violations, then one that stayed, ``net7207`` against
+``u_sector0`` on met1.
+
+The changed partition's obstructions start 0.01 um above its south edge,
+where the frozen ones started 0.155 um above it. ``net7207`` of the rebuilt
+top ends a met1 stub 0.16 um east and 0.11 um south of the corner of
+``u_sector0``'s met1 obstruction, 0.19 um corner to corner. The router
+flags that, which fits the spacing of wide metal, 0.28 um on met1; the frozen
+obstruction's corner was 0.30 um away, and the frozen top routed clean. The
+stage's list of nets near the new obstructions grew each obstruction by the
+minimum spacing of 0.14 um, so the net kept its wire. The router could not
+clear a violation against a fixed obstruction, and the rounds of its antenna
+repair grew the violations around it.
+
+A third fault showed once those were mended. Run ``eco-top-3`` (the working
+tree of commit 82d603c without its fill change) routed clean and then failed
+its placement check after fill: two fillers lay over two of the new diodes.
+The placer keeps the cells of its last run (the stage's legalization of
+repaired cells), and ``filler_placement`` took the sites of cells added since
+as free. Run ``fill-probe`` (a script outside the flow) added one diode to the
+start after a placer run: fill covered it, and a second placer run with every
+cell locked before fill left it clear.
+
+Fix
+---
+
+* ``flow/eco/top_master.tcl`` grows each partition obstruction by the
+  layer's spacing for the obstruction's width, the wide-metal row of the
+  spacing table. The list then names ``net7207``, and the stage routes it
+  again.
+* ``flow/eco/top_eco.tcl`` gives the pins over either check diodes under
+  their wires and routes their nets again, at most three rounds, as the
+  frozen top's clean-up stage does; the router's own antenna repair is no
+  longer used. Violations left after that get rounds on the nets within 2, 5
+  and 10 um of them. The stage fails, with its database in
+  ``unfinished.odb``, if a violation or an antenna net is left.
+* Before fill the stage runs the placer once with every cell locked, so that
+  fill sees the diodes.
+
+Runs of the ECO top
+-------------------
+
+Run ``eco-top-3`` routed ``net7207`` and the antenna net again with two
+diodes: 17 violations in the first iteration, 0 at the end. The top's own
+check then found the antenna net over on met3, its second round placed two
+more diodes under the met3 near the pin, and the route ended with 0
+violations and 0 nets over by both checks. The fill check failed as above.
+
+Run ``eco-top-4`` (commit 82d603c, ``make eco-top``, 4 threads) repeated
+that route exactly: 4 diodes added, no other cell changed, 2 nets routed
+again, one antenna round, no violation round, 0 violations, 0 antenna nets.
+The stage script took 4 minutes and ``make eco-top`` 21. Its own timing
+check of the result gave func ss setup +0.593 ns and func ff hold +0.078 ns,
+as its start did to within 0.004 ns (flow parasitics).
+
+Run ``make-signoff-16`` (``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_CORES=6`` at commit 82d603c, flow stages from their stamps, two
+lanes) passed every step in 31 minutes:
+
+.. code-block:: text
+
+   level / check        result
+   trg_sector           SIGNOFF PASS, 28 checks: +0.108 ns, +0.039 ns, 24.98 mW
+   trg_top              SIGNOFF PASS, 30 checks: +0.492 ns, +0.073 ns, 176.63 mW
+   trg_sector_eco       SIGNOFF PASS, 29 checks: +0.057 ns, +0.042 ns, 25.52 mW
+   trg_top_eco          SIGNOFF PASS, 31 checks: +0.524 ns, +0.073 ns, 178.77 mW
+   flat-timing          PASS: +0.429 ns, +0.078 ns; across +0.429 and +0.484 ns
+   flat-timing-eco      PASS: +0.501 ns, +0.078 ns; across +0.501 and +0.488 ns
+   check-antenna        PASS, 0 faults in trg_top (5 minutes)
+   check-antenna-eco    PASS, 0 faults in trg_top_eco (6 minutes)
+   check-ir-split-eco   PASS: VDD 0.0334% + 0.0297%, VSS 0.0478% + 0.0520%
+   scan-top-eco         PASS, 8 chains, 2,801 shift cycles
+   check-frozen-list    PASS
+
+The other steps (scan at both levels, scan inputs, floorplan, four-state on
+both designs, routed layout on both tops, IR split of the frozen design)
+passed as well. Setup and hold are sign-off's, func ss and func ff; the top
+figures rest on the SRAMs' typical view, so they are estimates.
+
+Run ``release-eco-16`` (``signoff run signoff/trg_sector_eco.toml --release``
+and ``signoff run signoff/trg_top_eco.toml --release``, each with its own
+``--out`` and 6 cores, on the outputs of ``make-signoff-16``) gave SIGNOFF
+PASS at both ECO levels, 30 and 32 checks.
 
 Not run or not checked
 ======================
@@ -157,11 +246,13 @@ Not run or not checked
   with no result, so the check has not been seen to find the polar fault in
   a real layout. The drawn case and the clean-up stage's own check, which
   flagged the four polar inputs, are the evidence.
-* ``make signoff`` was not run, since its ECO steps fail. The frozen levels'
-  own checks were run by hand on the rebuilt top (table below).
+* The one gate area of the partition LEF holds the cuts and layers above an
+  input's tightest layer more tightly than the rule. The ECO top meets that
+  bound with 4 diodes on ``patch_code[41]``; how many of them the rule alone
+  needs was not worked out.
 
-The frozen levels' own checks, run by hand at commit 8d56b7b on the rebuilt
-top (``own-checks-16``):
+Before the ECO top was built, the frozen levels' own checks were run by hand
+at commit 8d56b7b on the rebuilt top (``own-checks-16``):
 
 .. code-block:: text
 
@@ -199,6 +290,13 @@ top (``own-checks-16``):
    * - flat timing, frozen top
      - +0.345 ns, +0.075 ns
      - +0.429 ns, +0.078 ns
-   * - trg_top_eco
-     - SIGNOFF PASS, 31 checks
-     - not built (``eco-top-1``, ``eco-top-2``)
+   * - trg_top_eco setup, hold, power
+     - +0.421 ns, +0.067 ns, 178.70 mW; SIGNOFF PASS, 31 checks
+     - +0.524 ns, +0.073 ns, 178.77 mW; SIGNOFF PASS, 31 checks
+       (``make-signoff-16``)
+   * - flat antenna faults, ECO top
+     - 1 (``polar_out[0]``, as on the frozen top)
+     - 0 (``make-signoff-16``)
+   * - flat timing, ECO top
+     - +0.437 ns, +0.075 ns
+     - +0.501 ns, +0.078 ns (``make-signoff-16``)

@@ -1045,6 +1045,72 @@ threads, the count that the Makefile fixes. The earlier runs used 6 to 8, and
      - n/a
      - n/a
      - n/a
+   * - ``eco-drt-probe``
+     - 8d56b7b
+     - 4
+     - trg_top ECO (scratch folder)
+     - the ECO top's start with only the antenna net routed again, no diode, three router iterations: 9, then 1 violation (``net7207`` against ``u_sector0``, met1)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1
+     - n/a
+   * - ``eco-top-3``
+     - 82d603c without its fill change
+     - 4
+     - trg_top ECO
+     - ``net7207`` and the antenna net routed again, 4 diodes in two rounds, 0 violations, 0 antenna nets; fillers over two new diodes, placement check failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - ``fill-probe``
+     - 82d603c without its fill change
+     - 4
+     - trg_top ECO (scratch folder)
+     - one diode added after a placer run: fill covered it; with a second placer run, every cell locked, fill left it clear
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``eco-top-4``
+     - 82d603c
+     - 4
+     - trg_top ECO
+     - ``make eco-top``: 4 diodes added, 2 nets routed again, 0 violations, 0 antenna nets; stage script 4 minutes, ``make eco-top`` 21
+     - +0.593 (ECO check, func slow)
+     - 0
+     - +0.078 (ECO check, func fast)
+     - n/a
+     - 0
+     - n/a
+   * - ``make-signoff-16``
+     - 82d603c
+     - 6 (sign-off; flow stages from their stamps)
+     - all four levels
+     - ``make signoff SIGNOFF_FLAGS=--record`` from stamps: every step passed in 31 minutes, SIGNOFF PASS at all four levels (28, 30, 29 and 31 checks); flat timing and flat antenna PASS on both designs
+     - +0.108 partition, +0.057 ECO partition, +0.492 top, +0.524 ECO top (sign-off, func ss)
+     - 0
+     - +0.039, +0.042, +0.073, +0.073 (sign-off, func ff)
+     - n/a
+     - 0
+     - n/a
+   * - ``release-eco-16``
+     - 82d603c
+     - 6
+     - trg_sector ECO, trg_top ECO
+     - ``signoff run --release`` on the outputs of ``make-signoff-16``: SIGNOFF PASS at both ECO levels, 30 and 32 checks
+     - +0.057, +0.524
+     - 0
+     - +0.042, +0.073
+     - n/a
+     - 0
+     - n/a
 
 Records:
 
@@ -1061,4 +1127,4 @@ Records:
 * ``mutants-top-1``, ``mutants-top-2``: top_mutants.rst
 * ``eco-held-1`` to ``eco-held-18``, ``eco-sector-11``, ``make-signoff-8``, ``eco-reroute-1`` to ``eco-reroute-9``, ``make-signoff-9``, ``make-signoff-10``, ``make-signoff-11``, ``eco-finish-trial-1``, ``make-signoff-12``, ``eco-finish-trial-2``: eco_incremental.rst
 * ``bench-map-reset-1``, ``bench-map-reset-2``, ``frozen-except-probe``, ``signoff-sector-13``, ``top-route-9``, ``signoff-sector-eco-13``, ``top-route-10``, ``make-signoff-13``, ``make-signoff-14``, ``make-signoff-15``, ``release-eco-15``, ``eco-top-rehearsal-1``: map_reset.rst
-* ``signoff-sector-16``, ``top-route-11``, ``top-route-12``, ``top-clean-1`` to ``top-clean-3``, ``signoff-top-16``, ``antenna-flat-1`` to ``antenna-flat-3``, ``eco-top-1``, ``eco-top-2``, ``own-checks-16``: antenna_flat.rst
+* ``signoff-sector-16``, ``top-route-11``, ``top-route-12``, ``top-clean-1`` to ``top-clean-3``, ``signoff-top-16``, ``antenna-flat-1`` to ``antenna-flat-3``, ``eco-top-1``, ``eco-top-2``, ``own-checks-16``, ``eco-drt-probe``, ``eco-top-3``, ``fill-probe``, ``eco-top-4``, ``make-signoff-16``, ``release-eco-16``: antenna_flat.rst

@@ -58,16 +58,16 @@ trg_top_eco,bench_latency_clocks,17
 trg_top_eco,bench_words_per_clock,1
 trg_top_eco,bench_workload_end_ns,66234.4
 trg_top_eco,bench_workload_start_ns,47468.8
-trg_top_eco,cell_area_um2,131669
+trg_top_eco,cell_area_um2,132777
 trg_top_eco,core_area_um2,5.09821e+06
 trg_top_eco,die_area_um2,5.19348e+06
 trg_top_eco,excepted_endpoints,1048
 trg_top_eco,exceptions,23
-trg_top_eco,hold_slack_ns,0.066677
+trg_top_eco,hold_slack_ns,0.0734
 trg_top_eco,max_delays_ns,10
 trg_top_eco,period_ns,12.5
-trg_top_eco,power_mw,178.698
-trg_top_eco,setup_slack_ns,0.420684
+trg_top_eco,power_mw,178.773
+trg_top_eco,setup_slack_ns,0.523539
 trg_top_eco,synth_cells,9175
 trg_top_eco,timed_endpoints,6878
-trg_top_eco,wire_length_um,1.41015e+06
+trg_top_eco,wire_length_um,1.41157e+06

@@ -65,11 +65,15 @@ gives each input a gate area of 0.06 um2 or less, the top's clean-up stage check
 partition output again with the partition's own wires, and `make check-antenna` checks the merged GDS through
 every level in KLayout. The frozen top, routed again with these (`top-route-12`, `top-clean-3`), gave SIGNOFF
 PASS (`signoff-top-16`: setup +0.492 ns, hold +0.073 ns, 176.63 mW) and 0 faults in the flat check
-(`antenna-flat-2`), and the frozen levels' own checks passed on it (`own-checks-16`: flat timing +0.429 ns
-and +0.078 ns, IR split 0.063% and 0.100%, 8 scan chains of 2,765 shift cycles). The ECO top is not built on it yet. With the changed partition's LEF its start has one
-input over on via4 (`u_sector2/patch_code[41]`), and the stage's repair rounds grew the routing violations
-instead of clearing them (`eco-top-1`, `eco-top-2`), so `make eco-top` and the ECO steps of `make signoff` fail
-at this commit. The record is `runs/antenna_flat.rst`.
+(`antenna-flat-2`), and the frozen levels' own checks passed on it (`own-checks-16`: flat timing +0.429 ns and
++0.078 ns, IR split 0.063% and 0.100%, 8 scan chains of 2,765 shift cycles). The ECO top is built on it
+(`eco-top-4`): its crossing list now grows each partition obstruction by the layer's spacing for the
+obstruction's width, which adds one net near `u_sector0`'s new met1 obstruction, its antenna pins take the
+diode rounds of the frozen top's clean-up stage, and it fails if a violation or an antenna net is left. Run
+`make-signoff-16` (`make signoff SIGNOFF_FLAGS=--record` at commit 82d603c, from stamps, two lanes) passed
+every step in 31 minutes, with SIGNOFF PASS at all four levels, `trg_top_eco` at +0.524 ns, +0.073 ns and
+178.77 mW, and 0 faults in the flat antenna check of both tops; `signoff run --release` passed at both ECO
+levels (`release-eco-16`). The record is `runs/antenna_flat.rst`.
 
 The frozen sources stay as they are; the change is the patches in `eco/`, which `make` applies to a copy.
 
@@ -77,7 +81,7 @@ The RTL is frozen at commit 00d3703, with two changes under the freeze: `fab_rst
 directly (revision 2 of the plan), and port 0 of each map SRAM takes the bridge's held channel as its address
 unless slot 0 of the link carries a hit (specification, section Resets). The routed ECO partition of release
 1.0 is drawn in `runs/trg_sector_eco_routed.png`, and its reassembled top in `runs/trg_top_eco_routed.png`
-(the picture above), which `make eco-top-image` draws from the top's merged GDS of `make-signoff-15`, with the
+(the picture above), which `make eco-top-image` draws from the top's merged GDS of `eco-top-4`, with the
 changed partition's layout in each copy (met2 and above). The frozen top routed again for antennas
 (`top-clean-3`), with the partitions as abstracts, is in `runs/trg_top_routed.png` (`make top-routed-image`),
 and the frozen partition
@@ -85,39 +89,39 @@ in `runs/trg_sector_routed.png`.
 
 ## Targets and results
 
-Figures are those of release 1.2, the design with the late change, from `make-signoff-15` (commit ad2a653)
-unless the row names another run; runs are those of `runs/index.rst`. Partition figures are the same as
-release 1.0's (`make-signoff-7`) and 1.1's (`make-signoff-12`), since the partitions keep their stage hashes.
-Top figures rest on the SRAMs' typical view with a 10% derate, so they are estimates. The frozen top of this
-release gave setup +0.389 ns, hold +0.067 ns and 176.55 mW, and flat timing +0.345 ns and +0.075 ns, in
-the same run.
+Figures are those of the design with the late change at commit 82d603c, from `make-signoff-16`, unless
+the row names another run; runs are those of `runs/index.rst`. Partition figures are the same as release
+1.0's (`make-signoff-7`), 1.1's (`make-signoff-12`) and 1.2's (`make-signoff-15`), since the partitions
+keep their stage hashes. Top figures rest on the SRAMs' typical view with a 10% derate, so they are
+estimates. The frozen top gave setup +0.492 ns, hold +0.073 ns and 176.63 mW, and flat timing +0.429 ns
+and +0.078 ns, in the same run.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| trigger clock | 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.35 ns | partition +0.057 ns; top +0.421 ns | `make-signoff-15` |
-| hold | at ff, 0.05 ns | partition +0.042 ns; top +0.067 ns | `make-signoff-15` |
-| fabric clock | 50 MHz, asynchronous | met in both modes at every corner, crossings pass | `make-signoff-15` |
+| trigger clock | 80 MHz at ss 1.60 V 100 C, 5% OCV, 0.35 ns | partition +0.057 ns; top +0.524 ns | `make-signoff-16` |
+| hold | at ff, 0.05 ns | partition +0.042 ns; top +0.073 ns | `make-signoff-16` |
+| fabric clock | 50 MHz, asynchronous | met in both modes at every corner, crossings pass | `make-signoff-16` |
 | throughput | 8 hits and 1 word a clock | 8 hits, 1 word a clock | bench `test=workload`, both levels |
-| latency | at most 18 clocks | 17 clocks | bench `test=workload`, `make-signoff-15` |
+| latency | at most 18 clocks | 17 clocks | bench `test=workload`, `make-signoff-16` |
 | late change | two nonzero neighbors for a seed, in `trg_neighbor` and `trg_classify`, no new port, within 17 clocks | patches in `eco/`; directed cases pass; 17 clocks | `make-signoff-7` |
 | testbench | all runs pass, coverage 90% | top 16 of 16 runs, 100% lines, 99.2% branches; partition 15 of 15, 100% lines and branches | `make-signoff-7` (top bench 16 of 16 again in `make-signoff-15`) |
 | partition outline | 1.25:1, 52% starting utilization, 433,300 to 437,700 um2 | 737.84 x 590.24 um (435,503 um2, 1.2501:1), 52.0% at the start, 62.2% after the change | `sector-route-5`, `make-signoff-7` |
 | partition pins | top-facing groups on the north half of the W edge | 126 pins from 5 um above the middle of the W edge, checked in CI; the change keeps pins and order | `check-floorplan-sector`, `frozen` check |
 | partition ECO | on the frozen routed database, outline and pins unchanged | 1,236 cells added, 367 removed, 41 old cells sized in place, 0 moved, 19,018 nets rerouted (every net of the partition; the incremental route of about 3,000 nets is not met, see above) | `make-signoff-7` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` PASS, 30 | `make-signoff-15`, `release-eco-15` |
-| top routing | met1 to met5, power on met4 and met5 | 0 violations, DRC and LVS clean, 0 antenna nets; in the merged GDS one net over (`polar_out[0]`, 4,004 against 3,130 on met4), 0 after the frozen top was routed again | `make-signoff-15`; `top-clean-3`, `antenna-flat-2` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release` PASS, 32 | `make-signoff-15`, `release-eco-15` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` PASS, 30 | `make-signoff-16`, `release-eco-16` |
+| top routing | met1 to met5, power on met4 and met5 | 0 violations, DRC and LVS clean, 0 antenna nets; 0 faults in the flat antenna check of the merged GDS of both tops | `make-signoff-16` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release` PASS, 32 | `make-signoff-16`, `release-eco-16` |
 | long nets | buffered in the side strips and band B | 260 nets and 1 scan exit through 1,621 repeaters; no wire over the array but the ring and polar exchange | `top-route-9` (repeaters), `top-route-8` (wires over the array) |
 | band B | channels sized from the net count and global route | 110 um channels; 384 and 264 nets at the cuts; no overflow | `top-route-9`, `runs/trg_top_congestion.png` |
 | channels | at most 40 um | 39.56 um and 38.08 um, no cell | `check-floorplan-top` |
 | keep-out | 150 x 150 um at 40% from east, 35% from south | 1197.91 to 1347.91 by 781.80 to 931.80 um on a 2121.52 x 2448.00 um die | `check-floorplan-top` |
-| scan | mux-D, chains shift at both levels | partition 4 chains of 891; top 8 chains through the 16 partition chains and 1,040 top flops, 2,801 shift cycles | `make-signoff-15` |
-| static IR drop | 3% per rail (1.5% top, 1.5% partition) | VDD: top 0.033% plus partition 0.030%; VSS: 0.048% plus 0.052% | `make-signoff-15` |
-| flat timing | both levels with extracted parasitics | PASS: setup +0.437 ns, hold +0.075 ns; across the boundary +0.437 and +0.501 ns; partitions 0.215 ns apart at ss | `make-signoff-15` |
-| cells | 82,000 estimated | 4 x 29,954 + 9,175 = 128,991 after synthesis, window depth 6 | `make-signoff-15` |
+| scan | mux-D, chains shift at both levels | partition 4 chains of 891; top 8 chains through the 16 partition chains and 1,040 top flops, 2,801 shift cycles | `make-signoff-16` |
+| static IR drop | 3% per rail (1.5% top, 1.5% partition) | VDD: top 0.033% plus partition 0.030%; VSS: 0.048% plus 0.052% | `make-signoff-16` |
+| flat timing | both levels with extracted parasitics | PASS: setup +0.501 ns, hold +0.078 ns; across the boundary +0.501 and +0.488 ns; partitions 0.235 ns apart at ss | `make-signoff-16` |
+| cells | 82,000 estimated | 4 x 29,954 + 9,175 = 128,991 after synthesis, window depth 6 | `make-signoff-16` |
 
 The IR figures feed each supply at every top-level strap, because the chip's bump plan is not given. The
-power figure of the workload is 178.7 mW at typical with 6 mW for each SRAM (`make-signoff-15`), 176.6 mW
+power figure of the workload is 178.8 mW at typical with 6 mW for each SRAM (`make-signoff-16`), 176.6 mW
 before the change.
 
 ## Layout of the repository
